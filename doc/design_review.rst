@@ -1,0 +1,165 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : findings of the plan's reviews and their cover
+.. ---------------------------------------------------------------------------
+
+=========================
+Marshal-CVT design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. A second reading of the plan and
+the requirements followed, in which nothing was run. Each finding below gave
+a failing case, and the plan or the design was corrected. The table gives
+each case, its severity, the fix and the test or run that covers it. Bench
+runs are named as in Marshal-CVT verification, section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With three lanes full and one slot free, beat A is taken and one of
+       its values leaves. ``col_ready`` rises two cycles later and beat B
+       overwrites A's two remaining values, so a row loses columns and the
+       packer waits for a missing tag. A four-value beat was also admitted
+       with two tags free.
+     - serious
+     - ``col_ready`` only when the beat register is empty or empties in the
+       cycle and four tags fit in the window; a skid register behind the
+       registered ready.
+     - bench ``saturate``
+   * - R2
+     - At a slice width of 48, the largest binary64's operand times slice 0
+       of its entry is a 102-bit product, and the parse of
+       ``9999999999999999999e100`` gives 109 bits, beyond a 96-bit
+       accumulator.
+     - serious
+     - Accumulator and loop adder of 64 + ``SLICE_WIDTH`` bits.
+     - bench ``extremes``; lane core unit bench at widths 32 and 48
+   * - R3
+     - Widths 24 to 31 give 0.50 or 0.57 values a cycle against 0.6, and a
+       lane above its planned size at 32 would have been moved into them.
+     - serious
+     - Only 32 or 43 to 48 are chosen; a lane above its size at 32 keeps 32
+       and its planned size is corrected.
+     - first synthesis count in Marshal-CVT implementation; bench
+       ``workload`` figure ``values_per_kcycle``
+   * - R4
+     - The kit's model of ``fakeram_256x128`` merges each write into the old
+       word and reads unknown data while the enable is low, so the first
+       printed value is unknown after boot.
+     - serious
+     - Own models of both macros with a plain write; the lane registers the
+       entry on the read.
+     - bench ``table`` (entries rewritten with other data, then used)
+   * - R5
+     - Nine rows of four nulls, arriving in tag order, never fill the 64-byte
+       window at two records a cycle, and row 1 leaves about 20 cycles after
+       its last token.
+     - serious
+     - A beat is also sent when the window holds the end of a row, and the
+       compactor takes up to eight one-byte tokens a cycle.
+     - packer bench (9-cycle bound asserted at the packer's pins); bench
+       ``latency``
+   * - R6
+     - With a synchronizer on ``hresetn`` the slave stays in reset for two
+       cycles after the fabric releases it, answers OKAY and drops the
+       first write.
+     - serious
+     - ``hresetn`` is the ``hclk`` domain's synchronous reset; only its copy
+       into the core domain is synchronized.
+     - bench ``hclk_reset`` (a write and a read in the first cycle after
+       reset)
+   * - R7
+     - A core reset just after the acknowledge of a table write lets the core
+       side see the request still high and commit the entry again with its
+       first words cleared.
+     - serious
+     - The core reset seen by the bridge is stretched to four ``hclk``
+       periods; the core side serves nothing until it sees the request low;
+       the read-data register has no reset.
+     - bench ``core_reset``
+   * - R8
+     - A core reset between the words of a table entry cleared words 1 and 2,
+       and words 3 and 4 then committed a partly zero entry with OKAY.
+     - serious
+     - Entries are assembled in the ``hclk`` domain and cross whole; lanes
+       commit only a complete burst; an aborted entry gives ERROR on its
+       fourth word.
+     - bench ``core_reset``
+   * - R9
+     - A router's M1 segment between ``tie`` and the rounding gate would
+       force the respin to cut M1, so A0 and A1 would differ in M1.
+     - serious
+     - Signals route from M2 up at every level.
+     - flow layer check on each routed database; frozen base-layer
+       comparison of A0 and A1 (not yet run)
+   * - R10
+     - One divide-by-ten step needs about 1.0 ns at the slow corner before
+       its compare, about 1.33 ns in all against 0.86 ns.
+     - serious
+     - Two cycles a step with the quotients registered in carry-save form;
+       a two-entry buffer in front of the removal unit.
+     - lane placed timing at SS; bench ``workload`` figure
+   * - R11
+     - With 0.4 ns inside each partition, the ``res_`` path kept about 23 ps
+       for a wire of 120 to 150 um that needs about 50 ps.
+     - serious
+     - 0.15 ns inside a partition for its pin register; about 0.6 ns for the
+       top-level wire, OCV and skew.
+     - flat timing of the whole design at SS and FF (not yet run)
+   * - R12
+     - The table lacked 5 to the power -342, so ``9999999999999999999e-342``
+       took the error path instead of giving 1.0E-323.
+     - minor
+     - The table holds entry 668, 5 to the power -342.
+     - bench ``extremes``; model tests
+   * - R13
+     - 92 x 184 um gives 49% for the lane and 198 x 66 um 47% for the packer.
+     - minor
+     - 89 x 179 um and 195 x 65 um as first estimates; lane at least 168 um
+       tall plus halos; outlines reset from the first placed netlist.
+     - floorplan check on the placed databases
+   * - S1
+     - ``1.00000000000000011103`` has 21 significant digits. The scanner
+       keeps 19, which round clearly to 1.0, but the exact value lies above
+       the midpoint and rounds to 1.0000000000000002. No flag was raised.
+     - serious
+     - The scanner records a nonzero dropped digit; the parse then rounds
+       both ends of the interval that includes the dropped digits and
+       falls back unless they agree.
+     - bench ``extremes``; model tests
+   * - S2
+     - An ``hclk`` reset after the second of four ``tbl_`` words cleared the
+       entry register, so words three and four went out as zeros and every
+       lane committed a corrupt entry. After a one-cycle ``hresetn`` during
+       a read, the old acknowledge completed the next access with old data.
+     - serious
+     - The crossing address and data registers have no reset and hold until
+       the core side has finished; after ``hresetn`` the first access waits
+       until the synchronized acknowledge is low.
+     - bench ``hclk_reset``
+   * - S3
+     - A pin register on ``str_ready`` answers the writer one cycle late, so
+       an accepted beat is sent twice or a beat is lost.
+     - serious
+     - ``str_ready`` drives the packer's output stage directly; its outside
+       budget is 0.47 ns plus the top-level wire and the packer has the rest
+       of the cycle.
+     - bench runs with random ``str_ready`` stalls (``mixed``, ``window``);
+       packer placed timing
+   * - S4
+     - With a long output stall, a beat in the skid register passed the
+       window test at ``col_ready`` and later took tags 128 to 131, whose
+       reorder words still held unread results.
+     - serious
+     - The window test is made again when a beat leaves the skid register.
+     - bench ``window``

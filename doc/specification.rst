@@ -1,0 +1,368 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : Marshal-CVT design specification
+.. ---------------------------------------------------------------------------
+
+============================
+Marshal-CVT specification
+============================
+
+1. Description
+==============
+
+Marshal-CVT is the numeric cast and formatting engine of one scan pipeline of
+an analytics query accelerator. It prints binary64 and binary32 values as
+their shortest round-trip strings, prints 64-bit integers, parses decimal
+text into binary64, and rescales 64-bit decimals. Values arrive from the
+column reader on a 256-bit stream and leave, in input order, as compacted
+records on a 512-bit stream to the column writer. The chip holds eight
+engines.
+
+The engine is built in ASAP7 for 1.06 GHz at the slow corner (0.63 V,
+100 C). It is a top level that holds four copies of one hardened lane
+partition and one hardened packer partition. The ports, formats and
+registers are given in Marshal-CVT interface.
+
+2. Levels
+=========
+
+The design has three levels. Their names are the Verilog module names, the
+sign-off configuration names and the names of the limits. The following table
+lists them with their planned sizes, which are estimates.
+
+==================  ===================  ===============  ==========  ========================
+Level               Module               Instances        Own cells   SRAMs
+==================  ===================  ===============  ==========  ========================
+Top                 ``marshal_top``      1                9,000       none
+Lane partition      ``marshal_lane``     4, ``u_lane0``   26,000      3 ``fakeram_256x128``
+                                         to ``u_lane3``
+Packer partition    ``marshal_packer``   1, ``u_packer``  19,000      2 ``fakeram7_64x256``
+==================  ===================  ===============  ==========  ========================
+
+The engine therefore has 54,000 unique and 132,000 placed cells, and 14
+SRAMs.
+
+3. Data flow
+============
+
+A value flows from north to south. The distributor in the top takes 256-bit
+beats, gives each value an 8-bit sequence tag and sends it to a lane. The
+lane converts it and sends the result as 64-bit beats to the packer. The
+packer writes each result into its reorder SRAMs, reads them back in tag
+order, compacts the records of each row and sends 512-bit beats to the column
+writer.
+
+A row is one record of the scan, with one value for each column. Its values
+arrive one after another, and ``col_end`` marks the beat that holds the last
+one. Because the packer emits strictly in tag order, the values of a row
+leave in column order and the rows leave in input order.
+
+Up to 128 tags can be in flight, which is the capacity of the two reorder
+SRAMs (64 words each). The distributor takes a beat only when the last of the
+four tags that it may need, minus the packer's ``head_tag``, is below 128
+modulo 256. The same test is made again when a beat leaves the skid register,
+so that a beat taken after ``col_ready`` fell cannot use a tag beyond the
+window.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The following table lists the two clocks. They are asynchronous to each
+other, and every crossing between them is in the top, in the bridge beside
+the AHB-Lite slave. The partitions see ``core_clk`` alone.
+
+==============  ==================  ============  ===================  ==================
+Clock           Functional period   Shift period  Setup uncertainty    Hold uncertainty
+==============  ==================  ============  ===================  ==================
+``core_clk``    0.943 ns            10 ns         28 ps                8 ps
+``hclk``        2.0 ns              10 ns         60 ps                8 ps
+==============  ==================  ============  ===================  ==================
+
+4.2 Resets
+----------
+
+Both resets are active low. ASAP7 has no scan flop with an asynchronous
+reset, so every flop is reset synchronously. ``core_rst_n`` passes through a
+two-flop synchronizer, and the synchronized reset goes to the partitions on
+their ``core_rst_n`` port.
+
+The fabric releases ``hresetn`` on an ``hclk`` edge. It is used directly as
+the synchronous reset of the ``hclk`` domain and is timed as an ``hclk``
+input. A synchronizer in front of it would hold the slave in reset for two
+cycles after the master may start its first transfer, and that transfer
+would be lost.
+
+Each reset is also synchronized into the other domain for the bridge. The
+core reset seen by the ``hclk`` side is stretched to at least four ``hclk``
+periods, so that it is never missed. The behaviour of each reset alone is
+given in Marshal-CVT interface, section 9.
+
+4.3 Modes
+---------
+
+The design has two modes. In ``func`` the clocks run at their functional
+periods and ``scan_en`` is low. In ``shift`` the tester drives both clocks at
+100 MHz and holds ``scan_en`` high. No chain mixes clocks, so no lockup
+latch is needed. There is no capture or test-mode port. The SRAM enables are
+held low in reset and while ``scan_en`` is high, so the SRAM contents
+survive both.
+
+5. Lane
+=======
+
+5.1 Units
+---------
+
+The lane has five units in pipeline order. The following table lists them.
+
+==============================  ===================================================  =======================
+Unit                            Work                                                 Cycles per value
+==============================  ===================================================  =======================
+Classifier and field scanner    unpack and classify binary values, scan text         1 to 4
+Table read                      one 128-bit entry from one of three table SRAMs      1
+Multiplier and accumulator      ``SLICE_WIDTH`` slices of the entry against the      4 at a width of 32
+                                64-bit operand, one pass a cycle
+Digit removal and rounding      Ryu's removal loop, two cycles a divide-by-ten       3 to 11
+                                step; parse and rescale rounding
+Digit emitter                   binary to decimal and the text layout                up to 4
+==============================  ===================================================  =======================
+
+The units are decoupled by skid buffers, and a two-entry buffer stands in
+front of the removal unit. The long removals, about one value in six, are
+absorbed there, so a lane keeps an interval of 6 cycles on random binary64
+values.
+
+5.2 Multiplier
+--------------
+
+The multiplier is one array of 64 by ``SLICE_WIDTH`` bits. In wide mode it
+multiplies one 64-bit operand by one slice of the 128-bit entry in each pass.
+In narrow mode the array is split into two independent products of half the
+operand width, for binary32 values and the exact small powers of five. The
+array's output is registered in carry-save form, so that the accumulator
+loop is a three-input add in one cycle. The accumulator and its adder are
+64 + ``SLICE_WIDTH`` bits wide. The low bits that leave the accumulator are
+kept, because the bounds of Ryu's interval are formed exactly from the
+product and the entry. No product is truncated.
+
+5.3 Slice width
+---------------
+
+``SLICE_WIDTH`` sizes the lane. The number of passes is 128 divided by the
+width, rounded up, and the lane's interval is that number plus two. The
+following table gives the resulting peak rate of the block.
+
+=================  ======  =============  ==========================
+``SLICE_WIDTH``    Passes  Lane interval  Block peak (values a cycle)
+=================  ======  =============  ==========================
+24 to 25           6       8              0.50
+26 to 31           5       7              0.57
+32 to 42           4       6              0.67
+43 to 48           3       5              0.80
+=================  ======  =============  ==========================
+
+Only 32 and 43 to 48 reach the required 0.6 values a cycle, and 33 to 42 add
+cells for no gain. The width is set after the first synthesis to whichever
+of these brings the lane nearest its planned size. If the lane is above its
+planned size at 32, the width stays at 32 and the planned size is corrected.
+The choice and the counts behind it are recorded in Marshal-CVT
+implementation.
+
+5.4 Removal unit
+----------------
+
+An exact quotient by ten of a 64-bit value takes about 1.0 ns at the slow
+corner before the compare that decides the next step, so a divide-by-ten step
+takes two cycles. The quotients are registered in carry-save form between
+the two cycles. Ryu's loop takes about two steps on a random binary64.
+
+The rescale rounding increment is computed in its own module,
+``round_increment``, from the signals ``above_half``, ``tie`` and
+``quotient_odd``. The module is kept as a hierarchy boundary through
+synthesis, so that the metal-only respin can change its rule (section 10).
+
+5.5 Table
+---------
+
+The table holds 768 entries of 128 bits, 256 in each of the three table
+SRAMs. Entry *i* is at address *i* modulo 256 of SRAM *i* / 256. Its regions
+are given in Marshal-CVT interface, section 6, and the lane's own
+constants in Lane arithmetic, section 3. The
+lane captures the entry in a register on the read, because the SRAM output
+is not held once the enable drops.
+
+6. Packer
+=========
+
+The packer assembles each lane's beats into a 256-bit record and writes it to
+reorder SRAM (tag modulo 2) at address (tag / 2) modulo 64. It reads the
+SRAMs in tag order. A read wins over a write in the same SRAM and cycle, and
+the losing write waits in its assembly register. When the oldest result
+arrives while nothing waits ahead of it, it bypasses the SRAM.
+
+The compactor shifts each record into a 64-byte output window, up to two
+records or eight one-byte tokens a cycle. A beat is sent when the window is
+full, when it holds the end of a row, or when the next record in tag order
+has not arrived, so a row is never held back to fill a beat. With
+``str_ready`` high and nothing ahead, the last byte of a row leaves within
+9 cycles of its last result reaching the packer.
+
+``str_ready`` is not registered at the packer's pin. It drives the output
+stage directly, so that an offered beat is held or replaced in the cycle of
+the writer's answer. A registered copy would answer one cycle late, and the
+beat would then be sent twice or lost.
+
+7. Top
+======
+
+The distributor registers each input beat, splits it into values, tags them
+and sends each value to the lane with the most free input-buffer beats,
+lowest lane number first on a tie. ``col_ready`` comes from a flop and is
+high only when the beat register is empty or empties in this cycle and the
+window has room for four more tags. A one-beat skid register takes the beat
+that arrives in the cycle after ``col_ready`` falls.
+
+The AHB-Lite slave decodes the registers and the table window. Control
+registers live in the ``hclk`` domain and cross as quasi-static values
+through synchronizers. Status and counters live in the ``core_clk`` domain
+and are read through a request and acknowledge handshake into a 32-bit
+core-domain read-data register, which has no reset.
+
+8. Memories
+===========
+
+Every SRAM is used through a wrapper of the project's own, ``table_ram`` or
+``string_ram``, which holds the macro and its enables. The project writes the
+simulation models of both macros. The kit ships no model for
+``fakeram7_64x256``, and its model of ``fakeram_256x128`` merges each write
+into the old word and reads unknown data whenever the enable is low, unlike
+its Liberty view. Both macros have a typical timing view only, so every
+figure that depends on them is an estimate and carries a 10% derate.
+
+===================  ===============  ==============  ====================  =====================
+Macro                Size (um)        Pins            Clock to output       Used
+===================  ===============  ==============  ====================  =====================
+``fakeram_256x128``  16.72 x 84.00    left edge, M4   218 ps, typical       3 in each lane
+``fakeram7_64x256``  33.25 x 46.80    left edge, M4   218 ps, typical       2 in the packer
+===================  ===============  ==============  ====================  =====================
+
+9. Floorplan and clocking
+=========================
+
+9.1 Outlines
+------------
+
+Utilization is the area of standard cells, taps, spares and macros over the
+core area, measured on the routed database. The outlines are set from the
+first placed netlist, so that the routed utilization lands within one point
+of the target. The following table gives the targets.
+
+=========  ============  ============
+Level      Aspect W:H    Utilization
+=========  ============  ============
+Lane       1:2           52%
+Packer     3:1           48%
+Top        3:2           not set
+=========  ============  ============
+
+The lane's core must be at least 168 um tall plus halos for its two stacked
+SRAMs. If the lane's cells came in so small that 52% gave a shorter core,
+the SRAM arrangement would be changed rather than the lane padded.
+
+9.2 Placement
+-------------
+
+In the lane, two table SRAMs are stacked against the west edge, mirrored so
+that their pins face east, and the third stands against the east edge at
+mid-height with its pins facing west. All three are flush with the core
+edge. The logic fills the column between them, the scanner at the north, the
+multiplier and accumulator opposite the SRAM pins, the removal unit and
+emitter at the south. The ``in_`` and ``tbl_`` pins are on the north edge and
+the ``res_`` pins on the south edge, over the central column.
+
+In the packer, the two reorder SRAMs sit in the north-west and north-east
+corners with their pins facing the centre. The ``res_`` pins are on the north
+edge between them, and the ``str_`` pins are spread along the south edge
+above the output register.
+
+At the top, the distributor is a strip along the north edge. The four lanes
+stand in a row below it in the same orientation, with channels of at most
+12 um. The packer is centred along the south edge, 12 um below the lanes and
+a few microns above the core edge for the string port buffers. The AHB-Lite
+slave, the bridge and the registers fill the south-west corner beside the
+packer.
+
+9.3 Clock tree
+--------------
+
+The insertion delay of ``core_clk`` to every flop and SRAM clock pin, taken
+flat through all levels, must be at most 600 ps at every corner, with a skew
+of at most 100 ps. The budget is 300 ps inside a partition and 300 ps in the
+top up to a partition's clock pin. The top balances its own registers and
+the packer against the lanes. SRAM clock pins hang on the register tree, not
+on a tree of their own.
+
+9.4 Power
+---------
+
+Each partition's power grid ends on M6, and its power pins are its M6 straps.
+The top adds M7 straps across the partitions and joins their M6. The static
+IR drop is limited to 2% of the supply per rail in total, 0.5% inside a
+partition and 1.5% in the top. The analysis adds 3 mW for each
+``fakeram_256x128`` and 2 mW for each ``fakeram7_64x256``.
+
+Signals route on M2 to M6 in the partitions and on M2 to M7 in the top. M1
+carries only the cells' own shapes and the rails, so a metal-only change
+never has to cut an M1 wire. SLVT cells are at most 35% of the cells at each
+level.
+
+10. Scan, spares and revision A1
+================================
+
+Flops are mapped without scan and then replaced by ``SDFH`` scan flops in the
+database. Each partition has four chains, and the top has one chain for each
+clock. The partitions' chains go to top-level scan ports.
+
+Spare gates and spare scan flops are placed at each level in clusters on a
+grid of at most 35 um, so that every point of the level's placeable area lies
+within 25 um of a cluster. They are at least 2% of the level's cell area.
+Spare flops are on the clock tree and in the scan chains. Spare gate inputs
+are tied through V1 and upper metal only.
+
+Revision A1 changes only spare cells and the wiring from V1 up, and every
+instance keeps its master and place, so A0 and A1 are identical through M1.
+The following table lists the two changes.
+
+=============================  =======  ============================  ===========================================
+Change                         Level    Budget                        Prepared in A0
+=============================  =======  ============================  ===========================================
+Rescale rounds half to even    lane     25 gates                      ``round_increment`` kept with its inputs
+Sticky parse-fallback status   top      10 gates, one spare flop      ``STATUS`` bit 4 reserved, full-width
+bit, write one to clear                                               read-data register, W1C strobe decoded,
+                                                                      ``res_fallback`` on top-level nets, a spare
+                                                                      ``core_clk`` flop in the register block
+=============================  =======  ============================  ===========================================
+
+Each change is an ECO script on the routed A0 database. Its RTL change is a
+patch that make applies to a copy of the sources. Each is proved equivalent
+to its patched RTL and signed off with the same limits.
+
+11. Boundary budgets
+====================
+
+The top's port budgets are the external delays of the requirements: 380 ps
+on the column input and ``col_ready``, 470 ps on the string output and
+``str_ready``, and 1.0 ns on the AHB-Lite ports, each against the mean clock
+arrival at the port registers.
+
+A partition's port register keeps 0.15 ns for its own pin path, a register
+at the pin and one buffer, so the outside of each partition port is given
+0.79 ns. The ``res_`` bus from a lane to the packer is the only path between
+two partitions, and it has about 0.6 ns for the top-level wire (up to 150 um
+for lanes 0 and 3), OCV and skew. Every other top-level path runs between a
+partition and a top register. ``str_ready`` at the packer is the exception:
+its outside delay is 0.47 ns plus the top-level wire and port buffer, and
+the packer has the rest of the cycle. The derivation of each constraint is
+given in Marshal-CVT constraints.
