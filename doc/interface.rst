@@ -183,7 +183,7 @@ binary64 1.0               ``1E0``
 binary64 0.3               ``3E-1``
 binary64 -123.456          ``-1.23456E2``
 binary64 largest finite    ``1.7976931348623157E308``
-binary64 smallest positive ``4.9E-324``
+binary64 smallest positive ``5E-324``
 binary32 largest finite    ``3.4028235E38``
 binary32 0.1               ``1E-1``
 =========================  ============================
