@@ -38,7 +38,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "marshal_tb",

@@ -24,7 +24,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "marshal_tb",

@@ -14,6 +14,11 @@ gds   = "build/marshal_packer/6_final.gds"
 name  = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
+# The other partition's macro, simulated where the bench instantiates it
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/marshal_packer.func.sdc"]
@@ -27,3 +32,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains in the layout database"
+
+# Port budgets: the outside of each port has 0.79 ns of the 0.943 ns period
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["str_ready"]
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.79]
+output_ns = [0.0, 0.79]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
