@@ -96,6 +96,8 @@
   "spec": "doc/specification.rst",
   "model": "model/marshal_model.tcl",
   "macros": [
+    "marshal_lane",
+    "marshal_packer",
     "fakeram_256x128",
     "fakeram7_64x256"
   ],

@@ -120,19 +120,20 @@ The lane has five units in pipeline order. The following table lists them.
 ==============================  ===================================================  =======================
 Unit                            Work                                                 Cycles per value
 ==============================  ===================================================  =======================
-Classifier and field scanner    unpack and classify binary values, scan text         1 to 4
+Classifier and field scanner    unpack and classify binary values, scan text         1, or 8 for text
 Table read                      one 128-bit entry from one of three table SRAMs      1
 Multiplier and accumulator      ``SLICE_WIDTH`` slices of the entry against the      4 at a width of 32
                                 64-bit operand, one pass a cycle
-Digit removal and rounding      Ryu's removal loop, two cycles a divide-by-ten       3 to 11
-                                step; parse and rescale rounding
-Digit emitter                   binary to decimal and the text layout                up to 4
+Digit removal and rounding      Ryu's removal loop, one step per value every four    one step a cycle over
+                                cycles; parse and rescale rounding                   up to four values
+Digit emitter                   binary to decimal and the text layout                4
 ==============================  ===================================================  =======================
 
-The units are decoupled by skid buffers, and a two-entry buffer stands in
-front of the removal unit. The long removals, about one value in six, are
-absorbed there, so a lane keeps an interval of 6 cycles on random binary64
-values.
+The units are decoupled by skid buffers, and a four-entry buffer stands in
+front of the removal unit. The removal loop has four stages and holds up to
+four values, so the long removals are absorbed there and a lane starts one
+conversion every four cycles at a width of 32. The lane's own notes (Lane
+arithmetic, section 5) give the schedule.
 
 5.2 Multiplier
 --------------
@@ -151,32 +152,36 @@ product and the entry. No product is truncated.
 ---------------
 
 ``SLICE_WIDTH`` sizes the lane. The number of passes is 128 divided by the
-width, rounded up, and the lane's interval is that number plus two. The
-following table gives the resulting peak rate of the block.
+width, rounded up, and a lane starts one conversion every that many cycles.
+The following table gives the resulting peak rate of the block, which the
+packer's two records a cycle and the emitters' four cycles a value also
+bound.
 
 =================  ======  =============  ==========================
 ``SLICE_WIDTH``    Passes  Lane interval  Block peak (values a cycle)
 =================  ======  =============  ==========================
-24 to 25           6       8              0.50
-26 to 31           5       7              0.57
-32 to 42           4       6              0.67
-43 to 48           3       5              0.80
+24 to 25           6       6              0.67
+26 to 31           5       5              0.80
+32 to 42           4       4              1.00
+43 to 48           3       3              1.00
 =================  ======  =============  ==========================
 
-Only 32 and 43 to 48 reach the required 0.6 values a cycle, and 33 to 42 add
-cells for no gain. The width is set after the first synthesis to whichever
-of these brings the lane nearest its planned size. If the lane is above its
-planned size at 32, the width stays at 32 and the planned size is corrected.
-The choice and the counts behind it are recorded in Marshal-CVT
-implementation.
+The width is chosen from 32 and 43 to 48, whichever brings the lane nearest
+its planned size, since widths 33 to 42 add cells for no gain. The lane came
+in above its planned size at 32 (Marshal-CVT implementation, section 2), so
+the width stays at 32 and the planned size is corrected there.
 
 5.4 Removal unit
 ----------------
 
-An exact quotient by ten of a 64-bit value takes about 1.0 ns at the slow
-corner before the compare that decides the next step, so a divide-by-ten step
-takes two cycles. The quotients are registered in carry-save form between
-the two cycles. Ryu's loop takes about two steps on a random binary64.
+An exact quotient by ten of a 64-bit value, with the compare that decides
+the next step, does not fit in one cycle at the slow corner. The removal
+step is therefore spread over a loop of four stages (digit, quotient start
+and decision, quotient in carry-save form, add), and a value goes round the
+loop once for each step. The loop holds up to four values, so it makes one
+step a cycle. A value with *r* removed digits takes *r* + 1 steps, about
+three on a random binary64 and up to 18 for a value with a wide interval
+and few digits, such as 1.0.
 
 The rescale rounding increment is computed in its own module,
 ``round_increment``, from the signals ``above_half``, ``tie`` and

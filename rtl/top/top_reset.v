@@ -1,0 +1,63 @@
+// ============================================================================
+// top_reset.v : reset synchronizers and domain reset flags
+// ============================================================================
+
+module top_reset (
+    input  wire core_clk,
+    input  wire core_rst_n,
+    input  wire hclk,
+    input  wire hresetn,
+    output wire core_reset_n,
+    output wire core_reset_hclk,
+    output wire hreset_core_n
+);
+
+    // Stretch length in core_clk cycles after the core reset is released.
+    // Sixteen cycles are about 7.5 hclk periods, well above the four that the
+    // hclk synchronizer needs to see even the shortest core reset.
+    localparam STRETCH_ONES = 4'b1111;
+
+    reg [3:0] stretch_count;
+    reg       core_reset_flag;
+
+    // Core reset
+    reset_synchronizer u_core_reset (
+        .clk       (core_clk),
+        .raw_rst_n (core_rst_n),
+        .rst_n     (core_reset_n)
+    );
+
+    // Core reset stretched for the hclk side
+    always @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            stretch_count   <= STRETCH_ONES;
+            core_reset_flag <= 1'b1;
+        end else begin
+            if (stretch_count != 4'd0) begin
+                stretch_count <= stretch_count - 4'd1;
+            end
+            core_reset_flag <= (stretch_count != 4'd0);
+        end
+    end
+
+    // The hclk side assumes the core is in reset until the flag has crossed.
+    synchronizer #(
+        .RESET_VALUE (1'b1)
+    ) u_core_reset_hclk (
+        .clk   (hclk),
+        .rst_n (hresetn),
+        .d     (core_reset_flag),
+        .q     (core_reset_hclk)
+    );
+
+    // hclk reset seen by the core side of the bridge
+    synchronizer #(
+        .RESET_VALUE (1'b0)
+    ) u_hreset_core (
+        .clk   (core_clk),
+        .rst_n (core_reset_n),
+        .d     (hresetn),
+        .q     (hreset_core_n)
+    );
+
+endmodule
