@@ -393,10 +393,23 @@ packer read and write, same reorder SRAM      the read goes first and the write 
 two lanes' results for one cycle              both are taken; each lane has its own input
 ============================================  ====================================================
 
-11. Partition ports
+11. Latency
+===========
+
+With ``str_ready`` high and no earlier value still in the engine, the last
+byte of a row leaves within 128 ``core_clk`` cycles of the column handshake
+of the row's last value. Most of it is the lane's removal loop, which takes
+four cycles for each digit removed from a printed value, so a value with a
+wide interval and few digits, such as 1.0, takes longest. Of the 128
+cycles, at most 9 pass between the last beat of the row's last result
+reaching the packer's pins and the row's last byte leaving. A row whose
+values spread over several beats can wait for an earlier value in the same
+lane, so its bound grows by 128 cycles for each earlier beat of the row.
+
+12. Partition ports
 ===================
 
-11.1 Lane
+12.1 Lane
 ---------
 
 Every lane input and output is registered inside the lane. The lane holds an
@@ -443,7 +456,7 @@ cycles, with unused bytes zero. The lane starts no result in a cycle in which
 its pin register of ``res_hold`` is set. Results of one lane may leave in any
 order of their tags.
 
-11.2 Packer
+12.2 Packer
 -----------
 
 The packer takes the four lanes' ``res_`` ports as vectors, lane *l* at index

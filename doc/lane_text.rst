@@ -11,7 +11,7 @@ Lane partition and text units
 
 The lane partition ``marshal_lane`` converts one value at a time between
 binary and text. Its ports are those of the interface specification, section
-11.1, and every one of them is registered inside the partition. Values pass
+12.1, and every one of them is registered inside the partition. Values pass
 through five units in this order.
 
 ======================  ======================  ==================================================

@@ -40,7 +40,7 @@ Each stage is one ``core_clk`` cycle. The head of the reorder window,
 2. Ports
 ========
 
-The ports are those of the Marshal-CVT interface, section 11.2. Lane *l* is
+The ports are those of the Marshal-CVT interface, section 12.2. Lane *l* is
 at index *l* of every ``res_`` vector. The following table lists them.
 
 ======================  =====  ==================================================

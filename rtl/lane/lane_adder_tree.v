@@ -85,7 +85,10 @@ module lane_adder_tree #(
         end
     endgenerate
 
-    assign sum = tree[level_base(TERMS, LEVELS) * WIDTH +: WIDTH]
-                 + tree[(level_base(TERMS, LEVELS) + 1) * WIDTH +: WIDTH];
+    // Final adder
+    localparam LAST_BASE = level_base(TERMS, LEVELS);
+
+    assign sum = tree[LAST_BASE * WIDTH +: WIDTH]
+                 + tree[(LAST_BASE + 1) * WIDTH +: WIDTH];
 
 endmodule

@@ -147,11 +147,15 @@ module lane_multiplier #(
         end
     endgenerate
 
-    // Carry-save output register
+    // Carry-save output register. The row index is a localparam, because
+    // with the function call inside the always block Verilator computes it
+    // at run time and reads it once before the first computation.
+    localparam LAST_BASE = level_base(ROWS, LEVELS);
+
     always @(posedge core_clk) begin
         if (enable) begin
-            product_sum   <= tree[level_base(ROWS, LEVELS) * WIDTH +: WIDTH];
-            product_carry <= tree[(level_base(ROWS, LEVELS) + 1) * WIDTH +: WIDTH];
+            product_sum   <= tree[LAST_BASE * WIDTH +: WIDTH];
+            product_carry <= tree[(LAST_BASE + 1) * WIDTH +: WIDTH];
         end
     end
 
