@@ -10,9 +10,11 @@ Marshal-CVT design review
 ===========
 
 The plan was reviewed before design work by reviewers who had no part in it
-and had only the requirements and the plan. A second reading of the plan and
-the requirements followed, in which nothing was run. Each finding below gave
-a failing case, and the plan or the design was corrected. The table gives
+and had only the requirements and the plan (R1 to R13). A second reading of
+the plan and the requirements followed, in which nothing was run (S1 to S4).
+The changes that the design made to the plan were reviewed in the same way,
+with simulations of the cases (C1 to C7). Each finding below gave a failing
+case, and the plan or the design was corrected. The table gives
 each case, its severity, the fix and the test or run that covers it. Bench
 runs are named as in Marshal-CVT verification, section 2.
 
@@ -106,8 +108,9 @@ runs are named as in Marshal-CVT verification, section 2.
      - One divide-by-ten step needs about 1.0 ns at the slow corner before
        its compare, about 1.33 ns in all against 0.86 ns.
      - serious
-     - Two cycles a step with the quotients registered in carry-save form;
-       a two-entry buffer in front of the removal unit.
+     - The step is spread over a four-stage loop (digit, quotient start and
+       decision, quotient in carry-save form, add) that holds up to four
+       values, with a four-entry buffer in front of it.
      - lane placed timing at SS; bench ``workload`` figure
    * - R11
      - With 0.4 ns inside each partition, the ``res_`` path kept about 23 ps
@@ -161,5 +164,70 @@ runs are named as in Marshal-CVT verification, section 2.
        window test at ``col_ready`` and later took tags 128 to 131, whose
        reorder words still held unread results.
      - serious
-     - The window test is made again when a beat leaves the skid register.
-     - bench ``window``
+     - Tags are reserved when a beat is taken, and the window test for the
+       next cycle counts the beat taken in this one, so a beat taken into
+       the skid register is inside the window already.
+     - bench ``window``; top unit bench (no tag more than 127 ahead of
+       ``head_tag``)
+   * - C1
+     - A row of twelve binary64 values whose first value (1.0) arrives last
+       needs five beats after it, and its last byte left 12 cycles after
+       that result, against the 9 cycles stated for every row.
+     - minor
+     - The bound is stated for rows of up to eight values, with one more
+       cycle for each further two values, since the packer compacts two
+       records a cycle.
+     - packer bench (rows in tag order only); an out-of-order row is not
+       yet in a bench
+   * - C2
+     - A two-cycle core reset during a pending core-domain read, with
+       ``hclk`` at 50 MHz: the fixed 16-cycle stretch is never sampled by
+       ``hclk``, the core side waits for the request to fall and the slave
+       holds HREADYOUT low for ever.
+     - minor
+     - The core reset flag seen by the ``hclk`` side stays high until the
+       core side has seen the request low.
+     - top unit cases at ``hclk`` of 20 ns and 2 ns; bench ``core_reset``
+   * - C3
+     - With both clocks at 500 MHz, a one-edge ``hresetn`` just after a
+       table request: the fixed 7-cycle guard ends before the old
+       acknowledge falls, which then completes the next ``TBL_WORD3`` write
+       with OKAY, and the entry is never written.
+     - minor
+     - After ``hresetn`` the first access waits for a level from the core
+       side that shows any earlier request finished.
+     - top unit cases at ``core_clk`` of 0.943 ns and 2.0 ns; bench
+       ``hclk_reset``
+   * - C4
+     - With ``str_ready`` low and one null row sent, ``head_tag`` moves on
+       when the token leaves the reorder store, and ``STATUS.idle`` reads 1
+       while the token still waits at ``str_valid``.
+     - minor
+     - ``idle`` also requires ``str_valid`` low for longer than the packer's
+       pipeline from the reorder store to its port.
+     - top unit case
+   * - C5
+     - A column of 1.0 values takes 19 removal steps per value, so the block
+       delivers about 0.21 values a cycle, and random integers up to
+       100,000 about 0.28; the specification gave a flat peak.
+     - minor
+     - The specification gives the rate as one value every four cycles or
+       every step count, whichever is longer, per lane. The requirement of
+       0.6 on random binary64 is met.
+     - bench ``workload`` figure; no run measures the integer-like rate
+   * - C6
+     - The documents described a window re-check, narrow mode, two cycles
+       a removal step and a 43-cycle row latency that the design does not
+       have.
+     - minor
+     - The specification, the review table and the verification plan were
+       brought into line with the design.
+     - reading of the documents against the RTL
+   * - C7
+     - The first rescale of a lane after start-up gave a wrong byte in some
+       random start states, because the multiplier's output register took
+       its row offset from a function that the simulator evaluated late.
+     - serious
+     - The offset is a parameter computed at elaboration.
+     - bench ``latency`` from random start states (seeds 1 to 6); lane core
+       unit bench

@@ -68,7 +68,7 @@ Port                   Dir    Description
 =====================  =====  ===========================================================
 ``col_valid``          in     a beat is offered
 ``col_ready``          out    the engine accepts a beat in this cycle
-``col_data[255:0]``    in     four 64-bit slots; slot *k* is bits [64k+63:64k]
+``col_data[255:0]``    in     four 64-bit slots, slot *k* in bits [64k+63:64k]
 ``col_null[3:0]``      in     bit *k* marks slot *k* as SQL NULL
 ``col_type[2:0]``      in     operation code of every value in the beat (section 1)
 ``col_count[1:0]``     in     number of values in the beat, minus one
@@ -100,7 +100,7 @@ Port                   Dir    Description
 =====================  =====  ===========================================================
 ``str_valid``          out    a beat is offered
 ``str_ready``          in     the writer accepts a beat in this cycle
-``str_data[511:0]``    out    up to 64 bytes; byte *j* is bits [8j+7:8j]
+``str_data[511:0]``    out    up to 64 bytes, byte *j* in bits [8j+7:8j]
 ``str_count[6:0]``     out    number of valid bytes, 1 to 64, from byte 0 up
 ``str_last``           out    the beat ends a row
 =====================  =====  ===========================================================
@@ -165,8 +165,8 @@ section 3).
 
 The layout is that of Ryu's reference printer:
 
-- ``-`` for a negative value;
-- the first digit, then ``.`` and the other digits if there are any;
+- ``-`` for a negative value,
+- the first digit, then ``.`` and the other digits if there are any,
 - ``E``, then ``-`` for a negative exponent, then the exponent without
   leading zeros.
 
@@ -176,17 +176,17 @@ The exponent is that of the first digit. Special values are printed as
 
 The following table gives examples.
 
-=========================  ============================
-Input                      Result
-=========================  ============================
-binary64 1.0               ``1E0``
-binary64 0.3               ``3E-1``
-binary64 -123.456          ``-1.23456E2``
-binary64 largest finite    ``1.7976931348623157E308``
-binary64 smallest positive ``5E-324``
-binary32 largest finite    ``3.4028235E38``
-binary32 0.1               ``1E-1``
-=========================  ============================
+============================  ============================
+Input                         Result
+============================  ============================
+binary64 1.0                  ``1E0``
+binary64 0.3                  ``3E-1``
+binary64 -123.456             ``-1.23456E2``
+binary64 largest finite       ``1.7976931348623157E308``
+binary64 smallest positive    ``5E-324``
+binary32 largest finite       ``3.4028235E38``
+binary32 0.1                  ``1E-1``
+============================  ============================
 
 4.2 Printing integers
 ---------------------
@@ -308,21 +308,21 @@ aligned address. Any other size, and any address not listed, gives an ERROR
 response. A write to a read-only register is ignored with OKAY. The following
 table lists the registers.
 
-=======  ================  ======  ======  =====================================================
-Offset   Name              Domain  Access  Description
-=======  ================  ======  ======  =====================================================
-0x000    ``ID``            hclk    RO      0x4D435654
-0x004    ``CTRL``          hclk    RW      bit 0 ``input_enable``, reset 0; other bits read 0
-0x008    ``TBL_INDEX``     hclk    RW      bits [9:0] entry index for the next table write
-0x010    ``TBL_WORD0``     hclk    WO      entry bits [31:0]; reads 0
-0x014    ``TBL_WORD1``     hclk    WO      entry bits [63:32]; reads 0
-0x018    ``TBL_WORD2``     hclk    WO      entry bits [95:64]; reads 0
-0x01C    ``TBL_WORD3``     hclk    WO      entry bits [127:96]; the write sends the entry
-0x100    ``STATUS``        core    RO/W1C  status bits, below
-0x104    ``VALUE_COUNT``   core    RO      results made by the lanes, modulo 2\ :sup:`32`
-0x108    ``ERROR_COUNT``   core    RO      error tokens made, modulo 2\ :sup:`32`
-0x10C    ``FALLBACK_COUNT`` core   RO      fallback tokens made, modulo 2\ :sup:`32`
-=======  ================  ======  ======  =====================================================
+=======  ====================  ======  ======  =====================================================
+Offset   Name                  Domain  Access  Description
+=======  ====================  ======  ======  =====================================================
+0x000    ``ID``                hclk    RO      0x4D435654
+0x004    ``CTRL``              hclk    RW      bit 0 ``input_enable``, reset 0, other bits read 0
+0x008    ``TBL_INDEX``         hclk    RW      bits [9:0], entry index for the next table write
+0x010    ``TBL_WORD0``         hclk    WO      entry bits [31:0], reads 0
+0x014    ``TBL_WORD1``         hclk    WO      entry bits [63:32], reads 0
+0x018    ``TBL_WORD2``         hclk    WO      entry bits [95:64], reads 0
+0x01C    ``TBL_WORD3``         hclk    WO      entry bits [127:96], the write sends the entry
+0x100    ``STATUS``            core    RO/W1C  status bits, below
+0x104    ``VALUE_COUNT``       core    RO      results made by the lanes, modulo 2\ :sup:`32`
+0x108    ``ERROR_COUNT``       core    RO      error tokens made, modulo 2\ :sup:`32`
+0x10C    ``FALLBACK_COUNT``    core    RO      fallback tokens made, modulo 2\ :sup:`32`
+=======  ====================  ======  ======  =====================================================
 
 The bits of ``STATUS`` are given below.
 
@@ -390,7 +390,7 @@ table rewrite of an entry in use              order free: a conversion may use o
 ``error_seen`` set and W1C, same cycle        the bit stays set
 counter increment by up to four lanes         all increments are counted
 packer read and write, same reorder SRAM      the read goes first and the write waits
-two lanes' results for one cycle              both are taken; each lane has its own input
+two lanes' results for one cycle              both are taken, since each lane has its own input
 ============================================  ====================================================
 
 11. Latency
@@ -402,7 +402,9 @@ of the row's last value. Most of it is the lane's removal loop, which takes
 four cycles for each digit removed from a printed value, so a value with a
 wide interval and few digits, such as 1.0, takes longest. Of the 128
 cycles, at most 9 pass between the last beat of the row's last result
-reaching the packer's pins and the row's last byte leaving. A row whose
+reaching the packer's pins and the row's last byte leaving, for a row of up
+to eight values. The packer compacts two records a cycle, so each further
+two values of the row that wait for that last result add one cycle. A row whose
 values spread over several beats can wait for an earlier value in the same
 lane, so its bound grows by 128 cycles for each earlier beat of the row.
 

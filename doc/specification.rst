@@ -59,9 +59,11 @@ leave in column order and the rows leave in input order.
 Up to 128 tags can be in flight, which is the capacity of the two reorder
 SRAMs (64 words each). The distributor takes a beat only when the last of the
 four tags that it may need, minus the packer's ``head_tag``, is below 128
-modulo 256. The same test is made again when a beat leaves the skid register,
-so that a beat taken after ``col_ready`` fell cannot use a tag beyond the
-window.
+modulo 256. Tags are reserved when a beat is taken, and the test for the next
+cycle counts the beat taken in this one. A beat that lands in the skid
+register after ``col_ready`` fell therefore has its tags inside the window
+already, and it is never admitted on a test made before an earlier beat
+took its tags.
 
 4. Clocks, resets and modes
 ===========================
@@ -138,10 +140,12 @@ arithmetic, section 5) give the schedule.
 5.2 Multiplier
 --------------
 
-The multiplier is one array of 64 by ``SLICE_WIDTH`` bits. In wide mode it
-multiplies one 64-bit operand by one slice of the 128-bit entry in each pass.
-In narrow mode the array is split into two independent products of half the
-operand width, for binary32 values and the exact small powers of five. The
+The multiplier is one array of 64 by ``SLICE_WIDTH`` bits. It multiplies one
+64-bit operand by one slice of the 128-bit entry in each pass, for every
+operation. A narrow mode, in which the array would be split into two
+products of half the operand width so that binary32 values take fewer
+passes, is not built. A binary32 therefore takes the four passes of a
+binary64, and a column of binary32 values runs at the binary64 rate. The
 array's output is registered in carry-save form, so that the accumulator
 loop is a three-input add in one cycle. The accumulator and its adder are
 64 + ``SLICE_WIDTH`` bits wide. The low bits that leave the accumulator are
@@ -180,8 +184,12 @@ step is therefore spread over a loop of four stages (digit, quotient start
 and decision, quotient in carry-save form, add), and a value goes round the
 loop once for each step. The loop holds up to four values, so it makes one
 step a cycle. A value with *r* removed digits takes *r* + 1 steps, about
-three on a random binary64 and up to 18 for a value with a wide interval
-and few digits, such as 1.0.
+three on a random binary64 and 19 for 1.0, whose 18 removed digits are the
+most. Each value is on the loop every fourth cycle, so a lane completes one
+value every four cycles or every *r* + 1 cycles, whichever is longer. A
+column of random binary64 values runs at the lane's four-cycle interval,
+but a column of values such as 1.0 runs at about 0.21 values a cycle for
+the block, and random integers up to 100,000 at about 0.28.
 
 The rescale rounding increment is computed in its own module,
 ``round_increment``, from the signals ``above_half``, ``tie`` and

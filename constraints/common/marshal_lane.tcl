@@ -1,0 +1,52 @@
+# ============================================================================
+# marshal_lane.tcl : lane partition constraints of both modes
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+source [file join $constraint_dir core_clk.tcl]
+source [file join $constraint_dir derates.tcl]
+
+# Table SRAMs
+# The macro has a typical view only, so its delays are widened by 10% each
+# way instead of the 5% of the kit's cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+
+source [file join $constraint_dir boundary.tcl]
+
+# In func mode the partition's scan ports get half the period outside, so
+# that the top's own 10% and its wire to the partition pin fit in front of
+# the path to the first or from the last flop of a chain.
+set scan_chains {core_clk {0 1 2 3}}
+set scan_share  [expr {$constraint_mode eq "func" ? 0.5 : 0.1}]
+source [file join $constraint_dir scan.tcl]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every lane port is registered at its pin.  The register and one buffer
+# keep 153 ps of the cycle, and the top-level side of each port gets 790 ps.
+set outside          [at_mean_arrival core_clk]
+set partition_budget 790
+
+# Synchronized core reset
+set_input_delay  {*}$outside -max $partition_budget [get_ports core_rst_n]
+set_input_delay  {*}$outside -min 0                 [get_ports core_rst_n]
+
+# Value input
+set_input_delay  {*}$outside -max $partition_budget [get_ports -filter "direction == input" in_*]
+set_input_delay  {*}$outside -min 0                 [get_ports -filter "direction == input" in_*]
+set_output_delay {*}$outside -max $partition_budget [get_ports in_credit]
+set_output_delay {*}$outside -min 0                 [get_ports in_credit]
+
+# Table writes
+set_input_delay  {*}$outside -max $partition_budget [get_ports tbl_*]
+set_input_delay  {*}$outside -min 0                 [get_ports tbl_*]
+
+# Result output
+set_output_delay {*}$outside -max $partition_budget [get_ports -filter "direction == output" res_*]
+set_output_delay {*}$outside -min 0                 [get_ports -filter "direction == output" res_*]
+set_input_delay  {*}$outside -max $partition_budget [get_ports res_hold]
+set_input_delay  {*}$outside -min 0                 [get_ports res_hold]

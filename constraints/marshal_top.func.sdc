@@ -1,0 +1,11 @@
+# ============================================================================
+# marshal_top.func.sdc : top level, functional mode
+# ============================================================================
+
+# Mode and periods
+set constraint_mode func
+set constraint_dir  [file join [file dirname [file normalize [info script]]] common]
+set core_clk_period 943
+set hclk_period     2000
+
+source [file join $constraint_dir marshal_top.tcl]
