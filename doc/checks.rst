@@ -1,0 +1,152 @@
+.. ---------------------------------------------------------------------------
+.. checks.rst : project checks beside sign-off
+.. ---------------------------------------------------------------------------
+
+==========================
+Marshal-CVT project checks
+==========================
+
+Sign-off judges most targets of Marshal-CVT. Three short checks of the
+project's own cover what it does not measure: unknown control outputs after
+reset, the SLVT and spare cell targets of each level, and the scan chains.
+Each check prints one line per item with PASS or FAIL, and exits non-zero on
+any failure. A missing input, a crash or a time-out is a failure.
+
+1. Checks and targets
+=====================
+
+The following table lists the checks and the make targets that run them.
+``LEVEL`` is ``marshal_lane``, ``marshal_packer`` or ``marshal_top``.
+
+=======================  =====================================  ====================================================
+Target                   Scripts                                Judges
+=======================  =====================================  ====================================================
+``check-fourstate``      ``tests/fourstate/run.sh``,            no control output of the top, the lanes or the
+                         ``tests/fourstate/fourstate_tb.v``     packer is unknown after reset (Icarus)
+``check-targets-LEVEL``  ``flow/checks/targets.tcl``            SLVT share, spare area and spare reach of the level
+``check-scan-LEVEL``     ``flow/checks/scan_shift.sh``,         a pattern shifts through every scan chain of the
+                         ``flow/checks/scan_shift.tcl``         level's stitched netlist
+=======================  =====================================  ====================================================
+
+The rules are in ``flow/checks/checks.mk``. The level checks read
+``build/LEVEL/3_3_place.odb`` by default, and ``CHECK_STAGE`` names another
+stage of the same level. They do not build the database. Output goes to
+``build/checks``.
+
+2. Four-state simulation
+========================
+
+The testbench holds both resets low from time zero, releases ``hresetn``
+after four ``hclk`` cycles and ``core_rst_n`` after ten ``core_clk`` cycles,
+and then samples the control outputs on every falling clock edge. Data
+inputs are unknown whenever their interface is idle, so an output that
+depends on them unqualified is caught as well. The following table lists
+the outputs that are sampled.
+
+============  ==========================================================================================
+Instance      Outputs
+============  ==========================================================================================
+top           ``col_ready``, ``str_valid``, ``str_last``, ``str_count``, ``ahb_readyout``, ``ahb_resp``
+each lane     ``in_credit``, ``res_valid``, ``res_last``, ``res_end``, ``res_null``, ``res_error``,
+              ``res_fallback``, and ``res_count`` and ``res_tag`` while ``res_valid`` is high
+packer        ``res_hold``, ``str_valid``, ``str_last``, ``str_count``, ``head_tag``
+============  ==========================================================================================
+
+After reset the testbench reads ``ID`` and ``STATUS``, sets
+``CTRL.input_enable``, writes table entry 0 (5 to the power 0), and sends
+four rows: integers, nulls with reserved types, binary64 special values, and
+the parse of ``12``, which reads entry 0. ``str_ready`` stalls in a fixed
+pattern. The run passes when every row has left, every access got OKAY, and
+no sample was unknown. Each output is reported at its first unknown sample.
+
+The run is::
+
+    make check-fourstate
+
+``RTL_DIR`` runs the script on another copy of the sources.
+
+3. SLVT and spare targets
+=========================
+
+``targets.tcl`` reads the database named by ``ODB`` in OpenROAD and checks
+that it holds the level named by ``LEVEL``. Cells are every instance except
+macros, partitions, taps, fillers and decaps. The following table gives the
+three checks.
+
+===============  ====================================================================  ===========
+Check            Figure                                                                Limit
+===============  ====================================================================  ===========
+``slvt_share``   cells whose master name contains ``_SL``, over all cells              at most 35%
+``spare_area``   area of the instances named ``spare_N_*``, over all cell area         at least 2%
+``spare_reach``  largest distance from a point of the placeable area to the nearest    25 um
+                 cluster centre
+===============  ====================================================================  ===========
+
+A cluster is the set of spare instances with one index ``N``, and its centre
+is the mean of their centres. The placeable area is the union of the rows,
+less each macro and partition with its halo. It is sampled on a grid of at
+most 2 um in both directions, edges included, and the worst point is
+reported. Every spare instance must be placed.
+
+The run is::
+
+    make check-targets-marshal_lane
+
+4. Scan shift simulation
+========================
+
+``scan_shift.tcl`` writes the level's netlist from the database and traces
+each chain from ``scan_in[N]`` to ``scan_out[N]``. A step of the trace is
+the ``SI`` pin of an ``SDFH`` flop, reached directly or through buffers and
+inverters, or a partition's ``scan_in`` pin, whose chain length comes from
+that partition's own trace. Exactly one such load must continue the chain on
+each net, every scan flop must lie on exactly one chain, and no chain may be
+empty. The trace then writes a testbench for the level.
+
+The testbench drives every clock port at 100 MHz in phase, holds
+``scan_en`` and both resets high, and shifts 128 pseudo-random bits into each
+chain from an LFSR seeded by the chain number. ``SDFH`` has only ``QN``, so
+each stage inverts. After the chain's length in cycles, ``scan_out`` must
+repeat each bit, inverted once for each flop and inverter on the way.
+``scan_shift.sh`` runs the trace and then the simulation in Icarus, with the
+kit's RVT cell models renamed for the LVT and SLVT cells, and the project's
+SRAM models. At the top, the partitions' netlists join the simulation, so
+chains 0 to 19 are shifted through the lanes and the packer.
+
+The runs are::
+
+    make check-scan-marshal_lane
+    make check-scan-marshal_top    # runs both partitions first
+
+5. Failures seen on bad inputs
+==============================
+
+Each check was run on inputs with a known fault. The following table gives
+each input and the failure it gave.
+
+=======================  =================================================  ================================================
+Check                    Bad input                                          Result
+=======================  =================================================  ================================================
+``check-fourstate``      a copy of the RTL in which ``lane_output.v`` no    FAIL: the control outputs of all four lanes are
+                         longer resets ``res_valid``                        unknown from the first sample, 12 samples in all
+``check-fourstate``      sources that Icarus cannot elaborate               FAIL: the build failed
+``check-targets-LEVEL``  the placed lane with 40% of its LVT and RVT cells  FAIL on all three: ``slvt_share`` 43.73%,
+                         swapped for their SLVT twins, and spare clusters   ``spare_area`` 1.997%, ``spare_reach`` 46.84 um
+                         0 to 3 removed
+``check-targets-LEVEL``  a database path that does not exist, and the       FAIL on the database line
+                         packer's name given for the lane's database
+``check-scan-LEVEL``     the placed lane with the ``SE`` pin of one flop    FAIL on chain 1 alone: 128 of 128 bits wrong
+                         of chain 1 tied low
+``check-scan-LEVEL``     the placed lane with the ``SI`` pin of one flop    FAIL in the trace: chain 2 ends after 757 flops,
+                         of chain 2 left open                               and the chains hold 5,240 of 5,977 scan flops
+``check-scan-LEVEL``     the lane's floorplan database, before stitching    FAIL in the trace: no chain reaches a flop
+=======================  =================================================  ================================================
+
+Until the top is placed, the step through a partition was tried on a small
+top netlist built outside the repository. It holds one lane block, a buffer
+on one partition chain, and a chain of three flops with a buffer and an
+inverter. All five chains passed, and the run failed as it should when the
+lane's trace was missing.
+
+The Icarus run takes about four minutes for a lane, so the flat run of the
+top is expected to take about half an hour.
