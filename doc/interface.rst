@@ -45,7 +45,11 @@ Port             Dir    Edge   Description
 
 ``core_rst_n`` enters through a two-flop synchronizer. It must stay low for at
 least two ``core_clk`` cycles. Every core flop is reset synchronously by the
-synchronized reset, except the data registers listed in section 9.
+synchronized reset, except the data registers listed in section 9. Each
+partition registers the reset once more at its pin, so the core outputs
+(``col_ready``, ``str_valid``, ``str_last``, ``str_count``) take their reset
+values at the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls
+and are unknown before it at power-up.
 
 ``hresetn`` is the synchronous reset of the ``hclk`` domain and is timed as an
 ``hclk`` input. It must be low for at least one ``hclk`` rising edge. The

@@ -49,15 +49,32 @@ following table.
 Signal                    Clock         Source and use
 ========================  ============  ===========================================================
 ``core_reset_n``          core_clk      synchronized ``core_rst_n``
-``core_reset_flag``       core_clk      high in the core reset and for 16 cycles after it
+``core_reset_flag``       core_clk      high in the core reset, for 16 cycles after it, and while
+                                        ``blocked`` is set
 ``core_reset_hclk``       hclk          ``core_reset_flag`` through a synchronizer, reset value 1
-``hreset_core_n``         core_clk      ``hresetn`` through a synchronizer, reset value 0
+``hclk_reset_flag``       hclk          high in ``hresetn`` and until ``bridge_idle`` is seen
+``hclk_reset_core``       core_clk      ``hclk_reset_flag`` through a synchronizer, reset value 1
 ========================  ============  ===========================================================
 
-Sixteen ``core_clk`` cycles are about 7.5 ``hclk`` periods, so even a core
-reset of two cycles is seen by the ``hclk`` side for at least four periods.
-As a consequence, core-domain accesses get ERROR until about 20 ns after the
-synchronized core reset is released, not only during the reset.
+Both flags are self-timed. ``core_reset_flag`` stays high until the core side
+has seen the request low (``blocked``, section 5.1), so a core reset of any
+length during a pending access is seen by the ``hclk`` side at any ``hclk``
+rate, and the access ends with ERROR. ``hclk_reset_flag`` stays high until the
+core side has answered it (section 5.3), so a one-edge ``hresetn`` is seen by
+the core side at any ``core_clk`` rate.
+
+The 16 cycles of stretch are kept for a request that reaches the core side
+just after a short core reset, when ``blocked`` has already cleared. The core
+side then serves it, but the ``hclk`` side may still see the flag and answer
+ERROR. Up to an ``hclk`` period of about six ``core_clk`` periods, the
+stretch keeps the flag high until that request's acknowledge has risen, so
+the slave waits for the acknowledge to fall before its next request. At
+longer ``hclk`` periods the ERROR response itself outlasts the table burst.
+This clock relation is worked out by hand and was swept in the unit case at
+``hclk`` periods of 2, 4, 5.7, 8 and 20 ns with ``core_clk`` at 0.943 ns. As
+a consequence, core-domain accesses get ERROR until about 20 ns after the
+synchronized core reset is released, or longer while a request stays high,
+not only during the reset.
 
 ``col_ready`` is the AND of its ready flop and ``core_reset_n``, so it falls
 in the cycle in which the synchronized reset is asserted, one cycle before the
@@ -125,10 +142,22 @@ by the lanes.
 3.3 Idle
 --------
 
-``STATUS.idle`` is a flop set when the beat and skid registers are empty and
-``reserve_tag`` equals the registered ``head_tag``. Since at most 128 tags are
-in flight, equal tags mean that nothing is between the column input and the
-output.
+``STATUS.idle`` is a flop set when the distributor is quiet in two
+consecutive cycles. It is quiet when the beat and skid registers are empty,
+``reserve_tag`` equals the registered ``head_tag`` and the registered
+``str_valid`` is low. Since at most 128 tags are in flight, equal tags mean
+that every value has left the lanes and the packer's reorder store.
+
+``head_tag`` passes a record when the packer captures it from the reorder
+store, before its bytes reach the port. The packer's beat reaches ``str_valid``
+one cycle after the capture, or two when a flush of the previous beat holds
+the merge stage for a cycle, and in that case ``str_valid`` is high for the
+flushed beat in the cycle between. While a record is in the merge stage, in a
+pending flush or in the port, ``str_valid`` is therefore never low in two
+cycles in a row. Quiet in two consecutive cycles covers that bound, and a
+beat that waits at the port for ``str_ready`` keeps ``idle`` low. The unit
+case below measured at most one such cycle of ``str_valid`` low over 600
+random rows with random ``str_ready`` stalls.
 
 4. AHB-Lite slave
 =================
@@ -163,7 +192,7 @@ up by one (modulo 1024) when a ``TBL_WORD3`` write ends with OKAY.
 A core-domain access crosses with a four-phase request and acknowledge. The
 slave first checks, in its first data-phase cycle and each cycle after it:
 
-1. while the guard after ``hresetn`` runs (section 5.3), it waits;
+1. while ``hclk_reset_flag`` is set after ``hresetn`` (section 5.3), it waits;
 2. if ``core_reset_hclk`` is set, it answers ERROR;
 3. while the synchronized acknowledge is high, it waits, so an acknowledge
    of an earlier request is never taken for this one;
@@ -178,10 +207,11 @@ slave takes the core read-data register into ``ahb_rdata`` in the cycle in
 which it sees the acknowledge.
 
 The core side synchronizes ``request`` with a reset value of 1 and serves a
-request when it is high, ``blocked`` is clear and nothing is being served.
-``blocked`` is set by the core reset and while ``hreset_core_n`` is low, and
-cleared when the synchronized request is low, so that after either reset the
-core side serves nothing until it has seen the request low.
+request when it is high, ``blocked`` and ``hclk_reset_core`` are clear and
+nothing is being served. ``blocked`` is set by the core reset and cleared when
+the synchronized request is low, so that after a core reset the core side
+serves nothing until it has seen the request low. After an ``hclk`` reset,
+``hclk_reset_core`` holds service off in the same way (section 5.3).
 
 A register read loads the read-data register, and a write to ``STATUS``
 applies its write-one-to-clear bits, on the edge that accepts the request,
@@ -219,21 +249,30 @@ safe.
 An ``hclk`` reset drops ``request`` and returns the slave to idle. A table
 burst that the core side had already taken goes on to the end, because the
 registers that it reads have no reset and the slave writes none of them
-before the guard has run out. The guard is a counter loaded with 7 by
-``hresetn``, and every access waits in wait states while it runs.
+while ``hclk_reset_flag`` is set. The slave accepts the first transfer in the
+first cycle after ``hresetn`` rises and holds it, and every later one, in
+wait states until the flag is clear.
 
-Seven cycles follow from the worst case, counted from the first edge *E1*
-at which ``hresetn`` is low (``hclk`` period 2 ns, ``core_clk`` period
-0.943 ns). The core side can take a request up to three ``core_clk`` cycles
-after ``hresetn`` has fallen (the synchronizer and ``blocked``), about 2.8 ns
-after *E1*. It reads the ``hclk`` registers until 5.7 ns, and its
-acknowledge is high for one cycle and low again by 10.4 ns. The
-acknowledge synchronizer shows it low from *E1* + 14 ns at the latest. The
-guard runs out at that edge, so the first access after the reset can write a
-register or raise a request only from *E1* + 16 ns. It can therefore neither
-corrupt a burst in progress nor take its acknowledge. The slave accepts the
-first transfer in the first cycle after ``hresetn`` rises and holds it in wait
-states.
+``hresetn`` sets ``hclk_reset_flag``. While the core side sees the flag
+(``hclk_reset_core``) it accepts no request, and it raises the flop
+``bridge_idle`` when the synchronized request is low, no table burst runs and
+its acknowledge is low. The slave clears the flag when ``bridge_idle`` has
+crossed back through a synchronizer that ``hresetn`` resets to 0. Both
+core-side synchronizers sample the flag and the request at the same edges,
+and the flag rises on the edge on which the request falls, so ``bridge_idle``
+is only raised from a sample of the request taken after the reset. A request
+dropped by the reset is therefore either served whole before ``bridge_idle``
+rises or never served, and its acknowledge is low before the first new
+access goes on. This holds at any ratio of the two clocks.
+
+The guard needs ``core_clk`` to run and the core domain to be out of reset.
+An ``hclk`` reset during a core reset holds the first access until a few
+cycles after the core reset ends. One clock relation remains. When a second
+``hresetn`` comes within about three ``hclk`` cycles of the end of the first
+guard, ``bridge_idle`` may still show the first answer, which is only safe
+if the core side cannot have seen the flag low in between. That holds while
+the ``hclk`` period is at least three quarters of the ``core_clk`` period,
+which covers every planned clock setting.
 
 6. Registers
 ============
@@ -282,7 +321,8 @@ The following table lists every signal that crosses between ``hclk`` and
 Signal                                          To                Kind
 ==============================================  ================  ==================================================
 ``core_reset_flag``                             hclk              synchronizer
-``hresetn``                                     core_clk          synchronizer
+``hclk_reset_flag``                             core_clk          synchronizer
+``bridge_idle``                                 hclk              synchronizer
 ``CTRL.input_enable``                           core_clk          synchronizer, quasi-static
 ``request``                                     core_clk          synchronizer
 ``acknowledge``                                 hclk              synchronizer
@@ -327,6 +367,12 @@ register map                                      ID, ``CTRL``, ``TBL_INDEX``, r
 core reset of 2 to 8 cycles at each step          table write: OKAY means written once, ERROR means whole or none
 core reset at each step of a ``STATUS`` read      OKAY or ERROR, no hang, service resumes
 ``hclk`` reset during a table write or a read     cut entry whole or absent, first access after the reset correct
+two-cycle core reset at every half-cycle offset   no hang, OKAY means written once, service resumes (``hclk`` 2 and
+from a request's launch                           20 ns, ``core_clk`` 0.943 and 2.0 ns)
+one-edge ``hresetn`` at every cycle of a table    the first access (``TBL_INDEX`` write, ``STATUS`` read or
+write, first access at once                       ``TBL_WORD3`` write) served with its own answer, same clocks
+null row with ``str_ready`` low, random rows      ``idle`` never set while a row is between the input and the output
+and stalls
 each reset alone in mid-traffic                   new tags from 0 after a core reset, values delivered after ``hresetn``
 back-to-back core reads at a slow core clock      no acknowledge taken twice
 ``error_seen`` set and cleared in one cycle       the bit stays set

@@ -47,7 +47,8 @@ module marshal_top (
     // Resets
     wire         core_reset_n;
     wire         core_reset_hclk;
-    wire         hreset_core_n;
+    wire         hclk_reset_flag;
+    wire         hclk_reset_core;
 
     // Lane inputs
     wire [3:0]   in_valid;
@@ -93,6 +94,8 @@ module marshal_top (
     wire [9:0]   table_index;
     wire [127:0] table_entry;
     wire         acknowledge;
+    wire         blocked;
+    wire         bridge_idle;
     wire         register_read;
     wire         status_write;
     wire [1:0]   register_select;
@@ -103,9 +106,11 @@ module marshal_top (
         .core_rst_n      (core_rst_n),
         .hclk            (hclk),
         .hresetn         (hresetn),
+        .core_blocked    (blocked),
+        .hclk_reset_flag (hclk_reset_flag),
         .core_reset_n    (core_reset_n),
         .core_reset_hclk (core_reset_hclk),
-        .hreset_core_n   (hreset_core_n)
+        .hclk_reset_core (hclk_reset_core)
     );
 
     // Input enable into the core domain
@@ -141,6 +146,7 @@ module marshal_top (
         .in_last       (in_last),
         .in_credit     (in_credit),
         .head_tag      (head_tag),
+        .str_valid     (str_valid),
         .idle          (idle)
     );
 
@@ -165,7 +171,7 @@ module marshal_top (
         .core_clk         (core_clk),
         .core_reset_n     (core_reset_n),
         .scan_en          (scan_en),
-        .hreset_core_n    (hreset_core_n),
+        .hclk_reset_core  (hclk_reset_core),
         .request          (request),
         .request_table    (request_table),
         .request_write    (request_write),
@@ -173,6 +179,8 @@ module marshal_top (
         .table_index      (table_index),
         .table_entry      (table_entry),
         .acknowledge      (acknowledge),
+        .blocked          (blocked),
+        .bridge_idle      (bridge_idle),
         .register_read    (register_read),
         .status_write     (status_write),
         .register_select  (register_select),
@@ -198,6 +206,8 @@ module marshal_top (
         .ahb_rdata        (ahb_rdata),
         .input_enable     (input_enable),
         .core_reset_hclk  (core_reset_hclk),
+        .bridge_idle      (bridge_idle),
+        .hclk_reset_flag  (hclk_reset_flag),
         .acknowledge      (acknowledge),
         .core_read_data   (core_read_data),
         .request          (request),

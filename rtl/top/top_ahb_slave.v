@@ -24,6 +24,8 @@ module top_ahb_slave (
 
     // Bridge to the core side
     input  wire         core_reset_hclk,
+    input  wire         bridge_idle,
+    output reg          hclk_reset_flag,
     input  wire         acknowledge,
     input  wire [31:0]  core_read_data,
     output reg          request,
@@ -60,15 +62,7 @@ module top_ahb_slave (
     localparam [2:0] STATE_ERROR1  = 3'd3;
     localparam [2:0] STATE_ERROR2  = 3'd4;
 
-    // Guard after hresetn in hclk cycles
-    // The core may have taken a table request just before it saw hresetn and
-    // still be reading the entry. Seven cycles cover its burst, its
-    // acknowledge and that acknowledge's crossing back, so no crossing
-    // register is written and no request raised before the core is idle.
-    localparam [2:0] GUARD_CYCLES = 3'd7;
-
     reg  [2:0]  state;
-    reg  [2:0]  guard_count;
     reg         write_pending;
     reg  [1:0]  access_kind;
     reg         access_write;
@@ -88,6 +82,7 @@ module top_ahb_slave (
     reg  [1:0]  decode_kind;
 
     wire        acknowledge_sync;
+    wire        bridge_idle_sync;
     wire        transfer;
     wire        final_cycle;
     wire        guard;
@@ -141,16 +136,30 @@ module top_ahb_slave (
         end
     end
 
-    // Guard counter
-    assign guard = (guard_count != 3'd0);
+    // Guard after hresetn
+    // The core side may have taken a table request just before it saw
+    // hresetn and still be reading the entry. Every access waits until the
+    // core side reports that it has seen the request low, its burst is done
+    // and its acknowledge is low, so no crossing register is written and no
+    // request raised before then.
+    synchronizer #(
+        .RESET_VALUE (1'b0)
+    ) u_bridge_idle_sync (
+        .clk   (hclk),
+        .rst_n (hresetn),
+        .d     (bridge_idle),
+        .q     (bridge_idle_sync)
+    );
 
     always @(posedge hclk) begin
         if (!hresetn) begin
-            guard_count <= GUARD_CYCLES;
-        end else if (guard) begin
-            guard_count <= guard_count - 3'd1;
+            hclk_reset_flag <= 1'b1;
+        end else if (bridge_idle_sync) begin
+            hclk_reset_flag <= 1'b0;
         end
     end
+
+    assign guard = hclk_reset_flag;
 
     // Access steps
     assign local_write  = ((state == STATE_IDLE) & write_pending)

@@ -6,7 +6,7 @@ module top_bridge_core (
     input  wire         core_clk,
     input  wire         core_reset_n,
     input  wire         scan_en,
-    input  wire         hreset_core_n,
+    input  wire         hclk_reset_core,
 
     // Request from the hclk side, held until acknowledged
     input  wire         request,
@@ -16,6 +16,8 @@ module top_bridge_core (
     input  wire [9:0]   table_index,
     input  wire [127:0] table_entry,
     output reg          acknowledge,
+    output reg          blocked,
+    output reg          bridge_idle,
 
     // Register block
     output wire         register_read,
@@ -36,7 +38,6 @@ module top_bridge_core (
     // TBL_WORD3 gets ERROR.
     localparam [2:0] COMMIT_LAST = 3'd7;
 
-    reg        blocked;
     reg        table_busy;
     reg [2:0]  table_count;
     reg [31:0] word_select;
@@ -60,11 +61,9 @@ module top_bridge_core (
         .q     (request_sync)
     );
 
-    // Serve nothing after either reset until the request is seen low
+    // Serve nothing after a core reset until the request is seen low
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
-            blocked <= 1'b1;
-        end else if (!hreset_core_n) begin
             blocked <= 1'b1;
         end else if (!request_sync) begin
             blocked <= 1'b0;
@@ -72,7 +71,9 @@ module top_bridge_core (
     end
 
     // Access decode
-    assign accept          = request_sync & ~blocked & ~acknowledge & ~table_busy;
+    // Nothing is served while the hclk reset flag is high, so a request that
+    // was dropped by hresetn is never taken once the flag has been seen.
+    assign accept          = request_sync & ~blocked & ~hclk_reset_core & ~acknowledge & ~table_busy;
     assign table_start     = accept & request_table;
     assign register_read   = accept & ~request_table & ~request_write;
     assign status_write    = accept & ~request_table & request_write & (request_register == 2'd0);
@@ -141,6 +142,17 @@ module top_bridge_core (
             acknowledge <= 1'b1;
         end else if (!request_sync) begin
             acknowledge <= 1'b0;
+        end
+    end
+
+    // Idle after an hclk reset
+    // Reported only while the hclk reset flag is seen, so the level that
+    // releases the hclk side was formed after the request fell.
+    always @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            bridge_idle <= 1'b0;
+        end else begin
+            bridge_idle <= hclk_reset_core & ~request_sync & ~table_busy & ~acknowledge;
         end
     end
 

@@ -29,8 +29,9 @@ module top_distributor (
     output wire [3:0]   in_last,
     input  wire [3:0]   in_credit,
 
-    // Packer window
+    // Packer window and string port
     input  wire [7:0]   head_tag,
+    input  wire         str_valid,
 
     output reg          idle
 );
@@ -43,6 +44,7 @@ module top_distributor (
     // Registered partition outputs
     reg [7:0]   head_tag_reg;
     reg [3:0]   credit_return;
+    reg         str_valid_reg;
 
     // Column ready
     reg         ready_reg;
@@ -87,6 +89,9 @@ module top_distributor (
     reg [2:0]   lanes_free;
     reg [1:0]   first_lane;
 
+    reg         quiet_last;
+
+    wire        quiet;
     wire        accept;
     wire        incoming_parse;
     wire [2:0]  incoming_values;
@@ -110,11 +115,20 @@ module top_distributor (
         if (!core_reset_n) begin
             head_tag_reg  <= 8'd0;
             credit_return <= 4'd0;
+            str_valid_reg <= 1'b0;
         end else begin
             head_tag_reg  <= head_tag;
             credit_return <= in_credit;
+            str_valid_reg <= str_valid;
         end
     end
+
+    // Idle
+    // head_tag passes a record when it leaves the reorder store, up to two
+    // cycles before its beat reaches str_valid, and str_valid is never low
+    // for two cycles in a row while a record is in the compactor or the
+    // port. Idle therefore needs the quiet state in two consecutive cycles.
+    assign quiet = ~beat_valid & ~skid_valid & (reserve_tag == head_tag_reg) & ~str_valid_reg;
 
     // Ready falls with the synchronized reset, a cycle before the flop clears,
     // so no beat is taken while the distributor is in reset.
@@ -216,13 +230,15 @@ module top_distributor (
             beat_slot   <= 2'd0;
             parse_lane  <= 2'd0;
             skid_valid  <= 1'b0;
+            quiet_last  <= 1'b1;
             idle        <= 1'b1;
         end else begin
             ready_reg   <= input_enabled & window_ok & beat_free;
             reserve_tag <= reserve_next;
             beat_valid  <= beat_load | (beat_valid & ~beat_done);
             skid_valid  <= skid_load | (skid_valid & ~beat_free);
-            idle        <= ~beat_valid & ~skid_valid & (reserve_tag == head_tag_reg);
+            quiet_last  <= quiet;
+            idle        <= quiet & quiet_last;
 
             if (beat_load) begin
                 beat_slot <= 2'd0;

@@ -7,14 +7,16 @@ module top_reset (
     input  wire core_rst_n,
     input  wire hclk,
     input  wire hresetn,
+    input  wire core_blocked,
+    input  wire hclk_reset_flag,
     output wire core_reset_n,
     output wire core_reset_hclk,
-    output wire hreset_core_n
+    output wire hclk_reset_core
 );
 
     // Stretch length in core_clk cycles after the core reset is released.
-    // Sixteen cycles are about 7.5 hclk periods, well above the four that the
-    // hclk synchronizer needs to see even the shortest core reset.
+    // Sixteen cycles outlast a table burst taken just after a short reset,
+    // so its acknowledge is seen on the hclk side before the flag falls.
     localparam STRETCH_ONES = 4'b1111;
 
     reg [3:0] stretch_count;
@@ -27,7 +29,10 @@ module top_reset (
         .rst_n     (core_reset_n)
     );
 
-    // Core reset stretched for the hclk side
+    // Core reset flag for the hclk side
+    // The flag also stays high while the core side is blocked, that is until
+    // it has seen the request low, so the hclk side always sees it whatever
+    // the hclk rate.
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
             stretch_count   <= STRETCH_ONES;
@@ -36,7 +41,7 @@ module top_reset (
             if (stretch_count != 4'd0) begin
                 stretch_count <= stretch_count - 4'd1;
             end
-            core_reset_flag <= (stretch_count != 4'd0);
+            core_reset_flag <= (stretch_count != 4'd0) | core_blocked;
         end
     end
 
@@ -50,14 +55,14 @@ module top_reset (
         .q     (core_reset_hclk)
     );
 
-    // hclk reset seen by the core side of the bridge
+    // hclk reset flag seen by the core side of the bridge
     synchronizer #(
-        .RESET_VALUE (1'b0)
-    ) u_hreset_core (
+        .RESET_VALUE (1'b1)
+    ) u_hclk_reset_core (
         .clk   (core_clk),
         .rst_n (core_reset_n),
-        .d     (hresetn),
-        .q     (hreset_core_n)
+        .d     (hclk_reset_flag),
+        .q     (hclk_reset_core)
     );
 
 endmodule
