@@ -69,7 +69,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=table",
+      "+test=saturate",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=extremes",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

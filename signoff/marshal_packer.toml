@@ -54,3 +54,10 @@ input_ns = [0.0, 0.79]
 output_ns = [0.0, 0.79]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The packer's own bench drives the four lanes' result ports directly. It
+# asserts the 9-cycle row bound at the pins and fills the tag window.
+[[extra_bench]]
+top      = "packer_tb"
+files    = ["tests/unit/packer/packer_tb.sv"]
+plusargs = ["+phase=all", "+phase=all +scale=2"]

@@ -479,7 +479,7 @@ module packer_tb;
         if (scan_out !== 4'd0) begin
             fail("scan_out not tied low");
         end
-        if (res_hold != 4'd0 && cycle > 1) begin
+        if (res_hold != 4'd0 && cycle > 2) begin
             hold_cycles = hold_cycles + 1;
             if (check_no_hold) begin
                 fail("res_hold raised at the planned throughput");
@@ -534,12 +534,13 @@ module packer_tb;
     endtask
 
     // Holds reset for `length` rising edges with random lane pins. The phase
-    // releases it at the falling edge where this task returns.
+    // releases it at the falling edge where this task returns. The reset
+    // reaches the port register one edge after the pin register takes it.
     task automatic apply_reset(input int length);
         core_rst_n = 1'b0;
         for (int index = 0; index < length; index++) begin
             @(negedge core_clk);
-            if (str_valid !== 1'b0) begin
+            if (index > 0 && str_valid !== 1'b0) begin
                 fail("str_valid high during reset");
             end
             for (int lane = 0; lane < 4; lane++) begin
@@ -551,7 +552,8 @@ module packer_tb;
 
     // The bench works at falling edges: outputs of the cycle are settled and
     // inputs driven now are taken at the next rising edge. Cycle 1 is the
-    // cycle in which reset is released and lanes may present their first beat.
+    // cycle in which reset is released. The packer registers its reset at the
+    // pin, as the lanes do, so lanes present their first beat in cycle 2.
     task automatic run_phase();
         reset_state();
         cycle = 0;
@@ -562,7 +564,13 @@ module packer_tb;
                 @(negedge core_clk);
             end
             core_rst_n = 1'b1;
-            step_lanes();
+            if (cycle == 1) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    drive_idle(lane);
+                end
+            end else begin
+                step_lanes();
+            end
             drive_ready();
             check_output();
             check_head();
@@ -745,7 +753,7 @@ module packer_tb;
         if (errors != 0) begin
             $fatal(1, "FAIL: %0d errors", errors);
         end
-        $display("PASS");
+        $display("BENCH PASS");
         $finish;
     end
 

@@ -1,0 +1,416 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst : top-level testbench and its runs
+.. ---------------------------------------------------------------------------
+
+=========================
+Marshal-CVT verification
+=========================
+
+1. Testbench
+============
+
+The top-level testbench ``marshal_tb`` (``tb/marshal_tb.sv``) drives
+``marshal_top`` at its ports only and checks every byte that leaves the
+string output. It was written from Marshal-CVT interface, the architecture
+and its review, not from the RTL. Expected rows come from the reference
+model (Marshal-CVT reference model) through ``tests/gen_cases.tcl``, which
+writes one case file for each run into ``tests/cases/``. The testbench reads
+them with ``$readmemh`` and has no DPI, file output or reference into the
+design.
+
+``core_clk`` runs at the period given by ``+period_ns`` (0.943 ns), and
+``hclk`` at 2.0 ns, starting 0.37 ns later. The ratio of 2.12 makes the edges
+of the two clocks slide past each other through every run. Both resets are
+asserted at time zero, ``core_rst_n`` for 10 cycles and ``hresetn`` for four
+``hclk`` edges.
+
+Every run then reads ``ID``, ``CTRL``, ``STATUS`` and ``VALUE_COUNT``, loads
+all 768 table entries from ``tests/cases/table.hex`` over AHB-Lite (about
+15 us of simulated time), sets ``CTRL.input_enable`` and starts its traffic.
+The AHB-Lite master is pipelined, with ``ahb_ready`` tied to
+``ahb_readyout`` as for a single slave.
+
+2. Runs
+=======
+
+The following table lists the runs, each selected by ``+test=NAME``. The
+last column gives the review findings of Marshal-CVT design review that each
+run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - Run
+     - Stimulus
+     - Checks beyond section 3
+     - Findings
+   * - ``workload``
+     - 642 full beats of four random 64-bit patterns as ``F64``, in rows of
+       one to three beats. ``col_valid`` and ``str_ready`` stay high.
+     - ``FIGURE values_per_kcycle``, the records delivered per 1,000 cycles
+       from the 400th record to the acceptance of the last beat. Counters
+       and ``STATUS``.
+     - R3, R10
+   * - ``mixed``
+     - 111 rows of 1 to 12 columns in beats of every type code 0 to 7, with
+       15% nulls, parse text with syntax errors, special words and fallback
+       cases, and rescale with *d* from -20 to 20. The input has 10% gaps and
+       ``str_ready`` is high in 70% of cycles.
+     - Counters. ``error_seen`` is set, cleared by a write of one and read
+       back.
+     - S3
+   * - ``table``
+     - 32 entries used by ``F64`` printing, parsing and rescale are
+       rewritten with inverted data and then with the right data. 45 rows of
+       values that read them follow.
+     - ``ID`` and ``VALUE_COUNT`` ignore writes. ``TBL_INDEX`` reads back and
+       counts up, and ``TBL_WORD`` reads 0. Unlisted or unaligned addresses
+       and byte or halfword sizes give ERROR and change nothing.
+     - R4
+   * - ``saturate``
+     - 120 rows of 1 to 8 columns (row *n* has 1 + *n* mod 8), mostly
+       ``F64`` with ``PARSE``, ``I64``, ``F32`` and ``RESCALE`` beats.
+       ``col_valid`` and ``str_ready`` stay high.
+     - Every value of every row once and in order. Counters.
+     - R1
+   * - ``latency``
+     - 29 rows, each offered once the one before has left and 40 idle cycles
+       have passed. Nulls of 1 to 8 columns, short values of every type, long
+       strings and random short rows.
+     - Each row within the bound of section 4.1, and ``FIGURE
+       latency_max_cycles``.
+     - R5
+   * - ``core_reset``
+     - Four segments. ``core_rst_n`` is asserted for 120 cycles after 60
+       beats, for 2 cycles after 25 beats with ``str_ready`` at 50%, and for
+       5 cycles after 7 beats. Resets of 2, 5 and 8 cycles follow at six
+       points of a write of table entry 355, and at seven points of a
+       ``STATUS`` read. The last segment starts in the first cycle after a
+       3-cycle reset.
+     - ``STATUS``, ``VALUE_COUNT`` and a ``TBL_WORD3`` write of inverted data
+       give ERROR inside the long reset. The last segment, which reads entry
+       355 for 120 printed values and 8 chosen parse texts, is delivered
+       whole. Counters restart from zero.
+     - R7, R8
+   * - ``hclk_reset``
+     - 90 rows with 360 values that read entry 355. ``hresetn`` is asserted
+       for two edges in full traffic, with a write and reads in the first
+       cycle after it, then for 1 to 3 edges at 0 to 5 edges into the data
+       phase of six ``TBL_WORD3`` writes, for one edge inside a ``STATUS``
+       read, and between ``TBL_WORD1`` and ``TBL_WORD2``.
+     - ``CTRL`` reads 0 and ``col_ready`` falls within 8 cycles (section
+       4.2). Values in flight are all delivered. Counters read right in the
+       first cycle after a reset that cut a core-domain read. Entry 355 stays
+       whole.
+     - R6, S2
+   * - ``extremes``
+     - Largest and smallest normal and subnormal ``F64`` and ``F32``, both
+       zeros, infinities, NaN with payload and sign, the ends of ``I64``,
+       values with short decimal forms and their neighbours (integers,
+       powers of two and ten, *k* times 10 to the *j*), doubles above 2^54
+       whose *mv*, *mv* - 2 or *mv* + 2 is a multiple of 5 to the power *q* (Ryu's
+       trailing-zero cases), parse texts of 19 digits at *q* = -342 and 289
+       to 290, range limits, halfway cases and ``1.00000000000000011103``,
+       rescale at *d* = 18 and -18 with the ``I64`` extremes and ties, at the
+       edge of the 64-bit range for every *d* from 1 to 18, with overflows
+       that a single bit of the high product word shows, and with *d* of 19,
+       -19, -32 and 31. Null values carry syntax errors, a scale out of range
+       and a reserved type. Every binary beat is sent four times with its slots
+       rotated and every text four times in a row, so that each operand
+       passes through every lane.
+     - Every record.
+     - R2, R12, S1
+   * - ``window``
+     - 244 beats of ``F64``, ``I64`` and ``F32`` with 20% nulls.
+       ``str_ready`` is low for 600 cycles, high in 30% of cycles for 300,
+       low for 200, then high.
+     - At least 100 values are taken during the first stall, and the values
+       in flight never exceed the bound of section 4.3.
+     - S3, S4
+
+3. Checks in every run
+======================
+
+3.1 Output stream
+-----------------
+
+The following checks are made on every beat that transfers on the string
+output. A run fails on the first wrong byte of a row, reports the value and
+its column beat, and goes on from the next row.
+
+==========================================  ==================================================
+Check                                       Rule
+==========================================  ==================================================
+bytes                                       every byte equals the model's row, in order
+``str_count``                               1 to 64, and every byte above it is zero
+``str_last``                                exactly on the beat that holds a row's last byte
+rows                                        a beat never holds bytes of two rows
+hold                                        while ``str_ready`` is low, ``str_valid``,
+                                            ``str_data``, ``str_count`` and ``str_last`` stay
+                                            unchanged
+completeness                                every row of the segment arrives, and nothing after
+counters                                    ``VALUE_COUNT``, ``ERROR_COUNT`` and
+                                            ``FALLBACK_COUNT`` equal the model's counts
+==========================================  ==================================================
+
+3.2 Ports and bus
+-----------------
+
+The following checks hold in every run as well.
+
+==========================================  ==================================================
+Check                                       Rule
+==========================================  ==================================================
+core reset                                  ``col_ready`` low from the fourth ``core_clk`` edge
+                                            after ``core_rst_n`` falls, and ``str_valid`` from
+                                            the fifth, to the third edge after it rises
+first beat after a core reset               a beat offered after ``core_rst_n`` rises is never
+                                            taken while the synchronized reset is still asserted
+input enable                                ``col_ready`` low from 8 cycles after ``CTRL``
+                                            clears (section 4.2) until ``CTRL`` is set again
+AHB-Lite responses                          OKAY or ERROR as the register map gives, ERROR in
+                                            two cycles with ``ahb_readyout`` low in the first,
+                                            and read data as expected
+AHB-Lite idle                               ``ahb_readyout`` high and ``ahb_resp`` low with no
+                                            transfer in its data phase, and high from the second
+                                            edge of ``hresetn``
+==========================================  ==================================================
+
+3.3 Watchdogs
+-------------
+
+A run stops with a failure when no output arrives for 4,000 cycles while
+values are in flight and ``str_ready`` is high, when an AHB-Lite transfer
+waits 4,000 ``hclk`` cycles, or when simulated time passes 80 us
+(``+limit_ns=`` changes it). The last line of every run is ``BENCH PASS`` or
+``BENCH FAIL``, after ``FIGURE cycles N``.
+
+4. Bounds
+=========
+
+4.1 Row latency
+---------------
+
+The bound is that of Marshal-CVT interface, section 11: 128 cycles from the
+column handshake of a row's last value to the handshake of the row's last
+output beat, with nothing ahead of the row, and 128 more for each earlier
+beat of the row. ``+latency_bound=N`` replaces the first term.
+
+The bench first used 43 cycles, the sum of the largest cycle count of each
+unit in the plan, before the interface stated a bound. The design exceeded
+it on every row that held a binary print, because a printed value spends
+four cycles in the removal loop for each digit removed (section 7). The
+longest row seen was 115 cycles (a binary64 1.0, whose 18 removed digits
+are the most). The packer's own bound of 9 cycles is checked at its pins by
+the packer bench, which runs in the packer's sign-off as a second bench.
+
+4.2 Input disable after an ``hclk`` reset
+-----------------------------------------
+
+``hresetn`` clears ``CTRL`` at the first ``hclk`` edge at which it is low.
+The first synchronizer stage can miss the change once, so the synchronized
+``input_enable`` falls within three ``core_clk`` cycles, and Marshal-CVT
+interface, section 9, gives four more for ``col_ready``. The testbench
+allows 8 cycles.
+
+4.3 Values in flight
+--------------------
+
+Values taken at ``col_`` and not yet delivered at ``str_`` can number 128
+tags, a beat in the beat register and one in the skid register, and up to
+64 one-byte tokens held in the output window, which have left the reorder
+window but not the port. The testbench allows 200.
+
+5. Case files
+=============
+
+``tclsh tests/gen_cases.tcl`` writes ``tests/cases/table.hex`` and one file
+``tests/cases/run_NAME.hex`` for each run, from fixed seeds, in under a
+second. A case file holds 288-bit words, one a line as 72 hex digits. The
+following table gives the layout.
+
+=================  =====================================================================
+Words              Content
+=================  =====================================================================
+0                  [31:0] 0x4D435654, [63:32] segments, [95:64] first beat word, [127:96]
+                   first row word, [159:128] first byte word, [191:160] first parameter word
+1 to S             one segment each: [31:0] first beat, [63:32] beats, [95:64] first row,
+                   [127:96] rows, [159:128] first byte, [191:160] bytes
+beats              [255:0] ``col_data``, [259:256] ``col_null``, [262:260] ``col_type``,
+                   [264:263] ``col_count``, [270:265] ``col_scale``, [271] ``col_end``
+row lengths        nine 32-bit row lengths in bytes to a word
+expected bytes     36 bytes to a word, the first in the lowest bits
+parameters         nine 32-bit values to a word, the run's table entries
+=================  =====================================================================
+
+A segment is a stretch of traffic that starts after a reset. Only the
+``core_reset`` run has more than one. Output before a core reset is checked
+as a prefix of its segment, and output after it against the next segment.
+
+The case files are regenerated whenever the model changes, and committed with
+the generator. The testbench is built and run from the project's root:
+
+::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module marshal_tb \
+        rtl/*/*.v tb/macros/*.v tb/marshal_tb.sv
+    obj_dir/Vmarshal_tb +test=workload +period_ns=0.943
+
+6. Readings of the interface
+============================
+
+The following table gives the testbench's reading wherever Marshal-CVT
+interface leaves a choice.
+
+=============================================  ==============================================================
+Case                                           Reading
+=============================================  ==============================================================
+``VALUE_COUNT``                                every record counts, null and error tokens included, as in the
+                                               reference model
+``col_ready`` during a core reset              low once the synchronized reset has acted, that is from the
+                                               fourth edge, up to the third edge after ``core_rst_n`` rises
+``str_valid`` during a core reset              as ``col_ready``, but from the fifth edge, because the packer
+                                               registers its ``core_rst_n`` at its pin
+``TBL_INDEX`` after an ERROR on ``TBL_WORD3``  not read, since every table write starts by writing ``TBL_INDEX``
+a ``TBL_WORD3`` write cut by a short reset     either response, and the entry must afterwards print right
+``STATUS.idle`` after a run                    1 once the last row has left
+smallest binary64 subnormal                    ``5E-324``, the model's reading, where an example of section
+                                               4.1 shows ``4.9E-324``
+=============================================  ==============================================================
+
+7. Results
+==========
+
+7.1 Against the RTL
+-------------------
+
+The runs were made with the sign-off command's build options (``-O1``,
+unique X initial values) on the RTL as this plan was last updated. The
+following table gives the outcome. The nine runs take about 8 s together, most
+of it the table load of each run. The outcome is the same with
+``+verilator+seed+1`` to ``+5``.
+
+================  ========  ================================================================
+Run               Result    Figures and notes
+================  ========  ================================================================
+``workload``      pass      ``values_per_kcycle`` 798 (at least 600 required)
+``mixed``         pass      685 values in 111 rows
+``table``         pass      108 values through 32 rewritten entries
+``saturate``      pass      540 values in 120 rows of 1 to 8 columns
+``latency``       fail      rows of binary prints exceed the bound, see below
+``core_reset``    pass      all three cuts inside ``TBL_WORD3`` answered ERROR
+``hclk_reset``    pass      all six ``TBL_WORD3`` writes cut by ``hresetn``
+``extremes``      pass      3,612 values in 1,010 rows
+``window``        pass      at most 135 values in flight
+================  ========  ================================================================
+
+The ``latency`` run fails because every row that holds a binary print
+exceeds the bound of 43 cycles. Rows of nulls take 20 to 21 cycles and
+``I64`` rows 26 to 28, within the bound. A row of random-pattern ``F64``
+values takes 53 to 56 cycles, the row ``1E0``, ``2E0`` takes 115, ``F32``
+``1E0`` takes 79 and ``PARSE`` ``1`` takes 51. A probe on the lane ports
+shows where the time goes: the distributor takes 2 cycles and the packer 6 to
+7, as planned, while a lane holds a null for 12 cycles, an ``I64`` for 18 to
+20, a random ``F64`` for about 45, ``1E0`` for 107, text for 40 and a rescale
+for 25. The architecture's unit counts add up to at most 24 for a binary
+value. Its removal count of 3 to 11 cycles also covers only a few
+divide-by-ten steps, while ``1E0`` needs 16 of them. The lane's depth, or the
+counts in the architecture, must be settled, and the bound then given in the
+specification.
+
+An earlier RTL also failed this run with ``+verilator+seed+1`` and ``+2``.
+The rescale of 10 by 10^1, the first product that lane 2 formed after reset,
+gave 0x20AE4 instead of 100, because a register of the product path was read
+before it was first loaded. The current RTL gives 100 with every seed tried.
+
+The sign-off command's coverage and mutant checks were run on the eight
+passing runs. They reach 99.8% of the RTL's lines and 99.9% of its branches,
+and catch 27 of the 30 mutants drawn over all modules and 18 of the 20 drawn
+in control logic. The survivors are a term of the residue adder of
+``lane_mod10``, a bit of the lower bound operand of ``lane_bounds`` and the
+window mask of ``lane_finish``, each in one lane, and a lost reset of
+``res_fallback`` and the null test of the text scanner. No run has shown an
+output that any of them changes.
+
+The sign-off command's gate simulation was run on the synthesized netlists
+of the three levels for the ``workload``, ``core_reset`` and ``hclk_reset``
+runs. All three pass from three random starts and from all ones.
+
+7.2 Against injected faults
+---------------------------
+
+Before the RTL existed, the testbench was developed against a behavioural
+model of ``marshal_top`` that replays the expected records with a lane and
+packer timing of its own, and implements the register map and the bridge's
+reset rules. One fault at a time was then switched into it. The model was a
+development aid and is not kept. The following table gives each fault and the
+runs that failed. Every other run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Fault
+     - Failing runs
+     - First report
+   * - one byte of the 78th record dropped
+     - all but ``latency`` and ``core_reset``, which deliver fewer records
+       before their cut
+     - wrong byte in the record of value 77, with its beat and slot
+   * - one bit of the 78th record inverted
+     - all but ``core_reset``
+     - as above
+   * - table writes ORed into the old entry
+     - ``table``
+     - wrong digit in the first printed value
+   * - a row held back until the window fills or 30 cycles pass
+     - ``latency``
+     - row 0 left 46 cycles after its last value, bound 43
+   * - ``TBL_WORD3`` answers OKAY and writes when cut by a core reset
+     - ``core_reset``
+     - wrong digits through entry 355 in the last segment
+   * - ``col_ready`` ignores ``CTRL.input_enable``
+     - all
+     - ``col_ready`` high 12 cycles after ``input_enable`` fell
+   * - output beat changes while ``str_ready`` is low
+     - ``mixed``, ``window``
+     - the output beat changed before it was taken
+   * - beats fill across row ends
+     - all but ``latency``
+     - row 0 ends without ``str_last``
+   * - ``col_ready`` high during the core reset
+     - all
+     - ``col_ready`` high 13 cycles after ``core_rst_n`` fell
+   * - ``STATUS.idle`` never set
+     - all
+     - read of 0x100 returned 0, expected 1
+   * - ``col_ready`` not gated by the synchronized reset
+     - ``core_reset``
+     - the beat offered after the reset was taken while the reset was still
+       asserted
+   * - lanes take 9 cycles a value instead of 6
+     - none
+     - ``FIGURE values_per_kcycle`` falls from 666 to 444, which the
+       sign-off goal of at least 600 catches
+
+8. Limits
+=========
+
+The following are not checked, or only in part:
+
+- The table is seen only through conversions. A lost or zeroed word 0 of an
+  entry moves a result about once in 2^39 values and goes unseen. Words 1 to
+  3 of entry 355, which the reset runs rewrite, are covered by parse texts
+  chosen so that each of them changes a result, and the other entries by
+  printing, which shows mainly words 2 and 3.
+- A ``TBL_WORD3`` write cut by a short core reset may answer OKAY or ERROR.
+  Only the outcome is checked, that the entry is afterwards whole.
+- The row latency bound rests on the architecture's cycle counts, since
+  Marshal-CVT interface gives none.
+- ``STATUS.idle`` is read only with no traffic, and counter wrap at 2^32 is
+  not reached.
+- ``error_seen`` set and cleared in the same cycle, and a table write meeting
+  a conversion read in one SRAM, are not aimed at.
+- Scan ports are held low and ``shift`` mode is not simulated. The runs are
+  two-state.
