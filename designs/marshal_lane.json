@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/clock_gate.v",
     "rtl/lane/lane_accumulator.v",
+    "rtl/lane/lane_adder_tree.v",
     "rtl/lane/lane_binary_round.v",
     "rtl/lane/lane_bounds.v",
     "rtl/lane/lane_core.v",
@@ -43,6 +44,8 @@
   "bench": {
     "top": "marshal_tb",
     "files": [
+      "rtl/common/reset_synchronizer.v",
+      "rtl/common/synchronizer.v",
       "rtl/packer/marshal_packer.v",
       "rtl/packer/packer_assembly.v",
       "rtl/packer/packer_beat_fifo.v",

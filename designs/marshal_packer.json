@@ -29,7 +29,10 @@
   "bench": {
     "top": "marshal_tb",
     "files": [
+      "rtl/common/reset_synchronizer.v",
+      "rtl/common/synchronizer.v",
       "rtl/lane/lane_accumulator.v",
+      "rtl/lane/lane_adder_tree.v",
       "rtl/lane/lane_binary_round.v",
       "rtl/lane/lane_bounds.v",
       "rtl/lane/lane_core.v",
