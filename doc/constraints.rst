@@ -228,7 +228,6 @@ max delay 943 ps, ``hclk`` to ``core_clk``   top    both   every crossing is a s
                                                            synchronized handshake qualifies it two cycles later
 max delay 943 ps, ``core_clk`` to ``hclk``   top    both   as above
 no hold check between the clocks             top    both   the clocks have no phase relation
-max delay 1,943 ps, ``hresetn`` to core      top    both   the fabric's 1,000 ps come before the crossing bound
 max delay 10,000 ps from ``scan_en``         all    flow   one shift period separates a change of ``scan_en`` from
                                                            the next capture (section 5)
 ===========================================  =====  =====  =============================================================

@@ -16,13 +16,13 @@ gds   = "build/marshal_top/6_final.gds"
 name = "marshal_lane"
 lef  = "build/marshal_lane/abstract/marshal_lane.lef"
 gds  = "build/marshal_lane/6_final.gds"
-lib  = { slow = "build/marshal_lane/abstract/marshal_lane_slow.lib", fast = "build/marshal_lane/abstract/marshal_lane_fast.lib" }
+lib  = { slow = "build/marshal_lane/abstract/marshal_lane_slow.lib", typical = "build/marshal_lane/abstract/marshal_lane_typical.lib", fast = "build/marshal_lane/abstract/marshal_lane_fast.lib" }
 
 [[macro]]
 name = "marshal_packer"
 lef  = "build/marshal_packer/abstract/marshal_packer.lef"
 gds  = "build/marshal_packer/6_final.gds"
-lib  = { slow = "build/marshal_packer/abstract/marshal_packer_slow.lib", fast = "build/marshal_packer/abstract/marshal_packer_fast.lib" }
+lib  = { slow = "build/marshal_packer/abstract/marshal_packer_slow.lib", typical = "build/marshal_packer/abstract/marshal_packer_typical.lib", fast = "build/marshal_packer/abstract/marshal_packer_fast.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

@@ -69,6 +69,3 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks hclk]     -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# The core domain's copy of hresetn goes from the port to a synchronizer.
-# The fabric's 1,000 ps come before the same one-period bound.
-set_max_delay -ignore_clock_latency [expr {1000 + $crossing_bound}] -from [get_ports hresetn] -to [get_clocks core_clk]

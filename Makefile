@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile : Marshal-CVT implementation flow
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD       := build
+LEVELS      := marshal_lane marshal_packer marshal_top
+THREADS     ?= 8
+GPL_TIMING_DRIVEN ?= 1
+
+# Another copy of the constraints or the stage scripts, for a trial run
+SDC_DIR     ?= constraints
+FLOW_DIR    ?= flow
+
+.SECONDEXPANSION:
+.SECONDARY:
+
+include flow/common/platform.mk
+include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS    := yosys -q -c
+TIMED    := /usr/bin/time -f "stage time %e s, peak memory %M kB"
+
+# Tool environment of one level
+# SCAN_ENABLE_FREE leaves scan_en free in the functional SDC, with a
+# 10 ns bound, so that the flow buffers its fanout and repairs shift hold.
+level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+            SDC_FILE=$(SDC_DIR)/$(1).func.sdc \
+            MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+            PARTITIONS="$($(1)_PARTITIONS)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
+            PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS="$($(1)_SCAN_CHAINS)" \
+            SCAN_SYNC_FIRST="*stage1_reg" PORT_BUFFER=BUFx2_ASAP7_75t_$(VT_FIRST) \
+            SPARE_VT=$(VT_FIRST) SPARE_CLOCK=core_clk \
+            SPARE_ANCHOR="$($(1)_SPARE_ANCHOR)" GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
+            BUILD=$(BUILD)
+
+run_stage = mkdir -p $(BUILD)/$(1)/logs && \
+            $(call level_env,$(1)) $(4) $(TIMED) $(OPENROAD) $(FLOW_DIR)/common/$(2).tcl \
+            2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+
+.PHONY: place-all ci-place $(foreach level,$(LEVELS), \
+        synth-$(level) floorplan-$(level) gplace-$(level) place-$(level) abstract-$(level) \
+        image-$(level))
+
+place-all: place-marshal_lane place-marshal_packer place-marshal_top
+
+# ----------------------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------------------
+
+$(addprefix synth-,$(LEVELS)):     synth-%:     $(BUILD)/%/1_synth.v
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_floorplan.odb
+$(addprefix gplace-,$(LEVELS)):    gplace-%:    $(BUILD)/%/3_1_gplace.odb
+$(addprefix place-,$(LEVELS)):     place-%:     $(BUILD)/%/3_3_place.odb
+$(addprefix image-,$(LEVELS)):     image-%:     runs/%_place.png
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/1_synth.v: $$($$*_VERILOG) $$($$*_BLACKBOXES) flow/synth/synth.tcl flow/lib/clock_gate.v
+	mkdir -p $(@D)/logs
+	LEVEL=$* LEVEL_DIR=$(@D) VERILOG_FILES="$($*_VERILOG)" \
+	SYNTH_KEEP_MODULES="$($*_KEEP)" SYNTH_BLACKBOX_FILES="$($*_BLACKBOXES)" \
+	SYNTH_LIB_FILES="$(SLOW_LIB_FILES) $($*_MACRO_LIBS)" CLOCK_PERIOD_PS=943 \
+	$(TIMED) $(YOSYS) flow/synth/synth.tcl -l $(@D)/logs/1_synth.log \
+	2>&1 | tail -n 1 | tee -a $(@D)/logs/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan, placement and abstract
+# ----------------------------------------------------------------------------
+
+SETUP_TCL := flow/common/setup.tcl flow/common/procs.tcl
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(SDC_DIR)/%.func.sdc $(SETUP_TCL) \
+                            flow/common/floorplan.tcl flow/common/pdn.tcl flow/scan/swap.tcl \
+                            $$(wildcard flow/$$*/*.tcl) $$($$*_MACRO_LEFS)
+	$(call run_stage,$*,floorplan,2_floorplan)
+
+$(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_floorplan.odb flow/common/global_place.tcl \
+                           flow/spares/spares.tcl flow/scan/stitch.tcl
+	$(call run_stage,$*,global_place,3_1_gplace)
+
+$(BUILD)/%/3_2_repair.odb: $(BUILD)/%/3_1_gplace.odb flow/common/repair.tcl
+	$(call run_stage,$*,repair,3_2_repair)
+
+$(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_2_repair.odb flow/common/detail_place.tcl
+	$(call run_stage,$*,detail_place,3_3_place)
+
+# Each corner's timing view comes from a session of its own, since with
+# several corners loaded every view gets the slow clock-to-output.
+define abstract_rules
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/3_3_place.odb flow/common/abstract.tcl
+	$$(call run_stage,$(1),abstract,4_abstract_slow,CORNER=slow TIMING_MODEL_VIEW=1)
+	$$(call run_stage,$(1),abstract,4_abstract_typical,CORNER=typical TIMING_MODEL_VIEW=1)
+	$$(call run_stage,$(1),abstract,4_abstract_fast,CORNER=fast TIMING_MODEL_VIEW=1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
+
+# Placement pictures for the run records
+runs/%_place.png: $(BUILD)/%/3_3_place.odb flow/common/image.tcl
+	LEVEL_DIR=$(BUILD)/$* IMAGE_STAGE=3_3_place IMAGE_FILE=$(BUILD)/$*/3_3_place.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/image.tcl
+	convert $(BUILD)/$*/3_3_place.png -resize 500x500 -colors 32 PNG8:$@
+
+# ----------------------------------------------------------------------------
+# Continuous integration: the lane through global placement
+# ----------------------------------------------------------------------------
+
+# The run has its own build folder and places without timing, so it keeps
+# to about 12 minutes and leaves the flow's databases alone.
+ci-place:
+	$(MAKE) gplace-marshal_lane BUILD=$(BUILD)/ci GPL_TIMING_DRIVEN=0
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+# Everything continuous integration runs, with a closing count of checks
+.PHONY: ci
+ci:
+	tests/ci.sh
+
+# Project checks of the placed levels
+include flow/checks/checks.mk

@@ -1,0 +1,416 @@
+.. ---------------------------------------------------------------------------
+.. implementation.rst : flow, floorplans and checks of the three levels
+.. ---------------------------------------------------------------------------
+
+==============================
+Marshal-CVT implementation
+==============================
+
+1. Flow
+=======
+
+Each level (``marshal_lane``, ``marshal_packer`` and ``marshal_top``) is
+built by make from its RTL to a placed database in ASAP7. Yosys synthesizes
+the level, and OpenROAD runs the floorplan and placement stages, each in a
+session of its own that reads the previous stage's database and the level's
+functional SDC. The top is placed on the placed partitions' abstracts. Clock
+tree synthesis, routing and the GDS are later stages of the same pattern and
+are not written yet.
+
+The following table lists the make targets. Every stage writes its database
+under ``build/LEVEL/``, so a run restarts from the stage whose inputs
+changed.
+
+=====================  ====================  ================================================
+Target                 Result                Work
+=====================  ====================  ================================================
+``synth-LEVEL``        ``1_synth.v``         Yosys synthesis to ASAP7 cells
+``floorplan-LEVEL``    ``2_floorplan.odb``   scan flop swap, outline, macros, pins, taps,
+                                             power grid, tie cells
+``gplace-LEVEL``       ``3_1_gplace.odb``    port buffers, timing-driven global placement,
+                                             spares, scan stitching
+(no target)            ``3_2_repair.odb``    slew, capacitance and setup repair
+``place-LEVEL``        ``3_3_place.odb``     detailed placement, setup repair, checks and
+                                             reports
+``abstract-LEVEL``     ``abstract/``         LEF and one Liberty view per corner
+``image-LEVEL``        placement picture     a small picture under ``runs/``
+``place-all``          all three levels      the partitions, their abstracts, then the top
+``ci-place``           lane ``3_1_gplace``   the lane through global placement and its checks
+=====================  ====================  ================================================
+
+Every OpenROAD session runs on ``THREADS`` threads (8 unless set), so a run
+repeats exactly. Two runs side by side use 4 each. ``SDC_DIR`` and
+``FLOW_DIR`` point a run at another copy of the constraints or of the
+scripts, which is how the checks of section 10 were tried on broken copies.
+Each stage also writes a metrics line and its worst paths under
+``build/LEVEL/reports/``.
+
+2. Synthesis
+============
+
+Synthesis follows the ASAP7 practice for designs of 20,000 cells and more.
+Adders are mapped to Kogge-Stone prefix trees, the stock full-adder map is
+not used, and ABC runs once, after flop mapping, with its delay script and a
+target of 943 ps. The libraries are LVT, RVT and SLVT at the slow corner, in
+that order, so flops, tie cells and buffers come from LVT and ABC takes SLVT
+only where it needs the speed. ``DFFHQx4`` is kept out of the netlist,
+because it has no scan twin, so every flop maps to ``DFFHQNx1`` and is
+replaced by ``SDFHx1`` in the floorplan stage. Registers are named after the
+signal they drive.
+
+The clock gate wrapper is replaced by a netlist that instantiates
+``ICGx1_ASAP7_75t_R`` (pins ``CLK``, ``ENA``, ``SE`` and ``GCLK``), with the
+wrapper's test enable on ``SE``. The module ``round_increment`` keeps its
+hierarchy in the lane, since the respin rewires it. At the top, the
+partitions are read for their ports only and stay black boxes.
+
+The following table gives the cell counts of the first synthesis of each
+level at a ``SLICE_WIDTH`` of 32, with the plan's estimates. Cell areas
+exclude the SRAMs.
+
+==================  =========  ========  ==========  ============  ============
+Level               Estimate   Cells     Flops       Clock gates   Cell area
+==================  =========  ========  ==========  ============  ============
+``marshal_lane``    26,000     54,835    5,618       25            6,721 um2
+``marshal_packer``  19,000     28,565    6,124       104           4,020 um2
+``marshal_top``     9,000      5,579     1,371       13            786 um2
+==================  =========  ========  ==========  ============  ============
+
+The lane comes in at about twice its estimate, so ``SLICE_WIDTH`` stays at
+32 and the planned size is corrected, as the plan's sizing rule requires.
+
+3. Floorplans
+=============
+
+3.1 Sizing
+----------
+
+A partition's core is sized from its netlist at the floorplan stage, after
+the scan swap. The area is the standard cell area grown by 12% for the clock
+tree and repair, plus 2.2% for spares, plus taps and end caps (two a row and
+one every 25 um of row, 0.108 um wide), plus the SRAMs, over the target
+utilization. The width and height then follow from the aspect ratio and are
+rounded up to 2.16 um, the common multiple of the site width (0.054 um), the
+row height (0.27 um) and the M4 and M5 pitches (0.048 um). A margin of
+2.16 um separates the core from the die edge, where the pins stand.
+
+The core origin and height are therefore multiples of the M4 pitch, so an
+SRAM that is flush with the top edge of the core has its M4 pins on tracks,
+just as one flush with the bottom edge. Utilization counts standard cells,
+taps, spares and macros over the core area.
+
+3.2 Lane
+--------
+
+The lane's core is 1:2 (width to height) at 52% utilization. Two table SRAMs
+are stacked against the west edge, mirrored so that their pins face east,
+one flush with the bottom and one with the top of the core. The third
+stands against the east edge at mid-height with its pins facing west. Rows
+within 2 um of an SRAM are cut, so the logic fills the central column
+between them. The lane needs 168 um of core height for the stacked SRAMs
+plus a gap for rows between them, and its sized core is taller than that.
+
+3.3 Packer
+----------
+
+The packer's core is 3:1 at 48% utilization. The two reorder SRAMs stand in
+the north-west and north-east corners, flush with the north edge and the
+side edges, with their pins facing the centre (the west one mirrored).
+
+3.4 Partition pins
+------------------
+
+The pin sides of the partitions follow the top's data flow. The following
+table gives them.
+
+==================  ==============================================  ==============================================
+Level               North edge                                      South edge
+==================  ==============================================  ==============================================
+``marshal_lane``    ``tbl_``, ``scan_en`` and ``scan_in`` over the  ``res_``, ``res_hold`` and ``scan_out`` over
+                    west half of the central column, next to the    the central column
+                    stacked SRAMs; ``core_clk``, ``core_rst_n``
+                    and ``in_`` over the east half
+``marshal_packer``  ``core_clk``, ``core_rst_n``, ``scan_en``,      ``scan_out``, ``str_data[255:0]``,
+                    ``scan_in``, ``res_``, ``res_hold`` and         ``str_valid``, ``str_ready``, ``str_last``,
+                    ``head_tag`` between the SRAMs                  ``str_count``, ``str_data[511:256]`` along the
+                                                                    whole edge
+==================  ==============================================  ==============================================
+
+Pins are spread evenly over their span in bus order, each on an M5 track,
+at least 0.096 um apart. The packer's string handshake and count stand in
+the middle of its south edge, between the halves of the data, where its
+output stage is.
+
+3.5 Top
+-------
+
+The top's width is a west strip of 24.84 um, for the scan and AHB-Lite
+port buffers and the wires from the west pins, four lanes and three
+channels of 12 um. Its height follows from 3:2. The packer stands 4.32 um
+above the core edge, leaving room for the string port buffers, and is
+centred under the row of lanes. The lanes stand 12 um above the packer, all
+in the same orientation and in name order from west to east. The
+distributor strip is what is left above the lanes, at least 15.12 um (the
+core grows taller than 3:2 if it would be less). The AHB-Lite slave, the
+bridge and the register block sit in the south-west corner, between the
+west strip and the packer. Partition origins are on the 0.048 um grid, so
+their M4 and M5 pins fall on the top's tracks.
+
+The ``col_`` pins, the clock and the reset are spread along the north edge
+over the row of lanes. The ``str_`` pins are spread under the packer. On the
+west edge the AHB-Lite, ``hclk`` and ``hresetn`` pins face the south-west
+corner, and the scan pins stand above them.
+
+Two inclusive regions hold the top's own logic in place. The distributor's
+registers are kept to the strip above the lanes, and the registers of the
+AHB-Lite slave, the bridge, the register block and the reset logic to the
+south-west corner. Only registers keep their module's name once the netlist
+is flattened, so the regions name registers, and the gates between them
+follow their registers. Other cells may enter both regions.
+
+3.6 Outlines
+------------
+
+The following table gives the outlines of the placed levels.
+
+==================  ==================  ==================  ==========================
+Level               Core (um)           Die (um)            Utilization after placement
+==================  ==================  ==================  ==========================
+``marshal_lane``    112.32 x 222.48     116.64 x 226.80     48.6%
+``marshal_packer``  231.12 x 77.76      235.44 x 82.08      45.1%
+``marshal_top``     529.20 x 354.24     533.52 x 358.56     67.5% (partitions as macros)
+==================  ==================  ==================  ==========================
+
+The plan's first estimates were 89 x 179 um for the lane and 195 x 65 um for
+the packer. Both partitions are larger because their netlists are, and the
+top grows with them to about 530 x 355 um from 420 x 280 um.
+
+4. Power grid
+=============
+
+A partition's grid has M1 and M2 rails on every row, M5 straps of 0.12 um
+at a pitch of 5.4 um, and M6 straps of 0.288 um at a pitch of 5.4 um. The M6
+straps are the partition's power pins. The SRAMs' supply rails are on M4,
+and the core grid's M5 straps run on over the SRAMs and drop vias onto
+them. The top has the same rails and straps over its own rows, and adds M7
+straps of 0.544 um at a pitch of 10.8 um across the whole core, partitions
+included, where they drop onto the partitions' M6 pins. The M6 to M7 via
+arrays are given a cut pitch of 0.34 by 0.08 um, because pdngen's default
+arrays put V6 cuts 34 nm apart, below the rule's 45 nm. The M7 straps are
+the top's power pins.
+
+Taps are placed every 25 um of row, with an end cap at each row end. Every
+SRAM is flush with a core edge, so no row narrower than 14 um stands beside
+one.
+
+5. Routing layers
+=================
+
+Signals route on M2 to M6 in the partitions and on M2 to M7 at the top. M1
+carries no signal wire, so the metal-only respin never has to cut M1. Every
+stage sets the layers, so the later routing stages inherit them.
+
+6. Scan
+=======
+
+The floorplan stage rebuilds every ``DFFHQNx`` flop as the ``SDFHx`` flop of
+the same drive and threshold voltage, with ``D``, ``CLK`` and ``QN`` moved
+over, ``SE`` on ``scan_en`` and ``SI`` open. After global placement the
+flops are stitched by location. Each chain holds flops of one clock only.
+Chains run away from the edge that holds their ``scan_in`` pins. The flops
+of a clock are cut into bands along that edge, one band a chain in the
+order of the pins, and each band is walked in 10 um bins from the
+``scan_in`` edge, alternating direction from bin to bin. A chain runs from the
+``scan_in`` port buffer to the ``scan_out`` port buffer, ``QN`` to ``SI``,
+so it shifts inverted data. No chain ends on a synchronizer's first stage
+(a register named ``*stage1_reg``).
+
+The following table gives the chains of each level. The stitched order of
+every chain is written to ``reports/scan_chains.txt`` beside the database,
+for the shift simulation.
+
+==================  ==============  ==============  ========================================
+Level               Chains          Clock           Ports
+==================  ==============  ==============  ========================================
+``marshal_lane``    0 to 3          ``core_clk``    ``scan_in[3:0]``, ``scan_out[3:0]``
+``marshal_packer``  0 to 3          ``core_clk``    ``scan_in[3:0]``, ``scan_out[3:0]``
+``marshal_top``     20              ``core_clk``    ``scan_in[20]``, ``scan_out[20]``
+``marshal_top``     21              ``hclk``        ``scan_in[21]``, ``scan_out[21]``
+==================  ==============  ==============  ========================================
+
+Chains 0 to 19 of the top pass through to the partitions' ports in the RTL.
+
+7. Spares
+=========
+
+Spare clusters stand at the centres of equal tiles of at most 35 um over the
+core, so every point of a tile lies within half its diagonal, at most
+24.7 um, of a cluster. A tile centre that falls on a macro, or within 3 um
+of one, moves to the nearest free point beside it. Where macros crowd the
+grid, several moved sites end up beside the same free area, so a site is
+dropped when every sampled point of the free rows within 23 um of it is
+also within 23 um of a site that stays. The 2 um kept back covers the
+points between the samples (every 4 um along every fourth row).
+
+A full cluster holds two ``SDFHx1`` flops and a set of gates (two
+``NAND2x1``, two ``NOR2x1``, two ``INVx2``, ``AO21x1``, ``OA21x2``,
+``AO22x1``, ``OA22x2``, ``BUFx2`` and ``XOR2x1``), with the set repeated
+until the spares reach 2.2% of the level's cell area. Where the 25 um reach
+alone asks for more than that, as at the top with its long channels, each
+cluster holds one flop and a smaller set (``NAND2x1``, ``NOR2x1``,
+``INVx2``, ``AO21x1``, ``OA21x2`` and ``BUFx2``). All spares are LVT. Every
+gate input and flop data input is tied low through the cluster's own
+``TIELOx1``, and signals route from M2, so no M1 wire joins a spare input.
+The spare flops take the clock and ``scan_en`` and are stitched into the
+chains with the other flops. Spare gates and tie cells are marked
+do-not-touch once their supplies are connected, and the flops stay free for
+the clock tree builder.
+
+The stage then samples every fourth row every 2 um and stops if a sample
+lies more than 25 um from the nearest cluster. At the top, one further
+cluster stands at the centre of the register block's flops, so that a spare
+``core_clk`` flop is beside the status register for the respin.
+
+8. Timing in the flow
+=====================
+
+Every stage loads the slow corner (SS, 0.63 V, 100 C) and the fast corner
+(FF, 0.77 V, 25 C) of all three threshold voltages. The SRAMs have a
+typical view only, which is loaded at both corners and derated by 10% in the
+SDC. The SDC also sets the 5% derates and the port budgets by
+``at_mean_arrival``. The flow reads it with ``SCAN_ENABLE_FREE`` set, so
+``scan_en`` has an input delay and a 10 ns bound instead of a constant, and
+its fanout gets a buffer tree. Clocks are ideal through placement.
+
+Every port gets a buffer before global placement. Global placement is
+timing-driven. After it, ``repair_design`` fixes slew and capacitance with
+10% margin, and ``repair_timing`` repairs setup with 10 ps of margin up to
+70% utilization. After legalization ``repair_timing`` runs once more on the
+legal positions, and the cells it changed are legalized again. Hold is
+repaired after the clock tree, once arrivals are known.
+
+CI places the lane without timing, in a build folder of its own. The
+checks of section 10 do not depend on it, and the run then took 7.5
+minutes at 8 threads on a busy machine (synthesis 224 s, floorplan 112 s,
+global placement 115 s), against about 17 minutes with timing-driven
+placement.
+
+An abstract is written from the placed partition in one session per corner,
+with ``TIMING_MODEL_VIEW`` set, so the SDC leaves out the input drivers and
+no arc of the view carries the clock port's driver. Figures that rest on an
+SRAM's typical view or on an abstract are estimates.
+
+The clock tree stage is not written yet. It is to follow the plan's budget
+of 300 ps of insertion inside a partition, with clock wires estimated on M5
+and the SRAM clock pins hung on the register tree.
+
+9. Results
+==========
+
+The following table gives each level after detailed placement, at the slow
+corner with ideal clocks. Cell counts include spares, port buffers and
+repair buffers, but not taps. Hold is at the fast corner, before the clock
+tree. The top's figures rest on the partitions' abstracts and are
+estimates, and every figure that depends on an SRAM rests on its typical
+view.
+
+==========================  ================  ================  ================
+Figure                      Lane              Packer            Top (own cells)
+==========================  ================  ================  ================
+Cells                       60,356            32,382            7,808
+Cell area                   7,860 um2         4,948 um2         1,125 um2
+Utilization                 48.6%             45.1%             67.5%
+SLVT share                  12.9%             16.2%             5.2%
+Spare area share            2.38%             2.29%             6.99%
+Spare clusters, farthest    28, 23.3 um       17, 22.3 um       87, 23.1 um
+Setup WNS                   -34.5 ps          -42.3 ps          +7.2 ps
+Setup TNS                   -1,184 ps         -375 ps           0 ps
+Hold WNS (ideal clocks)     -7.5 ps           -4.4 ps           -1.7 ps
+Global route overflow       0                 0                 0
+==========================  ================  ================  ================
+
+Every level meets the placement target of -47 ps. The partitions' placed
+utilization is below their routed targets of 52% and 48% by the growth
+that the clock tree and hold repair are expected to add. The top's
+utilization counts the partitions as macros.
+
+The following table gives the run time and peak memory of each stage, at 8
+threads for the lane and the top and 4 for the packer, on a machine shared
+with other runs.
+
+======================  ======================  ======================  ======================
+Stage                   Lane                    Packer                  Top
+======================  ======================  ======================  ======================
+Synthesis               245 s, 0.6 GB           94 s, 0.5 GB            12 s, 0.4 GB
+Floorplan               115 s, 1.7 GB           67 s, 1.4 GB            209 s, 2.6 GB
+Global placement        670 s, 1.4 GB           342 s, 1.1 GB           130 s, 1.0 GB
+Repair                  573 s, 1.1 GB           256 s, 1.1 GB           24 s, 0.8 GB
+Detailed placement      490 s, 2.0 GB           124 s, 1.6 GB           219 s, 3.0 GB
+Abstract, per corner    18 s, 0.8 GB            16 s, 0.6 GB            (none)
+======================  ======================  ======================  ======================
+
+The worst paths are these. In the lane they run inside the digit emitter,
+from ``u_emitter.lower_valid_reg`` to the ``u_emitter.lower_bcd``
+registers, through 27 gates of the binary to decimal conversion. In the
+packer they end at output ports (``str_data``, ``head_tag``), where each
+output register also drives logic inside the packer and sits beside it
+rather than at its pin, so the 125 ps that the port budget leaves do not
+cover the wire. At the top the worst runs from ``col_type[1]`` through the
+distributor's tag reservation, with 7 ps to spare.
+
+10. Checks
+==========
+
+The flow stops on each of the following faults, whatever target runs it.
+CI runs ``make ci-place``, the lane through global placement, which passes
+every check below.
+
+=================================  ===================  =============================================
+Fault                              Stage                Check
+=================================  ===================  =============================================
+SDC object that matches nothing    every stage          any STA warning while the SDC is read
+Unconstrained endpoint             global placement,    ``check_setup`` on unconstrained endpoints,
+                                   detailed placement   unclocked registers, loops and generated clocks
+Illegal macro placement            floorplan, global    macro not fixed, outside the core, overlapping
+                                   and detailed         another, or with a signal pin off its layer's
+                                   placement            tracks
+Unconnected supply pin             floorplan, global    a supply pin of any instance not on ``VDD`` or
+                                   and detailed         ``VSS``, and ``check_power_grid`` on both nets
+                                   placement            once cells stand on rows
+=================================  ===================  =============================================
+
+Each check was seen to fail once on a broken copy of the lane, kept under
+``build/flow/broken/``. The following table gives the fault planted and the
+line that stopped the run.
+
+=====================  ===========================================  ============================================
+Copy                   Fault                                        Stop line
+=====================  ===========================================  ============================================
+``sdc_unmatched``      a false path to a pin that does not exist    ``[WARNING STA-0363] pin
+                                                                    'u_core.no_such_register/D' not found.``
+``sdc_unconstrained``  no output delay on the ``res_`` ports        ``There are 83 unconstrained endpoints.``
+``macro_offgrid``      the east SRAM 0.024 um off the M4 pitch      ``u_core.u_table.u_table2.u_macro pin
+                                                                    rd_out[0] is off the M4 tracks``
+``supply_open``        the ``VSS`` rule limited to ``u_core``       ``53923 unconnected supply pins``
+                       cells
+=====================  ===========================================  ============================================
+
+The unconstrained endpoints can only be checked after stitching, since the
+scan inputs have no driver before it.
+
+11. Limits of these runs
+========================
+
+The following were not run or are known to be incomplete.
+
+* Clocks are ideal, so hold, clock skew and insertion delay are not
+  judged yet, and the abstracts carry the partitions' ideal-clock arcs.
+* The kit's RVT fast-corner library of simple gates is a later release than
+  its slow one, and OpenSTA finds no matching arc for the RVT XOR2, XNOR2
+  and half adder cells (STA-1111). Fast-corner timing through those cells is
+  incomplete in the flow until sign-off reads its own corners.
+* Congestion was estimated by a global route of each placed database
+  outside the flow. No detailed route, DRC or IR analysis has been run.
+* The failure of ``check_placement`` on an illegal placement was not tried
+  on a broken copy.
+

@@ -1,0 +1,19 @@
+# ============================================================================
+# config.mk : lane partition settings
+# ============================================================================
+
+# Sources and views
+marshal_lane_VERILOG       = $(wildcard rtl/common/*.v) $(wildcard rtl/lane/*.v)
+marshal_lane_KEEP          = round_increment
+marshal_lane_BLACKBOXES    =
+marshal_lane_PARTITIONS    =
+marshal_lane_MACRO_LEFS    = $(LEF_DIR)/fakeram_256x128.lef
+marshal_lane_MACRO_LIBS    = $(LIB_DIR)/fakeram_256x128.lib
+
+# Signal routing from M2, so that M1 holds no signal wire
+marshal_lane_SIGNAL_LAYERS = M2-M6
+
+# Placement and scan
+marshal_lane_PLACE_DENSITY = 0.62
+marshal_lane_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
+marshal_lane_SPARE_ANCHOR  =

@@ -1,0 +1,19 @@
+# ============================================================================
+# config.mk : packer partition settings
+# ============================================================================
+
+# Sources and views
+marshal_packer_VERILOG       = $(wildcard rtl/common/*.v) $(wildcard rtl/packer/*.v)
+marshal_packer_KEEP          =
+marshal_packer_BLACKBOXES    =
+marshal_packer_PARTITIONS    =
+marshal_packer_MACRO_LEFS    = $(LEF_DIR)/fakeram7_64x256.lef
+marshal_packer_MACRO_LIBS    = $(LIB_DIR)/fakeram7_64x256.lib
+
+# Signal routing from M2, so that M1 holds no signal wire
+marshal_packer_SIGNAL_LAYERS = M2-M6
+
+# Placement and scan
+marshal_packer_PLACE_DENSITY = 0.60
+marshal_packer_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
+marshal_packer_SPARE_ANCHOR  =

@@ -1,0 +1,22 @@
+# ============================================================================
+# config.mk : top level settings
+# ============================================================================
+
+# Sources and views
+# The partitions are read for their ports only, and placed as their
+# abstracts with one Liberty view per corner.
+marshal_top_VERILOG       = $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
+marshal_top_KEEP          =
+marshal_top_BLACKBOXES    = rtl/lane/marshal_lane.v rtl/packer/marshal_packer.v
+marshal_top_PARTITIONS    = marshal_lane marshal_packer
+marshal_top_MACRO_LEFS    = $(foreach part,$(marshal_top_PARTITIONS),$(BUILD)/$(part)/abstract/$(part).lef)
+marshal_top_MACRO_LIBS    =
+
+# Signal routing from M2, so that M1 holds no signal wire
+marshal_top_SIGNAL_LAYERS = M2-M7
+
+# Placement and scan
+# The register block's flops anchor one more spare cluster.
+marshal_top_PLACE_DENSITY = 0.60
+marshal_top_SCAN_CHAINS   = 20:core_clk 21:hclk
+marshal_top_SPARE_ANCHOR  = u_registers.*

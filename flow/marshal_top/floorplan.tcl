@@ -1,0 +1,99 @@
+# ============================================================================
+# floorplan.tcl : top outline, partition placement and pin sides
+# ============================================================================
+
+# Partitions by master
+set lanes  {}
+set packer {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_insts]] {
+    switch [[$inst getMaster] getName] {
+        marshal_lane   { lappend lanes $inst }
+        marshal_packer { set packer $inst }
+    }
+}
+if {[llength $lanes] != 4 || $packer eq {}} {
+    error "The top holds [llength $lanes] lanes and [llength $packer] packers, not 4 and 1."
+}
+set lane_width    [microns [[[lindex $lanes 0] getMaster] getWidth]]
+set lane_height   [microns [[[lindex $lanes 0] getMaster] getHeight]]
+set packer_width  [microns [[$packer getMaster] getWidth]]
+set packer_height [microns [[$packer getMaster] getHeight]]
+
+# Outline
+# The width is the west strip, four lanes and three channels, and the
+# height follows from 3:2. The packer stands 4.32 um above the core edge,
+# room for the string port buffers, and the lanes 12 um above the packer.
+# What is left above the lanes is the distributor strip.
+set channel     12.0
+set west_strip  24.84
+set packer_gap  4.32
+set core_width  [snap_up [expr {$west_strip + 4 * $lane_width + 3 * $channel}] 2.16]
+set core_height [snap_up [expr {$core_width * 2.0 / 3.0}] 2.16]
+set strip_min   15.12
+set lanes_top   [expr {$packer_gap + $packer_height + $channel + $lane_height}]
+if {$core_height - $lanes_top < $strip_min} {
+    utl::warn FLW 120 "The distributor strip is below [format %.2f $strip_min] um at 3:2; the core grows taller."
+    set core_height [snap_up [expr {$lanes_top + $strip_min}] 2.16]
+}
+make_outline $core_width $core_height 2.16
+apply_settings
+lassign [core_box] core_llx core_lly core_urx core_ury
+
+# Partitions
+# Lanes stand in a row in name order, all in the same orientation, and
+# the packer is centred under the row. Origins snap to 0.048 um, so that
+# the partitions' M4 and M5 pins fall on the top's tracks.
+set lanes_x   [expr {$core_llx + $west_strip}]
+set lanes_y   [expr {$core_lly + $packer_gap + $packer_height + $channel}]
+set row_width [expr {4 * $lane_width + 3 * $channel}]
+set index 0
+foreach lane $lanes {
+    place_block $lane [expr {$lanes_x + $index * ($lane_width + $channel)}] $lanes_y R0 0.048
+    incr index
+}
+place_block $packer [expr {$lanes_x + ($row_width - $packer_width) / 2}] \
+    [expr {$core_lly + $packer_gap}] R0 0.048
+
+# Fences
+# The distributor keeps to the strip above the lanes, and the AHB-Lite
+# slave, the bridge, the register block and the reset logic to the
+# south-west corner between the west strip and the packer. Other cells may
+# enter both areas.
+proc fence {name patterns box} {
+    set block  [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box llx lly urx ury
+    odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $region addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    utl::info FLW 121 "Fence $name holds $count cells."
+}
+
+set packer_box [$packer getBBox]
+set lanes_top  [expr {$lanes_y + $lane_height}]
+fence distributor {u_distributor.*} [list $core_llx [expr {$lanes_top + 1.0}] $core_urx $core_ury]
+fence control {u_ahb_slave.* u_bridge_core.* u_registers.* u_reset.*} \
+    [list $core_llx $core_lly [expr {[microns [$packer_box xMin]] - 2.0}] [expr {$lanes_y - 2.0}]]
+
+# Pins
+# Columns enter along the north edge over the distributor, and strings
+# leave under the packer. On the west edge the AHB-Lite slave, its clock
+# and reset face the south-west corner, and the scan ports are above them.
+set north [concat [port_names core_clk] [port_names core_rst_n] [port_names col_*]]
+set south [port_names str_*]
+set ahb   [concat [port_names hclk] [port_names hresetn] [port_names ahb_*]]
+set scan  [concat [port_names scan_en] [port_names scan_in*] [port_names scan_out*]]
+
+spread_pins $north north $lanes_x [expr {$lanes_x + $row_width}]
+spread_pins $south south [microns [$packer_box xMin]] [microns [$packer_box xMax]]
+spread_pins $ahb   west  $core_lly [expr {$lanes_y - 2.0}]
+spread_pins $scan  west  $lanes_y $core_ury

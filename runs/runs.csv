@@ -1,0 +1,17 @@
+run,level,stage,cells,cell_area_um2,utilization,slvt_share,spare_share,wns_ps,tns_ps,hold_ps,overflow,drc
+lane_first,marshal_lane,3_3_place,61181,7952,0.490,0.092,0.0235,-11.1,-15.7,-12.2,0,
+packer_case_analysis,marshal_packer,3_3_place,30084,,0.442,0.159,0.0245,-954.8,-54577.0,-9.7,,
+packer_scan_enable_free,marshal_packer,3_3_place,32343,4955,0.452,0.163,0.0233,-157.0,-62755.4,-0.2,0,
+packer_place,marshal_packer,2_floorplan,29837,4626,0.433,0.208,0.0000,-6156.3,,-14.6,,
+packer_place,marshal_packer,3_1_gplace,31808,4897,0.448,0.135,0.0232,-145.7,-9612.2,-4.4,,
+packer_place,marshal_packer,3_2_repair,32354,4946,0.451,0.162,0.0230,-42.4,-368.2,-4.4,,
+packer_place,marshal_packer,3_3_place,32382,4948,0.451,0.162,0.0229,-42.3,-374.9,-4.4,0,
+lane_place,marshal_lane,2_floorplan,54585,7254,0.462,0.113,0.0000,-5223.4,,-14.6,,
+lane_place,marshal_lane,3_1_gplace,60010,7817,0.485,0.049,0.0239,-192.2,-39562.1,-7.6,,
+lane_place,marshal_lane,3_2_repair,60237,7846,0.486,0.097,0.0238,-55.8,-8098.3,-7.6,,
+lane_place,marshal_lane,3_3_place,60356,7860,0.486,0.129,0.0238,-34.5,-1183.8,-7.5,0,
+top_first,marshal_top,3_3_place,9747,1388,0.677,0.037,0.2491,-36.8,-36.8,2.6,,
+top_place,marshal_top,2_floorplan,5619,893,0.674,0.097,0.0000,-181.7,-1175.9,-14.3,,
+top_place,marshal_top,3_1_gplace,7513,1074,0.675,0.047,0.0732,-1770.2,-39871.6,-1.7,,
+top_place,marshal_top,3_2_repair,7808,1125,0.675,0.052,0.0699,10.8,0.0,-1.7,,
+top_place,marshal_top,3_3_place,7808,1125,0.675,0.052,0.0699,7.2,0.0,-1.7,0,
