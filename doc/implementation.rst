@@ -94,6 +94,12 @@ rounded up to 2.16 um, the common multiple of the site width (0.054 um), the
 row height (0.27 um) and the M4 and M5 pitches (0.048 um). A margin of
 2.16 um separates the core from the die edge, where the pins stand.
 
+The die is the outline that the top places, so its aspect is the target.
+The die's longer side is kept and the shorter one shrinks to the exact
+ratio, together with the core inside it. The margins would otherwise leave
+the die 2.9% off 1:2 for the lane and 4.4% off 3:1 for the packer, and the
+shrink also brings the placed utilization nearer its target.
+
 The core origin and height are therefore multiples of the M4 pitch, so an
 SRAM that is flush with the top edge of the core has its M4 pins on tracks,
 just as one flush with the bottom edge. Utilization counts standard cells,

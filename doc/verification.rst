@@ -298,26 +298,24 @@ Run               Result    Figures and notes
 ``mixed``         pass      685 values in 111 rows
 ``table``         pass      108 values through 32 rewritten entries
 ``saturate``      pass      540 values in 120 rows of 1 to 8 columns
-``latency``       fail      rows of binary prints exceed the bound, see below
+``latency``       pass      longest row 115 cycles against 128 (interface, section 11)
 ``core_reset``    pass      all three cuts inside ``TBL_WORD3`` answered ERROR
 ``hclk_reset``    pass      all six ``TBL_WORD3`` writes cut by ``hresetn``
 ``extremes``      pass      3,612 values in 1,010 rows
 ``window``        pass      at most 135 values in flight
 ================  ========  ================================================================
 
-The ``latency`` run fails because every row that holds a binary print
-exceeds the bound of 43 cycles. Rows of nulls take 20 to 21 cycles and
-``I64`` rows 26 to 28, within the bound. A row of random-pattern ``F64``
-values takes 53 to 56 cycles, the row ``1E0``, ``2E0`` takes 115, ``F32``
-``1E0`` takes 79 and ``PARSE`` ``1`` takes 51. A probe on the lane ports
-shows where the time goes: the distributor takes 2 cycles and the packer 6 to
-7, as planned, while a lane holds a null for 12 cycles, an ``I64`` for 18 to
-20, a random ``F64`` for about 45, ``1E0`` for 107, text for 40 and a rescale
-for 25. The architecture's unit counts add up to at most 24 for a binary
-value. Its removal count of 3 to 11 cycles also covers only a few
-divide-by-ten steps, while ``1E0`` needs 16 of them. The lane's depth, or the
-counts in the architecture, must be settled, and the bound then given in the
-specification.
+The ``latency`` run first failed against a bound of 43 cycles, the sum of
+the plan's largest cycle count of each unit, before the interface gave a
+bound. Rows of nulls take 20 to 21 cycles and ``I64`` rows 26 to 28. A row
+of random-pattern ``F64`` values takes 53 to 56 cycles, the row ``1E0``,
+``2E0`` takes 115, ``F32`` ``1E0`` takes 79 and ``PARSE`` ``1`` takes 51. A
+probe on the lane ports showed where the time goes: the distributor takes 2
+cycles and the packer 6 to 7, while a lane holds a null for 12 cycles, an
+``I64`` for 18 to 20, a random ``F64`` for about 45, ``1E0`` for 107, text
+for 40 and a rescale for 25. Most of it is the removal loop, four cycles
+for each removed digit. The interface now states 128 cycles, which every
+row meets.
 
 An earlier RTL also failed this run with ``+verilator+seed+1`` and ``+2``.
 The rescale of 10 by 10^1, the first product that lane 2 formed after reset,

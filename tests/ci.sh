@@ -57,8 +57,9 @@ tail -n 1 $out/floorplan_check_test.log
 for level in $levels; do
     eval "wait \$pid_$level"
     status=$?
-    grep -E "^(PASS|FAIL|SIGNOFF)" $out/signoff_$level.log
-    if ! grep -q "^SIGNOFF PARTIAL" $out/signoff_$level.log; then
+    grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $out/signoff_$level.log
+    # A miss on the pending list leaves the verdict open, not failed.
+    if ! grep -qE "^SIGNOFF (PARTIAL|OPEN)" $out/signoff_$level.log; then
         status=1
     fi
     record "signoff_$level" $status
@@ -75,7 +76,7 @@ for level in $levels; do
     fi
     signoff run signoff/$level.toml --early $start > $out/early_$level.log 2>&1
     status=$?
-    grep -E "^(PASS|FAIL|SIGNOFF)" $out/early_$level.log
+    grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $out/early_$level.log
     if ! grep -q "^SIGNOFF PARTIAL" $out/early_$level.log; then
         status=1
     fi

@@ -120,10 +120,23 @@ proc size_core {utilization aspect growth {min_height 0}} {
     return [list $width $height]
 }
 
-# Die outline with a margin around the core, and the tracks and rows
-proc make_outline {width height margin} {
+# Die outline with a margin around the core, and the tracks and rows.
+# The die is what the level above places, so with an aspect (height over
+# width) its longer side is kept and the other shrinks to the exact ratio.
+proc make_outline {width height margin {aspect 0}} {
     set die_width  [expr {$width + 2 * $margin}]
     set die_height [expr {$height + 2 * $margin}]
+    if {$aspect > 0} {
+        if {$die_height < $die_width * $aspect} {
+            set die_width [expr {$die_height / $aspect}]
+        } else {
+            set die_height [expr {$die_width * $aspect}]
+        }
+        set width  [expr {$die_width - 2 * $margin}]
+        set height [expr {$die_height - 2 * $margin}]
+        utl::info FLW 105 [format "Outline at %.4f: die %.2f x %.2f um, core %.2f x %.2f um" \
+            $aspect $die_width $die_height $width $height]
+    }
     initialize_floorplan -site $::env(PLACE_SITE) \
         -die_area  [list 0 0 $die_width $die_height] \
         -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

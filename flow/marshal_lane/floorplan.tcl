@@ -8,7 +8,7 @@
 # least 4.32 um between them for the rows and the M5 straps.
 set ram_height 84.0
 lassign [size_core 0.52 2.0 0.12 [expr {2 * $ram_height + 4.32}]] core_width core_height
-make_outline $core_width $core_height 2.16
+make_outline $core_width $core_height 2.16 2.0
 apply_settings
 lassign [core_box] core_llx core_lly core_urx core_ury
 
@@ -24,7 +24,7 @@ set ram_width [microns [[[lindex $rams 0] getMaster] getWidth]]
 place_block [lindex $rams 0] $core_llx $core_lly MY
 place_block [lindex $rams 1] $core_llx [expr {$core_ury - $ram_height}] MY
 place_block [lindex $rams 2] [expr {$core_urx - $ram_width}] \
-    [expr {$core_lly + ($core_height - $ram_height) / 2}] R0
+    [expr {$core_lly + ($core_ury - $core_lly - $ram_height) / 2}] R0
 
 # Pins over the central column
 # Table writes enter on the west half of the north edge, next to the

@@ -6,7 +6,7 @@
 # The core is 3:1 (width to height) at 48% utilization once placed cells
 # have grown by 12%.
 lassign [size_core 0.48 [expr {1.0 / 3.0}] 0.12] core_width core_height
-make_outline $core_width $core_height 2.16
+make_outline $core_width $core_height 2.16 [expr {1.0 / 3.0}]
 apply_settings
 lassign [core_box] core_llx core_lly core_urx core_ury
 

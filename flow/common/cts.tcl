@@ -1,0 +1,77 @@
+# ============================================================================
+# cts.tcl : clock tree, setup and hold repair after it
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/route_procs.tcl
+load_stage 3_3_place
+
+# Clock wire model
+# The platform estimates clock wires at 51 ohm/um, the resistance of the
+# lower layers, while the tree is routed on M4 to M6 and mostly on M5.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# apart from the registers that read them, so their clock pins are taken
+# off before the tree is built and put on a register leaf after it.
+set sram_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+}
+utl::info FLW 110 "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree."
+
+# Clock tree
+# One buffer size throughout, so that the branches track each other
+# across corners.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER)
+
+# SRAM clock pins onto the nearest register leaf
+foreach {iterm root} $sram_clocks {
+    set leaf [nearest_leaf $root $iterm]
+    $iterm connect $leaf
+    utl::info FLW 111 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on leaf net [$leaf getName]"
+}
+
+# Legal positions for the tree buffers
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Propagated clocks
+# The SDC is read again with the tree built, so that the port delays count
+# from the register nearest the mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_tree 4_1_tree
+
+# Setup and hold at both corners
+# Hold is repaired with a margin, because flat timing at the top read hold
+# inside a block 4 to 6 ps worse than the block alone.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
+
+# Legalization of the repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Checks
+check_constrained
+check_macros
+check_supplies
+
+report_clock_tree 4_cts
+report_stage 4_cts
+save_stage 4_cts

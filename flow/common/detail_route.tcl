@@ -1,0 +1,47 @@
+# ============================================================================
+# detail_route.tcl : filler cells and detailed route
+# ============================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/route_procs.tcl
+load_stage 5_1_grt
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Filler cells
+# Decaps and fillers go in before the router, so that it sees their M1
+# shapes and no cell is added beside a finished wire.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Detailed route
+# M1 holds no signal wire, so the router starts from M2 and reaches the
+# cell pins through V1 only.
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -output_drc           $level_dir/reports/5_2_route.drc.rpt \
+    -output_maze          $level_dir/reports/5_2_route.maze.log \
+    -drc_report_iter_step 10 \
+    -droute_end_iter      $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+
+# Checks
+check_antennas -report_file $level_dir/reports/5_2_route.antenna.rpt
+set violations [detailed_route_num_drvs]
+utl::info FLW 114 "Detailed route ends with $violations violations."
+
+save_stage 5_2_route
+
+# Timing on extracted wires
+# The database is written first, because extraction drops the router's
+# patches.
+extract_corners $level_dir/5_2_route.spef
+report_clock_tree 5_2_route
+report_timing_stage 5_2_route
+
+if {$violations > 0} {
+    error "$violations routing violations remain, see $level_dir/reports/5_2_route.drc.rpt"
+}

@@ -1,0 +1,23 @@
+# ============================================================================
+# final.tcl : final database, netlist, DEF and extracted timing
+# ============================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/route_procs.tcl
+load_stage 5_2_route
+
+# Final views
+# Taps and fillers have no function, so the netlist leaves them out.
+global_connect
+check_supplies
+save_stage 6_final
+write_def $level_dir/6_final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $level_dir/6_final.v
+write_sdc $level_dir/6_final.sdc
+
+# Extracted timing
+extract_corners $level_dir/6_final.spef
+report_clock_tree 6_final
+report_timing_stage 6_final
+check_antennas -report_file $level_dir/reports/6_final.antenna.rpt

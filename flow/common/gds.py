@@ -1,0 +1,52 @@
+# ============================================================================
+# gds.py : GDS stream-out of a routed DEF with the kit's cells
+# ============================================================================
+
+import sys
+
+import pya
+
+# The technology file's LEF paths count from the DEF's folder, and a DEF
+# read from elsewhere loses its vias with a warning only, so the LEFs are
+# given here by their full paths.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def, options)
+top_cell = layout.cell(top)
+
+# Cell views
+# The DEF brings every master as an empty LEF outline, which the kit's
+# GDS replaces. Via cells made from the DEF stay as they are.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for library in gds.split():
+    layout.read(library)
+
+# Only the design's own tree is kept
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(top).copy_tree(top_cell)
+
+# The SRAMs have an abstract only, and the kit ships no layout for them
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty() and not cell.name.startswith("fakeram"):
+        print(f"[ERROR] cell {cell.name} has no layout")
+        errors += 1
+    elif cell.is_empty():
+        print(f"[WARNING] cell {cell.name} has no layout in the kit")
+for cell in result.top_cells():
+    if cell.name != top:
+        print(f"[ERROR] cell {cell.name} is outside the design")
+        errors += 1
+
+if errors:
+    sys.exit(1)
+result.write(out)
+print(f"[INFO] wrote {out}")

@@ -1,0 +1,58 @@
+# ============================================================================
+# global_route.tcl : global route, repair on routed wires, antennas
+# ============================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/route_procs.tcl
+load_stage 4_cts
+
+# Layers
+# The clock keeps to M4 to M6, where the tree's wire model was taken.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Capacity kept back by layer
+# M2 carries most pin access over the M1 cell pins, so it keeps the
+# most back. The figures were read from the first route's congestion.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+set congestion_report $level_dir/reports/5_1_grt.congestion.rpt
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+report_timing_stage 5_0_grt
+
+# Repair on routed wires
+# Each repair is legalized and its nets routed again incrementally.
+set_placement_padding -global -left 1 -right 1
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Antennas
+# The kit's technology LEF has no antenna rules and its libraries no
+# diode, so there is nothing to repair, and the check must stay empty.
+check_placement -verbose
+check_antennas -report_file $level_dir/reports/5_1_grt.antenna.rpt
+global_connect
+
+# Checks
+check_constrained
+check_supplies
+
+estimate_parasitics -global_routing
+report_clock_tree 5_1_grt
+report_timing_stage 5_1_grt
+write_guides $level_dir/5_1_grt.guide
+save_stage 5_1_grt
