@@ -412,3 +412,238 @@ The following are not checked, or only in part:
   a conversion read in one SRAM, are not aimed at.
 - Scan ports are held low and ``shift`` mode is not simulated. The runs are
   two-state.
+
+9. Lane bench
+=============
+
+9.1 Stimulus and checks
+-----------------------
+
+The lane bench ``lane_tb`` (``tests/unit/lane/lane_tb.sv``) drives one
+``marshal_lane`` with its default ``SLICE_WIDTH`` at its ports only. It was
+written from Marshal-CVT interface, sections 4 to 6 and 12.1, and from the
+lane's own specifications (Lane partition and text units, Lane arithmetic),
+not from the RTL. It acts as the distributor and the packer would. It loads
+all 768 entries from ``tests/cases/table.hex`` as four ``tbl_`` words in
+consecutive cycles, sends values against credits (never more than 8 beats
+outstanding), drives ``res_hold`` and checks every cycle of the ``res_``
+port. Inputs change a quarter period after the rising edge and outputs are
+sampled on the falling edge.
+
+The following table gives the checks, which hold in every run.
+
+==========================================  ==================================================
+Check                                       Rule
+==========================================  ==================================================
+bytes                                       every byte of every beat equals the model's string,
+                                            and bytes above ``res_count`` are zero
+sideband                                    ``res_count``, ``res_end`` and the three token flags
+                                            equal the model's on every beat of a result
+beats                                       a token has one beat of zero data, a string one
+                                            beat per 8 bytes on consecutive cycles, with
+                                            ``res_last`` on the last and the same tag on all
+completeness                                every value sent gives exactly one result, and no
+                                            result comes without a value in flight
+hold                                        no first beat leaves in the cycle after an edge at
+                                            which the pin register of ``res_hold`` was set
+idle outputs                                ``res_last``, ``res_end`` and the token flags are low
+                                            whenever ``res_valid`` is low
+reset                                       ``res_valid``, ``res_last``, ``res_end``, the flags and
+                                            ``in_credit`` are low from the edge after the one
+                                            at which ``core_rst_n`` is first sampled low
+credits                                     no ``in_credit`` pulse with nothing outstanding, and
+                                            all 8 credits back once every result has left
+watchdogs                                   3,000 cycles with ``res_hold`` low, values in flight
+                                            and no result, or 200 us of simulated time
+                                            (``+limit_ns=``), fail the run
+==========================================  ==================================================
+
+9.2 Runs
+--------
+
+The following table lists the runs, each selected by ``+test=NAME``, with
+``+seed=N`` for the random choices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Stimulus
+     - Aimed at
+   * - ``values``
+     - Every value of the main group in file order at the full rate, with
+       ``res_hold`` low. Then the table sequence: entries 672 and 690 are
+       rewritten with the data of 674 and 692 and their rescale values give
+       the results of 10\ :sup:`5` and 10\ :sup:`-5`. Bursts that must not
+       commit follow (three words, a last word with another index, a gap, words
+       out of order, no word 0, a core reset after word 1), and the same values
+       still give the swapped results. A broken burst of other data followed at
+       once by a complete burst of the right data restores the entries, and the
+       values then give their own results.
+     - every conversion path, table writes and bursts
+   * - ``stress``
+     - Random values of the main group in four segments of 200 to 400, with
+       15% gaps between beats, ``res_hold`` high in 20% of cycles and for 20 to
+       120 cycles now and then, and entries rewritten with their own data while
+       values run. Each segment ends in a core reset of 2 to 7 cycles, the
+       second between two beats of a text, and the first beat after each reset
+       is sent in the first cycle that the lane can take it. Then each value of
+       the flag group waits behind ``res_hold``, which falls in the cycle in
+       which ``core_rst_n`` falls, so that a held first beat would leave on the
+       edge at which the reset acts. Values follow every reset.
+     - hold, credits, reset in mid-traffic, read and write of one SRAM, reset
+       values of every output
+
+The sign-off configuration of the lane runs ``+test=values``,
+``+test=stress +seed=1`` and ``+test=stress +seed=2``. Together they take
+under 1 s of simulation and about 20 s to build. The bench is built and run
+from the project's root:
+
+::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module lane_tb \
+        rtl/common/clock_gate.v rtl/lane/*.v tb/macros/fakeram_256x128.v tests/unit/lane/lane_tb.sv
+    obj_dir/Vlane_tb +test=stress +seed=1 +period_ns=0.943
+
+9.3 Cases
+---------
+
+``tclsh tests/unit/lane/gen_lane_cases.tcl`` writes
+``tests/cases/lane_values.hex`` from the reference model and a fixed seed in
+about 2 s. The main group holds 6,174 values, shuffled so that every type
+meets every other. The following table gives its content.
+
+=============  ==================================================================================
+Type           Values
+=============  ==================================================================================
+``F64``        every exponent field with a random fraction, zeros, infinities, NaN with sign and
+               payload, subnormals, the largest and smallest normals, powers of two and ten,
+               short decimals and their neighbours, trailing-zero cases for q of 1 to 21, bounds
+               that are the only short string in reach (section 9.4), the widest intervals, 300
+               random patterns
+``F32``        every exponent field with a random fraction and noise in bits 63 to 32, specials,
+               powers of two and ten, short decimals and neighbours, 100 random patterns
+``I64``        0, the extremes, 10\ :sup:`k` and its neighbours, powers of two, random values
+``PARSE``      ``inf``, ``infinity`` and ``nan`` in mixed case with signs and their near misses,
+               leading zeros, 32 bytes without a zero byte, 19 to 32 digits with zero and nonzero
+               dropped digits, exponent saturation, range limits, syntax errors of every kind,
+               bytes after the first zero byte, halfway texts (section 9.4), 150 random texts
+``RESCALE``    *d* of -32, -20 to 20 and 31 with small values, ties and their neighbours, the
+               extremes and the edge of the 64-bit range, and overflows shown by one bit
+tokens         a null of every type, reserved types 5 to 7, nulls with a scale out of range
+=============  ==================================================================================
+
+Three small groups follow: the rescale values of the table sequence with
+their swapped results, the same with their own results, and the flag group
+(a fallback, an error, a null, ``1.7976931348623157E308``, the smallest
+``I64`` and a parse, each ending a row).
+
+A case file holds one value a line, as 86 hex digits. Line 0 holds 0x4C414E45
+in bits [31:0] and the number of groups in [63:32], and lines 1 to 4 hold each
+group's first line in [31:0] and its size in [63:32]. The following table
+gives the layout of a value line.
+
+=============  =====================================================================
+Bits           Content
+=============  =====================================================================
+[255:0]        ``PARSE``: the 32 text bytes, byte 0 first. Otherwise [63:0] is
+               ``in_data`` and [255:64] the expected string, byte 0 first
+[258:256]      ``in_type``
+[264:259]      ``in_scale``
+[265]          ``in_null``
+[266]          ``in_end``
+[271:267]      expected ``res_count``
+[274:272]      expected ``res_null``, ``res_error`` and ``res_fallback``
+[343:280]      ``PARSE``: the expected 8 result bytes
+=============  =====================================================================
+
+9.4 Mutants
+-----------
+
+The sign-off mutants of the lane were drawn in ``rtl/lane``. With the
+top-level testbench alone, 22 of the 30 drawn over all modules were caught
+and 20 of 20 in control logic. With the lane bench added, 26 of 30 and 20 of
+20 are caught. The following table gives the survivors that the lane bench
+answers and the cases that catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Survivor
+     - Case
+     - Runs that fail
+   * - ``lane_params``, parse upper bound shifted by one place instead of
+       the leading-zero count of *w*
+     - texts of 20 digits next to a halfway point between two doubles, two
+       that fall back and two that do not for each leading-zero count of *w*
+     - ``values``, ``stress`` seed 2
+   * - ``lane_scan_text``, letter ``i`` of ``infinity`` at its sixth place
+       inverted
+     - ``infinity`` in mixed case with and without a sign
+     - ``values``, ``stress`` seed 1
+   * - ``lane_removal``, acceptance of the interval bounds inverted
+     - even significands whose lower bound is a multiple of 10\ :sup:`p` with
+       10\ :sup:`p` above the interval width, so the bound itself is printed
+     - all
+   * - ``lane_removal``, tens of an offset of 20 to 39 wrong
+     - for every exponent, significands whose interval leaves more than 190
+       units below after the first digit removal (Lane arithmetic, section 4.1)
+     - ``values``
+
+The four survivors left show at no port. The scanner's error for reserved
+types and scales out of range is decided again by the core from the type and
+the scale. The emitter's first add-3 step of the exponent's ones digit acts
+only on magnitudes of 640 or more, while printed exponents lie between -324
+and 308. Bit 42 of the entry term of the lower bound reaches a print only
+through a carry across bits 42 to 75, which operands below 2\ :sup:`55` never
+make, and the rescale reads that bound only to tell a tie from a remainder
+above half, which round the same way. The residue term of the parameter
+stage's digit unit turns residue 1 into none, and that digit is only tested
+for 0 or 5.
+
+Of the survivors that the top-level run leaves in the lane, the lost reset
+of ``res_fallback`` is caught by the flag sequence of ``stress``. The null
+test of the text scanner shows at no port, because a null gives the null
+token whatever the error flag. A cleared bit 40 of the lower operand of a
+parse moves a bound by 2\ :sup:`40` on a scale of 2\ :sup:`187` and changes a
+result about once in 2\ :sup:`95` texts. The window mask of the divisibility
+test, inverted at one bit position, is not caught (section 9.5).
+
+Before the mutants, copies of the lane RTL with one fault each were run
+through the bench. The following table gives the faults and the runs that
+failed. The bench passes on the unchanged RTL.
+
+==================================================  ===============================================
+Fault                                               Failing runs
+==================================================  ===============================================
+reset of ``res_fallback`` or ``res_last`` lost      both ``stress`` runs
+``res_hold`` ignored, or applied a cycle late       both ``stress`` runs
+a beat in the first cycle after a reset dropped     both ``stress`` runs
+a credit lost once in 16 beats                      all, by the stall watchdog or the run limit
+extra ``in_credit`` pulses                          all
+table burst committed across a gap or index change  ``values``
+``res_end`` only on the last beat                   all
+divisibility test of the lower or upper bound off   all
+==================================================  ===============================================
+
+9.5 Limits
+----------
+
+- The divisibility window of Ryu's trailing-zero test is 49 bits wide. A
+  fault at one bit position shows only for an operand whose residue modulo
+  5\ :sup:`q` has its one set bit within the window at that position, and no
+  such operands are generated.
+- A result cut by a core reset is not checked beyond its beats before the
+  reset. Entries are rewritten with wrong data only while the lane is idle,
+  since Marshal-CVT interface leaves the entry a conversion reads free while
+  it is rewritten.
+- The bench reads the interface as follows. The lane registers
+  ``core_rst_n`` at its pin (Marshal-CVT interface, section 2), so its outputs
+  take their reset values one edge after ``core_rst_n`` is first sampled low,
+  and a beat is taken from the first cycle after the first edge at which it
+  is sampled high. ``res_end`` is low with ``res_valid`` like the flags,
+  ``res_count`` is given on every beat, and bits 63 to 32 of an ``F32`` value
+  are ignored.
+- Scan ports are held low. The runs are two-state.

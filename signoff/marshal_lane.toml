@@ -48,3 +48,10 @@ input_ns = [0.0, 0.79]
 output_ns = [0.0, 0.79]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The lane's own bench drives its in_, tbl_ and res_hold ports directly,
+# with every type, credit and hold pattern, and a reset in mid-traffic.
+[[extra_bench]]
+top      = "lane_tb"
+files    = ["tests/unit/lane/lane_tb.sv"]
+plusargs = ["+test=values", "+test=stress +seed=1", "+test=stress +seed=2"]
