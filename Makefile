@@ -126,3 +126,57 @@ ci:
 
 # Project checks of the placed levels
 include flow/checks/checks.mk
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views of the partitions
+# ----------------------------------------------------------------------------
+
+# Clock buffers, the hold margin of the repairs after the tree, the
+# clock's layers, the capacity kept back on each routing layer, and the
+# router's last iteration. The clock buffers are SLVT, because LVT ones
+# put the packer's insertion delay at 350 ps against its 300 ps budget.
+CTS_BUFFER       ?= BUFx12_ASAP7_75t_SL
+HOLD_MARGIN      ?= 15
+CLOCK_LAYERS     ?= M4-M6
+ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25
+ROUTE_ITERATIONS ?= 64
+route_env         = CTS_BUFFER=$(CTS_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+                    ROUTE_ADJUSTMENT="$(ROUTE_ADJUSTMENT)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+                    FILL_CELLS="$(FILL_CELLS)"
+FILL_CELLS  := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                 DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                 DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) groute-$(level) route-$(level) final-$(level))
+
+$(addprefix cts-,$(LEVELS)):    cts-%:    $(BUILD)/%/4_cts.odb
+$(addprefix groute-,$(LEVELS)): groute-%: $(BUILD)/%/5_1_grt.odb
+$(addprefix route-,$(LEVELS)):  route-%:  $(BUILD)/%/5_2_route.odb
+$(addprefix final-,$(LEVELS)):  final-%:  $(BUILD)/%/6_final.gds
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_3_place.odb flow/common/cts.tcl flow/common/route_procs.tcl
+	$(call run_stage,$*,cts,4_cts,$(route_env))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/common/global_route.tcl
+	$(call run_stage,$*,global_route,5_1_grt,$(route_env))
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/common/detail_route.tcl
+	$(call run_stage,$*,detail_route,5_2_route,$(route_env))
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb flow/common/final.tcl
+	$(call run_stage,$*,final,6_final,$(route_env))
+
+# Stream-out from the DEF, with the kit's cell GDS merged in
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/gds.py
+	klayout -zz -r flow/common/gds.py \
+	    -rd def_file=$(BUILD)/$*/6_final.def -rd top=$* -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)" \
+	    -rd gds="$(wildcard $(PLATFORM_DIR)/gds/*.gds)" \
+	    2>&1 | tee $(BUILD)/$*/logs/6_gds.log
+
+# Routed pictures for the run records
+runs/%_route.png: $(BUILD)/%/6_final.odb flow/common/image.tcl
+	LEVEL_DIR=$(BUILD)/$* IMAGE_STAGE=6_final IMAGE_FILE=$(BUILD)/$*/6_final.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/image.tcl
+	convert $(BUILD)/$*/6_final.png -resize 500x500 -colors 32 PNG8:$@

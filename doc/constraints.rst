@@ -323,7 +323,8 @@ Item                 Rule
 aspect               die W:H of 1:2 (lane), 3:1 (packer) or 3:2 (top), within 2%, since the
                      die is the outline that the level above places
 utilization          standard cells, taps, spares and macros over the core, 52% (lane) or
-                     48% (packer) within one point, reported only at the top
+                     48% (packer) within one point on the routed database, reported only
+                     at the top
 macro_inside         every macro placed within the core
 macro_count          three ``fakeram_256x128`` in the lane, two ``fakeram7_64x256`` in the
                      packer, four lanes and one packer at the top
@@ -354,11 +355,14 @@ scan_coverage        every flop on exactly one chain
 partition_chains     top: chains 0 to 19 pass straight to the partitions' chains
 ===================  ==========================================================================
 
-A database that is not routed has not had its clock tree and repair, so
-its standard cell area is scaled by 1.12 before it is compared with the
-target. That is the growth that the first outline estimates assume.
+Utilization is judged on the routed database, where the specification
+defines it. A database that is not routed has not had its clock tree and
+repair, so its figure is reported with its standard cell area scaled by
+1.12, the growth that the first outline estimates assume, but not judged.
 ``UTILIZATION_GROWTH`` replaces the factor once the flow has measured its
-own. A routed database is compared as it is.
+own. Global placement leaves cells off the rows, so until the placement is
+legal the keep-out item judges the keep-out widths alone and reports the
+cells over them.
 
 ``tests/flow/floorplan_check_test.tcl`` shows that the check catches a
 fault. It takes the same ``LEVEL`` and ``ODB`` and is run the same way from

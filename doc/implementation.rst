@@ -420,3 +420,145 @@ The following were not run or are known to be incomplete.
 * The failure of ``check_placement`` on an illegal placement was not tried
   on a broken copy.
 
+
+12. Clock tree and routing
+==========================
+
+12.1 Stages
+-----------
+
+The partitions go on from ``3_3_place`` through four more stages of the
+same pattern, one OpenROAD session each. The following table lists them.
+
+=====================  ====================  ================================================
+Target                 Result                Work
+=====================  ====================  ================================================
+``cts-LEVEL``          ``4_cts.odb``         clock tree, SRAM clock pins on register leaves,
+                                             SDC read again, setup and hold repair, legal
+                                             placement
+``groute-LEVEL``       ``5_1_grt.odb``       global route, repair on routed wires with
+                                             incremental routes, antenna check, guides
+``route-LEVEL``        ``5_2_route.odb``     filler and decap cells, detailed route, timing
+                                             on extracted wires
+``final-LEVEL``        ``6_final.gds``       ``6_final.odb``, ``.v``, ``.def``, ``.sdc`` and
+                                             ``.spef``, extracted timing, GDS stream-out
+(file target)          routed picture        ``runs/LEVEL_route.png``
+=====================  ====================  ================================================
+
+Each stage writes a metrics line with setup and hold at both corners, the
+worst paths, and a clock report with the insertion delay and skew under
+``build/LEVEL/reports/``. Make rebuilds a database whenever a script of an
+earlier stage is newer than it. Where such a change is known not to touch
+the stage, ``make -o build/LEVEL/3_3_place.odb cts-LEVEL`` starts from the
+database as it is.
+
+12.2 Clock tree
+---------------
+
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) and
+routed on M4 to M6. The platform's default estimate is the resistance of
+the lower layers, about 2.7 times that of M5. The tree is built of
+``BUFx12_ASAP7_75t_SL`` alone, with sink clustering, and the clock gates
+of the RTL's ``clock_gate`` instances are part of it. The spare flops are
+already on the clock and get leaves like any other flop.
+
+The tree builder would give the SRAMs a macro tree of their own. Their
+clock pins are therefore disconnected before the tree is built, and each
+is then connected to the register leaf net whose driver is nearest to it.
+The search walks down from the SRAM's own clock net through buffers and
+inverters only, so an SRAM never ends up behind a clock gate.
+
+Once the tree is built the SDC is read again with ``clock_tree_built`` set,
+so clocks are propagated and port delays count from the register nearest
+the mean arrival. ``repair_design``, setup repair with 10 ps of margin and
+hold repair with a margin of ``HOLD_MARGIN`` (15 ps) then run at both
+corners together, and the repair is legalized.
+
+12.3 Routing
+------------
+
+Signals route on M2 to M6 and the clock on M4 to M6. The tree builder
+gives the upper nets of each tree its own non-default rule (217 of the
+packer's 968 clock nets), and the routers keep to it. The global router keeps back 50% of M2,
+30% of M3 and 25% of M4 to M6 (``ROUTE_ADJUSTMENT``). M2 keeps the most
+because it carries the pin access over the M1 cell pins. After the first
+global route, ``repair_design`` and setup and hold repair run on the routed
+wires, and each repair is legalized and its nets routed again
+incrementally.
+
+The kit's technology LEF has no antenna rules and its libraries have no
+diode, so antenna repair has nothing to do. ``check_antennas`` runs after
+global and detailed routing and must report nothing.
+
+Filler and decap cells of all three threshold voltages fill the rows before
+detailed routing, so the router sees their shapes and no cell is added
+beside a finished wire. The detailed router runs up to 64 iterations on
+the same layers. If any violation is left, the stage fails and writes
+its database as ``5_2_route_failed.odb``, so make never takes it for a
+finished stage. Otherwise its database is written before extraction, because extraction drops the
+router's patches. Timing is then taken on wires extracted with the kit's
+rules, read into both corners.
+
+12.4 Final views
+----------------
+
+The final stage writes the database, the netlist (without taps and
+fillers), the DEF, the SDC as read and the SPEF. ``flow/common/gds.py``
+streams the DEF out with KLayout, with the platform's layer map and the
+kit's cell GDS merged in. It gives KLayout the LEF files by their full
+paths, because the technology file counts its LEF paths from the DEF's
+folder and a DEF read from elsewhere would lose its vias. The SRAMs have
+an abstract only, so their cells stay empty in the GDS.
+
+12.5 Results
+------------
+
+The following table gives the last stage that each partition reached,
+with setup at the slow corner and hold at the worst corner. Insertion
+delay and skew are those of ``core_clk`` to every flop and SRAM clock pin,
+each pin's latency taken midway between its early and late arrival.
+
+==========================  ==================  ==================
+Figure                      Lane                Packer
+==========================  ==================  ==================
+Stage reached               global route        global route
+Cells                       64,940              41,794
+Setup WNS                   -76.1 ps            -61.3 ps
+Setup TNS                   -6,751 ps           -455 ps
+Hold WNS                    -41.4 ps            -47.4 ps
+Insertion at SS, max        308.2 ps            347.6 ps
+Skew at SS                  41.8 ps             63.9 ps
+Insertion at FF, max        198.1 ps            223.5 ps
+Skew at FF                  33.3 ps             47.1 ps
+Global route overflow       0                   0
+Routing violations          (not routed)        11,806 (stopped)
+==========================  ==================  ==================
+
+The insertion delay misses the 300 ps budget of the specification
+(section 9.3) in both partitions, by 8 ps in the lane and by 48 ps in the
+packer. The packer's 104 clock gates make the tree builder put delay
+buffers at the root of the register tree to balance the gated branches.
+Hold misses are all at pin registers of inputs, whose minimum input delay
+of 0 leaves no room between hold at the fast corner and setup at the slow
+one. The worst setup paths are those of placement: the lane's digit
+emitter and the packer's ``str_data`` output registers. The run records
+``runs/lane_route.rst`` and ``runs/packer_route.rst`` give the paths and
+the figures of every stage.
+
+12.6 Limits of these runs
+-------------------------
+
+* The lane stopped after global route, since its setup was not near
+  enough to met to start a detailed route.
+* The packer's detailed route was stopped in its second iteration, at
+  11,806 violations. Its first iteration took 31 minutes at 4 threads and
+  15.8 GB, and ended with 15,219 violations, so no routed database, final
+  views or GDS exist yet.
+  The GDS step was tried on a placed DEF of the packer only.
+* Hold repair inserted 7,468 buffers in the packer and 3,194 in the lane,
+  which brings the packer's spares to 1.97% of its cell area, below the
+  2% target.
+* The flow's extraction and timing are estimates beside sign-off's, which
+  has not been run on these databases. Every figure that includes an SRAM
+  arc rests on its typical view.
+* No DRC or LVS deck has been run on the GDS.

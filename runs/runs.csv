@@ -15,3 +15,9 @@ top_place,marshal_top,2_floorplan,5619,893,0.674,0.097,0.0000,-181.7,-1175.9,-14
 top_place,marshal_top,3_1_gplace,7513,1074,0.675,0.047,0.0732,-1770.2,-39871.6,-1.7,,
 top_place,marshal_top,3_2_repair,7808,1125,0.675,0.052,0.0699,10.8,0.0,-1.7,,
 top_place,marshal_top,3_3_place,7808,1125,0.675,0.052,0.0699,7.2,0.0,-1.7,0,
+packer_route_lvt_tree,marshal_packer,4_cts,41992,5798,0.498,0.135,0.0196,-54.0,-2675.3,-74.4,,
+packer_route,marshal_packer,4_cts,41323,5749,0.496,0.157,0.0197,-46.9,-823.8,-57.6,,
+packer_route,marshal_packer,5_1_grt,41794,5792,,,,-61.3,-455.2,-47.4,0,
+lane_route,marshal_lane,4_cts,64724,8291,0.504,0.168,0.0226,-65.0,-3165.7,-34.5,,
+lane_route,marshal_lane,5_1_grt,64940,8310,,,,-76.1,-6751.4,-41.4,0,
+packer_route,marshal_packer,5_2_route,,,,,,,,,,11806

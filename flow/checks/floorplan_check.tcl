@@ -177,6 +177,10 @@ check utilization {
     set wanted [dict get $target utilization]
     if {$wanted eq ""} {
         report_line INFO utilization "$figure (no target at this level)"
+    } elseif {!$routed} {
+        # The target holds on the routed database. Before routing the
+        # growth is only an estimate, so the figure is reported, not judged.
+        report_line INFO utilization "$figure (target $wanted% within 1 point, judged once routed)"
     } else {
         set status [expr {abs($expected - $wanted) <= 1.0 ? "PASS" : "FAIL"}]
         report_line $status utilization "$figure (target $wanted% within 1 point)"

@@ -18,11 +18,10 @@ estimate_parasitics -placement
 # off before the tree is built and put on a register leaf after it.
 set sram_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {![[$inst getMaster] isBlock]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
         continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
     lappend sram_clocks $iterm [$iterm getNet]
     $iterm disconnect
 }

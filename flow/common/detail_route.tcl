@@ -16,12 +16,9 @@ check_placement -verbose
 global_connect
 
 # Detailed route
-# M1 holds no signal wire, so the router starts from M2 and reaches the
-# cell pins through V1 only.
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+# The router keeps to the layers set above. M1 holds no signal wire, so
+# cell pins are reached from M2 through V1 only.
 detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
     -output_drc           $level_dir/reports/5_2_route.drc.rpt \
     -output_maze          $level_dir/reports/5_2_route.maze.log \
     -drc_report_iter_step 10 \
@@ -29,10 +26,15 @@ detailed_route \
     -verbose 1
 
 # Checks
+# A route with violations is kept for inspection under another name, so
+# that make does not take it for a finished stage.
 check_antennas -report_file $level_dir/reports/5_2_route.antenna.rpt
 set violations [detailed_route_num_drvs]
 utl::info FLW 114 "Detailed route ends with $violations violations."
-
+if {$violations > 0} {
+    write_db $level_dir/5_2_route_failed.odb
+    error "$violations routing violations remain, see $level_dir/reports/5_2_route.drc.rpt"
+}
 save_stage 5_2_route
 
 # Timing on extracted wires
@@ -41,7 +43,3 @@ save_stage 5_2_route
 extract_corners $level_dir/5_2_route.spef
 report_clock_tree 5_2_route
 report_timing_stage 5_2_route
-
-if {$violations > 0} {
-    error "$violations routing violations remain, see $level_dir/reports/5_2_route.drc.rpt"
-}

@@ -16,7 +16,7 @@ options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(def_file, options)
 top_cell = layout.cell(top)
 
 # Cell views

@@ -134,7 +134,7 @@ proc make_outline {width height margin {aspect 0}} {
         }
         set width  [expr {$die_width - 2 * $margin}]
         set height [expr {$die_height - 2 * $margin}]
-        utl::info FLW 105 [format "Outline at %.4f: die %.2f x %.2f um, core %.2f x %.2f um" \
+        utl::info FLW 109 [format "Outline at %.4f: die %.2f x %.2f um, core %.2f x %.2f um" \
             $aspect $die_width $die_height $width $height]
     }
     initialize_floorplan -site $::env(PLACE_SITE) \

@@ -98,21 +98,39 @@ proc report_clock_tree {stage} {
 }
 
 # Timing of a stage on the parasitics already loaded
-# Setup is taken at the slow corner and hold at each corner, with a
-# metrics line and the worst paths under reports/, as for placement.
+# Setup and hold are taken at each corner, with a metrics line and the
+# worst paths under reports/, as for placement. Utilization counts cells,
+# taps and macros, but no filler or decap.
 proc report_timing_stage {stage} {
     set block [ord::get_db_block]
+    set core  [$block getCoreArea]
     set cells 0
     set area  0
+    set used  0
+    set slvt  0
+    set spare 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} {
+        set master    [$inst getMaster]
+        set footprint [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            set used [expr {$used + $footprint}]
+        }
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
             continue
         }
         incr cells
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set area [expr {$area + $footprint}]
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+        if {[string match spare_* [$inst getName]]} {
+            set spare [expr {$spare + $footprint}]
+        }
     }
-    set figures [format "stage %s cells %d area_um2 %.1f" $stage $cells $area]
+    set used [expr {$used + $area}]
+    set figures [format "stage %s cells %d area_um2 %.1f util %.3f slvt %.3f spare %.4f" \
+        $stage $cells $area [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}] \
+        [expr {double($slvt) / $cells}] [expr {$spare / $area}]]
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
         append figures [format " %s_wns_ps %.1f %s_tns_ps %.1f %s_hold_ps %.1f %s_hold_tns_ps %.1f" \

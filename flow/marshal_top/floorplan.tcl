@@ -43,12 +43,14 @@ lassign [core_box] core_llx core_lly core_urx core_ury
 # Lanes stand in a row in name order, all in the same orientation, and
 # the packer is centred under the row. Origins snap to 0.048 um, so that
 # the partitions' M4 and M5 pins fall on the top's tracks.
-set lanes_x   [expr {$core_llx + $west_strip}]
-set lanes_y   [expr {$core_lly + $packer_gap + $packer_height + $channel}]
-set row_width [expr {4 * $lane_width + 3 * $channel}]
+# The lane pitch is rounded down to the grid, so no channel exceeds 12 um.
+set lanes_x    [snap_down [expr {$core_llx + $west_strip}] 0.048]
+set lanes_y    [expr {$core_lly + $packer_gap + $packer_height + $channel}]
+set lane_pitch [snap_down [expr {$lane_width + $channel}] 0.048]
+set row_width  [expr {3 * $lane_pitch + $lane_width}]
 set index 0
 foreach lane $lanes {
-    place_block $lane [expr {$lanes_x + $index * ($lane_width + $channel)}] $lanes_y R0 0.048
+    place_block $lane [expr {$lanes_x + $index * $lane_pitch}] $lanes_y R0 0.048
     incr index
 }
 place_block $packer [expr {$lanes_x + ($row_width - $packer_width) / 2}] \

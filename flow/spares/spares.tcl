@@ -77,8 +77,12 @@ for {set column 0} {$column < $columns} {incr column} {
 proc row_samples {step row_stride} {
     set samples {}
     set index 0
-    foreach row [[ord::get_db_block] getRows] {
-        if {[incr index] % $row_stride} {
+    set rows [[ord::get_db_block] getRows]
+    foreach row $rows {
+        incr index
+        # The first and last rows are always sampled, so that the core's
+        # corners count when redundant sites are dropped.
+        if {($index - 1) % $row_stride && $index != [llength $rows]} {
             continue
         }
         set box [$row getBBox]
