@@ -182,9 +182,9 @@ The following table gives the outlines of the placed levels.
 ==================  ==================  ==================  ==========================
 Level               Core (um)           Die (um)            Utilization after placement
 ==================  ==================  ==================  ==========================
-``marshal_lane``    112.32 x 222.48     116.64 x 226.80     48.6%
-``marshal_packer``  231.12 x 77.76      235.44 x 82.08      45.1%
-``marshal_top``     529.20 x 354.24     533.52 x 358.56     67.5% (partitions as macros)
+``marshal_lane``    109.08 x 222.48     113.40 x 226.80     49.7%
+``marshal_packer``  231.12 x 74.16      235.44 x 78.48      47.5%
+``marshal_top``     516.24 x 345.60     520.56 x 349.92     68.8% (partitions as macros)
 ==================  ==================  ==================  ==========================
 
 The plan's first estimates were 89 x 179 um for the lane and 195 x 65 um for
@@ -314,7 +314,9 @@ and the SRAM clock pins hung on the register tree.
 ==========
 
 The following table gives each level after detailed placement, at the slow
-corner with ideal clocks. Cell counts include spares, port buffers and
+corner with ideal clocks. The partitions' figures come from the runs on
+outlines of exact aspect (run record "Outlines of exact aspect"), the
+top's from its run on their abstracts. Cell counts include spares, port buffers and
 repair buffers, but not taps. Hold is at the fast corner, before the clock
 tree. The top's figures rest on the partitions' abstracts and are
 estimates, and every figure that depends on an SRAM rests on its typical
@@ -323,15 +325,15 @@ view.
 ==========================  ================  ================  ================
 Figure                      Lane              Packer            Top (own cells)
 ==========================  ================  ================  ================
-Cells                       60,356            32,382            7,808
-Cell area                   7,860 um2         4,948 um2         1,125 um2
-Utilization                 48.6%             45.1%             67.5%
-SLVT share                  12.9%             16.2%             5.2%
-Spare area share            2.38%             2.29%             6.99%
-Spare clusters, farthest    28, 23.3 um       17, 22.3 um       87, 23.1 um
-Setup WNS                   -34.5 ps          -42.3 ps          +7.2 ps
-Setup TNS                   -1,184 ps         -375 ps           0 ps
-Hold WNS (ideal clocks)     -7.5 ps           -4.4 ps           -1.7 ps
+Cells                       59,401            32,582            7,704
+Cell area                   7,777 um2         4,967 um2         1,115 um2
+Utilization                 49.7%             47.5%             68.8%
+SLVT share                  11.5%             16.0%             5.1%
+Spare area share            2.32%             2.29%             6.40%
+Spare clusters, farthest    27, 24.7 um       17, 23.1 um       79, 25.2 um
+Setup WNS                   -8.2 ps           -37.0 ps          +10.2 ps
+Setup TNS                   -26 ps            -361 ps           0 ps
+Hold WNS (ideal clocks)     -7.8 ps           -4.3 ps           -2.4 ps
 Global route overflow       0                 0                 0
 ==========================  ================  ================  ================
 

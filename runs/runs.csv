@@ -21,3 +21,6 @@ packer_route,marshal_packer,5_1_grt,41794,5792,,,,-61.3,-455.2,-47.4,0,
 lane_route,marshal_lane,4_cts,64724,8291,0.504,0.168,0.0226,-65.0,-3165.7,-34.5,,
 lane_route,marshal_lane,5_1_grt,64940,8310,,,,-76.1,-6751.4,-41.4,0,
 packer_route,marshal_packer,5_2_route,,,,,,,,,,11806
+outline_aspect,marshal_lane,3_3_place,59401,7777,0.497,0.115,0.0232,-8.2,-26.3,-7.8,,
+outline_aspect,marshal_packer,3_3_place,32582,4967,0.475,0.160,0.0229,-37.0,-360.6,-4.3,,
+outline_aspect,marshal_top,3_3_place,7704,1115,0.688,0.051,0.0640,10.2,0.0,-2.4,,

@@ -53,3 +53,19 @@ where the reach alone exceeds the 2.2% target, left 87 clusters of 8 cells,
 cluster. The first run also spread the AHB-Lite pins along the whole west
 edge, which drew the slave's logic up the west strip. They now face the
 south-west corner, and the scan pins stand above them.
+
+A last run placed the top on the abstracts of the partitions placed on
+outlines of exact aspect (run record "Outlines of exact aspect"), with the
+lane pitch rounded down to the grid and the spare sampling of the edge
+rows. The channels were 12.02 um in the run before it and are 11.98 um now.
+Setup WNS at SS is +10.2 ps with no negative slack, on 7,704 cells at
+68.8% with the partitions counted as macros. The target check still finds
+one point, the south-west corner of the core, 25.18 um from the nearest
+cluster against 25 um:
+
+::
+
+    FAIL spare_reach      worst 25.18 um at (2.2, 2.2) over 12944 points on a 1.99 x 2.00 um grid (limit 25 um)
+
+The spare script measures 24.3 um to the planned site, but legalization
+moves the cluster's cells about a micron. That miss is open.

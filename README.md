@@ -16,40 +16,45 @@ reorder SRAMs).
 ![Top level after placement](runs/marshal_top_place.png)
 
 The design is **not signed off**. Every level is placed with scan flops,
-clock gates and spare clusters. Clock trees, routing, GDS and the whole
-sign-off run are the next stage of work.
+clock gates and spare clusters within 5% of the clock period. Clock trees
+and routing have started on the partitions. GDS and the whole sign-off run
+are the next stage of work.
 
 ## Targets and results
 
 The following table gives the targets against the measured results. The
-figures come from commit `ed8e82b` (RTL and flow unchanged since), from the
-runs named in the last column.
+partitions' figures come from the placement runs on outlines of exact
+aspect (`runs/outline_aspect.rst`, flow of commit `dc6d4ed`, RTL unchanged
+since), and the top's from its placement on their abstracts
+(`runs/top_place.rst`, flow of commit `d7b5b4a`). Figures that rest on an
+SRAM's typical view or on an abstract are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
-| Placed WNS at SS, lane | no worse than -47 ps (5% of 0.943 ns) | -34.5 ps (TNS -1.18 ns) | `runs/lane_place.rst` |
-| Placed WNS at SS, packer | no worse than -47 ps | -42.3 ps (TNS -0.37 ns) | `runs/packer_place.rst` |
-| Placed WNS at SS, top | no worse than -47 ps | +7.2 ps, on the partitions' abstracts | `runs/top_place.rst` |
-| Lane cells | 26,000 (estimate) | 54,835 synthesized, 60,356 placed | `runs/lane_place.rst` |
-| Packer cells | 19,000 (estimate) | 28,565 synthesized, 32,382 placed | `runs/packer_place.rst` |
-| Top own cells | 9,000 (estimate) | 5,579 synthesized, 7,808 placed | `runs/top_place.rst` |
-| Lane utilization, aspect | 52%, 1:2 | 48.6% placed (before clock tree and hold repair), core 112.32 x 222.48 um | `runs/lane_place.rst` |
-| Packer utilization, aspect | 48%, 3:1 | 45.1% placed, core 231.12 x 77.76 um | `runs/packer_place.rst` |
-| Top aspect | 3:2 | core 529.20 x 354.24 um | `runs/top_place.rst` |
-| SLVT share | at most 35% at each level | 12.9% lane, 16.2% packer, 5.2% top | placement runs |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.38%, 2.29%, 6.99%; reach at most 23.3 um | placement runs |
-| Mutants at the top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
-| Mutants at the packer | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants` |
-| Mutants at the lane | 85% of 30, 70% of 20 | 22 of 30 (open) | `signoff run --only mutants` |
-| Row latency with nothing ahead | at most 128 cycles (interface section 11) | 115 cycles (binary64 1.0) | bench `latency` |
-| Insertion, skew, IR drop, DRC, LVS | see the specification | not yet measured | none |
+| Placed WNS at SS, lane | no worse than -47 ps (5% of 0.943 ns) | -8.2 ps (TNS -26 ps) | `runs/outline_aspect.rst` |
+| Placed WNS at SS, packer | no worse than -47 ps | -37.0 ps (TNS -361 ps) | `runs/outline_aspect.rst` |
+| Placed WNS at SS, top | no worse than -47 ps | +10.2 ps, on the partitions' abstracts | `runs/top_place.rst` |
+| Lane cells | 26,000 (estimate) | 54,835 synthesized, 59,401 placed | `runs/outline_aspect.rst` |
+| Packer cells | 19,000 (estimate) | 28,565 synthesized, 32,582 placed | `runs/outline_aspect.rst` |
+| Top own cells | 9,000 (estimate) | 5,579 synthesized, 7,704 placed | `runs/top_place.rst` |
+| Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um, 49.7% placed (before clock tree and hold repair) | `runs/outline_aspect.rst` |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 47.5% placed | `runs/outline_aspect.rst` |
+| Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `runs/top_place.rst` |
+| SLVT share | at most 35% at each level | 11.5% lane, 16.0% packer, 5.1% top | placement runs |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.32%, 2.29%, 6.40%; reach at most 24.7 um in the partitions, 25.18 um at the top (open) | placement runs, `flow/checks/targets.tcl` |
+| Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Mutants, packer | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants` |
+| Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (with the lane bench; 22 of 30 by the top bench alone) | `signoff run --only mutants` |
+| Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
+| Clock insertion, skew | at most 300 ps in a partition, 100 ps skew | largest insertion 308 ps and skew 41.8 ps (lane), 348 ps and 63.9 ps (packer), at SS after global route on the earlier outlines | `runs/lane_route.rst`, `runs/packer_route.rst` |
+| IR drop, DRC, LVS, routed timing | see the specification | not yet measured | none |
 
-Cell counts are the estimates of the plan. The lane came in at about twice
-its estimate at a slice width of 32, so the width stays at 32 and the
-planned size is corrected, as the sizing rule of the specification
-(section 5.3) requires. The locked limits allow 1.5 times their planned
-sizes of 52,000, 38,000 and 18,000 cells.
+Cell counts are the plan's estimates. The lane came in at about twice its
+estimate at a slice width of 32, so the width stays at 32 and the planned
+size is corrected, as the sizing rule of the specification (section 5.3)
+requires. The locked limits allow 1.5 times their planned sizes of 52,000,
+38,000 and 18,000 cells.
 
 ## Status
 
@@ -72,17 +77,23 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS, partition abstracts from routed databases, the
-  whole sign-off run, and the respin ECOs. `signoff/pending` lists every
-  check that cannot run yet.
-- The lane-level mutant bar: 22 of 30 caught against 26. The survivors need
-  sharper tests at the lane's ports.
+- Routing, GDS, partition abstracts from routed databases, the whole
+  sign-off run, and the respin ECOs. The clock tree and global route stages
+  are written and reach global route on both partitions with no overflow,
+  but the packer's insertion is over its 300 ps budget, hold misses remain
+  on input pin registers, and detailed routing did not converge in the
+  time. `signoff/pending` lists every check that cannot run yet.
+- The lane meets the mutant bar only with its own bench, which counts in
+  CI but not at a release, where the top bench alone reaches 22 of 30.
 - Narrow mode of the lane multiplier is not built. A binary32 takes the four
   passes of a binary64.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
   notes (Marshal-CVT top, section 8).
+- The top's spare reach is 25.18 um at its south-west core corner against
+  25 um: the spare script places its sites within 24.3 um, but
+  legalization moves each cluster's cells about a micron.
 - RTL freeze has not been declared.
 
 ## Layout of the repository
