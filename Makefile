@@ -33,7 +33,8 @@ level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THRE
             PLACE_DENSITY=$($(1)_PLACE_DENSITY) SCAN_CHAINS="$($(1)_SCAN_CHAINS)" \
             SCAN_SYNC_FIRST="*stage1_reg" PORT_BUFFER=BUFx2_ASAP7_75t_$(VT_FIRST) \
             SPARE_VT=$(VT_FIRST) SPARE_CLOCK=core_clk \
-            SPARE_ANCHOR="$($(1)_SPARE_ANCHOR)" GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
+            SPARE_ANCHOR="$($(1)_SPARE_ANCHOR)" SPARE_TILE=$($(1)_SPARE_TILE) \
+            GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
             BUILD=$(BUILD)
 
 run_stage = mkdir -p $(BUILD)/$(1)/logs && \
@@ -90,14 +91,18 @@ $(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_2_repair.odb flow/common/detail_place.tcl
 	$(call run_stage,$*,detail_place,3_3_place)
 
 # Each corner's timing view comes from a session of its own, since with
-# several corners loaded every view gets the slow clock-to-output.
+# several corners loaded every view gets the slow clock-to-output. The
+# views come from the routed partition; ABSTRACT_STAGE=3_3_place gives
+# placed ones, so that the top can be tried before the partitions route.
+ABSTRACT_STAGE ?= 6_final
+
 define abstract_rules
 abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
 
-$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/3_3_place.odb flow/common/abstract.tcl
-	$$(call run_stage,$(1),abstract,4_abstract_slow,CORNER=slow TIMING_MODEL_VIEW=1)
-	$$(call run_stage,$(1),abstract,4_abstract_typical,CORNER=typical TIMING_MODEL_VIEW=1)
-	$$(call run_stage,$(1),abstract,4_abstract_fast,CORNER=fast TIMING_MODEL_VIEW=1)
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/common/abstract.tcl
+	$$(call run_stage,$(1),abstract,7_abstract_slow,CORNER=slow TIMING_MODEL_VIEW=1 ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	$$(call run_stage,$(1),abstract,7_abstract_typical,CORNER=typical TIMING_MODEL_VIEW=1 ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	$$(call run_stage,$(1),abstract,7_abstract_fast,CORNER=fast TIMING_MODEL_VIEW=1 ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
@@ -136,7 +141,7 @@ include flow/checks/checks.mk
 # router's last iteration. The clock buffers are SLVT, because LVT ones
 # put the packer's insertion delay at 350 ps against its 300 ps budget.
 CTS_BUFFER       ?= BUFx12_ASAP7_75t_SL
-HOLD_MARGIN      ?= 15
+HOLD_MARGIN      ?= 8 
 CLOCK_LAYERS     ?= M4-M6
 ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25
 ROUTE_ITERATIONS ?= 64
@@ -167,12 +172,15 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb flow/common/final.tcl
 	$(call run_stage,$*,final,6_final,$(route_env))
 
 # Stream-out from the DEF, with the kit's cell GDS merged in
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/gds.py
+# A top takes its partitions' own GDS in place of their abstracts.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/gds.py \
+                        $$(foreach part,$$($$*_PARTITIONS),$(BUILD)/$$(part)/6_final.gds)
 	klayout -zz -r flow/common/gds.py \
 	    -rd def_file=$(BUILD)/$*/6_final.def -rd top=$* -rd out=$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)" \
 	    -rd gds="$(wildcard $(PLATFORM_DIR)/gds/*.gds)" \
+	    -rd partitions="$(foreach part,$($*_PARTITIONS),$(BUILD)/$(part)/6_final.gds)" \
 	    2>&1 | tee $(BUILD)/$*/logs/6_gds.log
 
 # Routed pictures for the run records
@@ -180,3 +188,28 @@ runs/%_route.png: $(BUILD)/%/6_final.odb flow/common/image.tcl
 	LEVEL_DIR=$(BUILD)/$* IMAGE_STAGE=6_final IMAGE_FILE=$(BUILD)/$*/6_final.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/image.tcl
 	convert $(BUILD)/$*/6_final.png -resize 500x500 -colors 32 PNG8:$@
+
+# ----------------------------------------------------------------------------
+# Whole run and hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: gds-all handoff signoff
+gds-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level
+HANDOFF := $(BUILD)/handoff
+handoff: gds-all $(foreach part,$(marshal_top_PARTITIONS),$(BUILD)/$(part)/abstract/$(part).lef)
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	    cp $(BUILD)/$$level/6_final.gds  $(HANDOFF)/$$level.gds && \
+	    cp $(BUILD)/$$level/6_final.v    $(HANDOFF)/$$level.v && \
+	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef && \
+	    cp $(BUILD)/$$level/6_final.sdc  $(HANDOFF)/$$level.sdc || exit 1; \
+	done
+	cp $(foreach part,$(marshal_top_PARTITIONS),$(BUILD)/$(part)/abstract/*) $(HANDOFF)/
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks. It takes hours and runs outside continuous
+# integration.
+signoff: handoff
+	BUILD=$(BUILD) flow/signoff.sh

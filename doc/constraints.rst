@@ -90,8 +90,16 @@ A port delay is the time that the outside of the level takes, counted from
 the mean clock arrival at the level's registers. Before the clock tree it
 counts from the ideal edge. Once ``clock_tree_built`` is set, the delay
 refers to the register whose arrival is nearest the mean, through
-``at_mean_arrival`` of the sign-off package. The minimum delay of every port
-is 0, so hold is checked against the same edge. Every input is driven by
+``at_mean_arrival`` of the sign-off package. The minimum delay of every
+top-level port and of every partition output is 0, so hold is checked
+against the same edge. A partition's inputs other than ``str_ready`` have a
+minimum delay of 35 ps, because each is driven by a pin register of the top or of another
+partition, whose clock-to-output and port buffer take at least that at the
+fast corner (``DFFHQNx1_ASAP7_75t_L`` and ``BUFx2_ASAP7_75t_L`` into 5 fF
+take 38.8 ps with the early derate). With a minimum of 0 the input pin registers, clocked up to
+45 ps after the mean at the fast corner, needed hold buffers that cost
+their setup budget three times over. Flat timing judges these paths
+across the boundary. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF, about a buffer input
 and 20 um of wire.
 
@@ -267,7 +275,7 @@ configuration lists them. The following entries hold the SDCs to sections
 
     [[timing.port]]
     name = ["*"]
-    input_ns = [0.0, 0.79]
+    input_ns = [0.035, 0.79]
     output_ns = [0.0, 0.79]
     driver = "BUFx4_ASAP7_75t_R"
     load_ff = 5.0

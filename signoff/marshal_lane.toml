@@ -44,7 +44,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.79]
+input_ns = [0.035, 0.79]
 output_ns = [0.0, 0.79]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

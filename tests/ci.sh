@@ -24,10 +24,15 @@ record() {
 }
 
 # Sign-off groups that need only the sources, each level in the background
+# Coverage runs apart, on two cores, to give it a verdict of its own
+# without slowing the mutant runs.
 for level in $levels; do
     signoff run signoff/$level.toml --only lock,design,bench,mutants \
         --out $out/signoff_$level > $out/signoff_$level.log 2>&1 &
-    eval "pid_$level=$!"
+    eval "pid_signoff_$level=$!"
+    signoff run signoff/$level.toml --only coverage -j 2 \
+        --out $out/coverage_$level > $out/coverage_$level.log 2>&1 &
+    eval "pid_coverage_$level=$!"
 done
 
 # Reference model
@@ -55,14 +60,16 @@ tail -n 1 $out/floorplan_check_test.log
 
 # Sign-off results of the source groups
 for level in $levels; do
-    eval "wait \$pid_$level"
-    status=$?
-    grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $out/signoff_$level.log
-    # A miss on the pending list leaves the verdict open, not failed.
-    if ! grep -qE "^SIGNOFF (PARTIAL|OPEN)" $out/signoff_$level.log; then
-        status=1
-    fi
-    record "signoff_$level" $status
+    for group in signoff coverage; do
+        eval "wait \$pid_${group}_$level"
+        status=$?
+        grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|error) " $out/${group}_$level.log
+        # A miss on the pending list leaves the verdict open, not failed.
+        if ! grep -qE "^SIGNOFF (PARTIAL|OPEN)" $out/${group}_$level.log; then
+            status=1
+        fi
+        record "${group}_$level" $status
+    done
 done
 
 # Constraints and taps before routing, at every level

@@ -31,22 +31,28 @@ source [file join $constraint_dir scan.tcl]
 set outside          [at_mean_arrival core_clk]
 set partition_budget 790
 
+# Every input is driven by a register outside, a pin register of the top
+# or of another partition, whose clock-to-output and port buffer take at
+# least 35 ps at the fast corner.  A minimum of 0 would ask the input pin
+# registers for hold buffers that their setup budget cannot carry.
+set partition_hold   35
+
 # Synchronized core reset
 set_input_delay  {*}$outside -max $partition_budget [get_ports core_rst_n]
-set_input_delay  {*}$outside -min 0                 [get_ports core_rst_n]
+set_input_delay  {*}$outside -min $partition_hold    [get_ports core_rst_n]
 
 # Value input
 set_input_delay  {*}$outside -max $partition_budget [get_ports -filter "direction == input" in_*]
-set_input_delay  {*}$outside -min 0                 [get_ports -filter "direction == input" in_*]
+set_input_delay  {*}$outside -min $partition_hold    [get_ports -filter "direction == input" in_*]
 set_output_delay {*}$outside -max $partition_budget [get_ports in_credit]
 set_output_delay {*}$outside -min 0                 [get_ports in_credit]
 
 # Table writes
 set_input_delay  {*}$outside -max $partition_budget [get_ports tbl_*]
-set_input_delay  {*}$outside -min 0                 [get_ports tbl_*]
+set_input_delay  {*}$outside -min $partition_hold    [get_ports tbl_*]
 
 # Result output
 set_output_delay {*}$outside -max $partition_budget [get_ports -filter "direction == output" res_*]
 set_output_delay {*}$outside -min 0                 [get_ports -filter "direction == output" res_*]
 set_input_delay  {*}$outside -max $partition_budget [get_ports res_hold]
-set_input_delay  {*}$outside -min 0                 [get_ports res_hold]
+set_input_delay  {*}$outside -min $partition_hold    [get_ports res_hold]

@@ -1,12 +1,23 @@
 # ============================================================================
-# abstract.tcl : LEF and one corner's Liberty of a placed partition
+# abstract.tcl : LEF and one corner's Liberty of a partition
 # ============================================================================
 
 # The session loads one corner only, and the SDC leaves out its driving
 # cells (TIMING_MODEL_VIEW), so no arc carries the clock port's driver.
+set stage $::env(ABSTRACT_STAGE)
+if {$stage ne "3_3_place"} {
+    set ::clock_tree_built 1
+}
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 3_3_place
-estimate_parasitics -placement
+load_stage $stage
+
+# Parasitics
+# A routed partition gives its extracted wires, a placed one the estimate.
+if {$stage eq "6_final"} {
+    read_spef $level_dir/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set corner $::env(CORNER)
 file mkdir $level_dir/abstract

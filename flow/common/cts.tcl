@@ -25,7 +25,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend sram_clocks $iterm [$iterm getNet]
     $iterm disconnect
 }
-utl::info FLW 110 "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree."
+utl::info FLW 115 "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree."
 
 # Clock tree
 # One buffer size throughout, so that the branches track each other
@@ -38,7 +38,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 foreach {iterm root} $sram_clocks {
     set leaf [nearest_leaf $root $iterm]
     $iterm connect $leaf
-    utl::info FLW 111 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on leaf net [$leaf getName]"
+    utl::info FLW 116 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on leaf net [$leaf getName]"
 }
 
 # Legal positions for the tree buffers

@@ -28,13 +28,30 @@ for cell in layout.each_cell():
 for library in gds.split():
     layout.read(library)
 
+# Partitions
+# Each hardened partition's own GDS fills the outline of its abstract.
+# Cells of the same name, the kit's cells and the vias, are shared.
+errors = 0
+for path in partitions.split():
+    source = pya.Layout()
+    source.read(path)
+    source_top = source.top_cell()
+    if not layout.has_cell(source_top.name):
+        print(f"[ERROR] partition {source_top.name} is not placed in {top}")
+        errors += 1
+        continue
+    target = layout.cell(source_top.name)
+    mapping = pya.CellMapping()
+    mapping.from_names(layout, target.cell_index(), source, source_top.cell_index())
+    mapping.create_missing_mapping(layout, target.cell_index(), source, source_top.cell_index())
+    target.copy_tree_shapes(source_top, mapping)
+
 # Only the design's own tree is kept
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
 
 # The SRAMs have an abstract only, and the kit ships no layout for them
-errors = 0
 for cell in result.each_cell():
     if cell.is_empty() and not cell.name.startswith("fakeram"):
         print(f"[ERROR] cell {cell.name} has no layout")

@@ -16,4 +16,5 @@ marshal_lane_SIGNAL_LAYERS = M2-M6
 # Placement and scan
 marshal_lane_PLACE_DENSITY = 0.62
 marshal_lane_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
+marshal_lane_SPARE_TILE    = 35.0
 marshal_lane_SPARE_ANCHOR  =

@@ -16,4 +16,5 @@ marshal_packer_SIGNAL_LAYERS = M2-M6
 # Placement and scan
 marshal_packer_PLACE_DENSITY = 0.60
 marshal_packer_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
+marshal_packer_SPARE_TILE    = 35.0
 marshal_packer_SPARE_ANCHOR  =

@@ -19,4 +19,5 @@ marshal_top_SIGNAL_LAYERS = M2-M7
 # The register block's flops anchor one more spare cluster.
 marshal_top_PLACE_DENSITY = 0.60
 marshal_top_SCAN_CHAINS   = 20:core_clk 21:hclk
+marshal_top_SPARE_TILE    = 33.0
 marshal_top_SPARE_ANCHOR  = u_registers.*

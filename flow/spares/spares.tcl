@@ -6,9 +6,11 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # Cluster grid
-# Clusters stand at the centres of equal tiles of at most 35 um, so each
-# point of a tile lies within half its diagonal (at most 24.7 um) of one.
-set tile_limit 35.0
+# Clusters stand at the centres of equal tiles of at most SPARE_TILE um
+# (35 gives a half diagonal of 24.7 um). Legalization moves a cluster's
+# cells about a micron, so a level whose tiles come out near the limit
+# takes a smaller one.
+set tile_limit $::env(SPARE_TILE)
 lassign [core_box] core_llx core_lly core_urx core_ury
 set columns [expr {int(ceil(($core_urx - $core_llx) / $tile_limit))}]
 set rows    [expr {int(ceil(($core_ury - $core_lly) / $tile_limit))}]

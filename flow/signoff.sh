@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : whole sign-off run and project checks of every level
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+out=$build/signoff
+mkdir -p "$out"
+passed=0
+failed=0
+open=0
+failures=""
+
+record() {
+    case $2 in
+        pass) passed=$((passed + 1)) ;;
+        open) open=$((open + 1)) ;;
+        *)    failed=$((failed + 1))
+              failures="$failures $1" ;;
+    esac
+    echo "$(echo "$2" | tr a-z A-Z)  $1"
+}
+
+# Sign-off command
+# The partitions go first, since the top's check of its levels reads
+# their runs. A miss on the pending list leaves a level open.
+for level in marshal_lane marshal_packer marshal_top; do
+    signoff run signoff/$level.toml --out $out/$level > $out/$level.log 2>&1
+    grep -E "^SIGNOFF" $out/$level.log
+    if grep -q "^SIGNOFF PASS" $out/$level.log; then
+        record "signoff_$level" pass
+    elif grep -qE "^SIGNOFF (PARTIAL|OPEN)" $out/$level.log; then
+        record "signoff_$level" open
+    else
+        record "signoff_$level" fail
+    fi
+done
+
+# Project checks on the routed databases
+for level in marshal_lane marshal_packer marshal_top; do
+    make check-targets-$level CHECK_STAGE=6_final BUILD=$build > $out/targets_$level.log 2>&1
+    [ $? -eq 0 ] && record "targets_$level" pass || record "targets_$level" fail
+    LEVEL=$level ODB=$build/$level/6_final.odb \
+        openroad -no_init -no_splash -exit -threads 4 flow/checks/floorplan_check.tcl \
+        > $out/floorplan_$level.log 2>&1
+    [ $? -eq 0 ] && record "floorplan_$level" pass || record "floorplan_$level" fail
+    make check-scan-$level CHECK_STAGE=6_final BUILD=$build > $out/scan_$level.log 2>&1
+    [ $? -eq 0 ] && record "scan_$level" pass || record "scan_$level" fail
+done
+make check-fourstate BUILD=$build > $out/fourstate.log 2>&1
+[ $? -eq 0 ] && record fourstate pass || record fourstate fail
+for target in check-flat-slow check-flat-fast check-flat-shift-slow check-flat-shift-fast; do
+    make $target BUILD=$build > $out/$target.log 2>&1
+    [ $? -eq 0 ] && record "$target" pass || record "$target" fail
+done
+
+echo "failed:$failures"
+echo "$passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
