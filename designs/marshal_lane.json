@@ -80,7 +80,8 @@
       "+test=core_reset",
       "+test=hclk_reset",
       "+test=extremes",
-      "+test=window"
+      "+test=window",
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -128,6 +128,18 @@ run covers.
      - At least 100 values are taken during the first stall, and the values
        in flight never exceed the bound of section 4.3.
      - S3, S4
+   * - ``bounds``
+     - Parse texts of more than 19 digits beside a halfway point, four for
+       each leading-zero count of *w* from 0 to 4, two of which fall back.
+       ``infinity``, ``inf`` and ``nan`` in mixed case, with and without a
+       sign, and near misses such as ``infinxty``. 284 doubles whose lower
+       bound (even significand) or upper bound (odd significand) is a
+       multiple of 10 to the *p* wider than the interval, doubles whose
+       interval leaves exactly 200 units below the value (exponent fields
+       396, 881 and 1562), every printed ``F64`` and ``F32`` exponent, and
+       doubles from 2^48 to 2^57.
+     - Every record.
+     - R2, R12
 
 3. Checks in every run
 ======================
@@ -226,8 +238,8 @@ window but not the port. The testbench allows 200.
 =============
 
 ``tclsh tests/gen_cases.tcl`` writes ``tests/cases/table.hex`` and one file
-``tests/cases/run_NAME.hex`` for each run, from fixed seeds, in under a
-second. A case file holds 288-bit words, one a line as 72 hex digits. The
+``tests/cases/run_NAME.hex`` for each run, from fixed seeds, in about
+2 s. A case file holds 288-bit words, one a line as 72 hex digits. The
 following table gives the layout.
 
 =================  =====================================================================
@@ -275,8 +287,6 @@ Case                                           Reading
 ``TBL_INDEX`` after an ERROR on ``TBL_WORD3``  not read, since every table write starts by writing ``TBL_INDEX``
 a ``TBL_WORD3`` write cut by a short reset     either response, and the entry must afterwards print right
 ``STATUS.idle`` after a run                    1 once the last row has left
-smallest binary64 subnormal                    ``5E-324``, the model's reading, where an example of section
-                                               4.1 shows ``4.9E-324``
 =============================================  ==============================================================
 
 7. Results
@@ -287,7 +297,7 @@ smallest binary64 subnormal                    ``5E-324``, the model's reading, 
 
 The runs were made with the sign-off command's build options (``-O1``,
 unique X initial values) on the RTL as this plan was last updated. The
-following table gives the outcome. The nine runs take about 8 s together, most
+following table gives the outcome. The ten runs take about 8 s together, most
 of it the table load of each run. The outcome is the same with
 ``+verilator+seed+1`` to ``+5``.
 
@@ -303,6 +313,7 @@ Run               Result    Figures and notes
 ``hclk_reset``    pass      all six ``TBL_WORD3`` writes cut by ``hresetn``
 ``extremes``      pass      3,612 values in 1,010 rows
 ``window``        pass      at most 135 values in flight
+``bounds``        pass      every record as the model gives it
 ================  ========  ================================================================
 
 The ``latency`` run first failed against a bound of 43 cycles, the sum of
@@ -562,10 +573,12 @@ Bits           Content
 -----------
 
 The sign-off mutants of the lane were drawn in ``rtl/lane``. With the
-top-level testbench alone, 22 of the 30 drawn over all modules were caught
-and 20 of 20 in control logic. With the lane bench added, 26 of 30 and 20 of
-20 are caught. The following table gives the survivors that the lane bench
-answers and the cases that catch them.
+top-level testbench's first nine runs, 22 of the 30 drawn over all modules
+were caught and 20 of 20 in control logic. The ``bounds`` run was then
+written for the four survivors that the lane bench answers, and the
+top-level testbench alone now catches 26 of 30 and 20 of 20, as it does
+with the lane bench added. The following table gives the survivors that the lane bench
+answers and the cases that catch them, in the lane bench and in ``bounds``.
 
 .. list-table::
    :header-rows: 1

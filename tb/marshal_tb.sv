@@ -758,7 +758,10 @@ module marshal_tb;
         end
 
         // Switch to the next segment once the reset has acted
-        if (edges_since_assert == 3) begin
+        // The edge that drives core_rst_n low counts as 1 here, and a beat
+        // from before the reset may still leave up to the fourth edge after
+        // the fall (interface, section 2), so the switch waits for edge 5.
+        if (edges_since_assert == 5) begin
             values_at_reset     = values_accepted;
             records_delivered   = 0;
             errors_delivered    = 0;
@@ -1508,6 +1511,18 @@ module marshal_tb;
     endtask
 
     // ========================================================================
+    // Run: bounds
+    // ========================================================================
+
+    task automatic run_bounds();
+        boot(1'b1);
+        ready_percent = 100;
+        start_segment(0);
+        wait_segment();
+        check_counters(0);
+    endtask
+
+    // ========================================================================
     // Run: window
     // ========================================================================
 
@@ -1556,6 +1571,7 @@ module marshal_tb;
             "hclk_reset": run_hclk_reset();
             "extremes":   run_extremes();
             "window":     run_window();
+            "bounds":     run_bounds();
             default: begin
                 report_error({"unknown test ", test_name});
             end

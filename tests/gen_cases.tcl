@@ -253,6 +253,147 @@ proc trailing_zero_doubles {} {
     return $values
 }
 
+# Decimal exponent e10 of Ryu's binary64 printer for a binary exponent e2
+proc ryu_decimal_exponent {e2} {
+    if {$e2 >= 0} {
+        return [expr {(($e2 * 78913) >> 18) - ($e2 > 3)}]
+    }
+    set minus [expr {-$e2}]
+    return [expr {(($minus * 732923) >> 20) - ($minus > 1) + $e2}]
+}
+
+# floor(x 2^e2 / 10^e10) for a positive x
+proc scaled_floor {x e2 e10} {
+    set numerator   [expr {$x * (2 ** max($e2, 0)) * (10 ** max(-$e10, 0))}]
+    set denominator [expr {(2 ** max(-$e2, 0)) * (10 ** max($e10, 0))}]
+    return [expr {$numerator / $denominator}]
+}
+
+# Doubles m 2^e whose lower bound (2m - 1) 2^(e - 1) or upper bound
+# (2m + 1) 2^(e - 1) is a multiple of 10^p, with 10^p above the interval
+# width 2^e. Both bounds belong to the interval of an even m, so the lower
+# bound of an even m is printed. The upper bound of an odd m is outside its
+# interval, so the string printed is longer.
+proc bound_doubles {} {
+    set values {}
+    foreach side {lower upper} {
+        for {set e 2} {$e <= 72} {incr e} {
+            set first [expr {int(floor($e * log10(2))) + 1}]
+            set last  [expr {min($e - 1, 22)}]
+            if {$first > $last} {
+                continue
+            }
+            set found 0
+            for {set tries 0} {$found < 2 && $tries < 400} {incr tries} {
+                set p     [expr {$first + [random_below [expr {$last - $first + 1}]]}]
+                set power [expr {5 ** $p}]
+                set low   [expr {((1 << 53) + $power) / $power}]
+                set high  [expr {((1 << 54) - 2) / $power}]
+                if {$high < $low} {
+                    continue
+                }
+
+                # 2m - 1 or 2m + 1 is power times an odd factor that 5 does
+                # not divide, and m is even for the lower bound, odd for the upper
+                set factor [expr {($low + [random_below [expr {$high - $low + 1}]]) | 1}]
+                if {$factor > $high || $factor % 5 == 0 || ($power * $factor) % 4 != 3} {
+                    continue
+                }
+                if {$side eq "lower"} {
+                    set mantissa [expr {($power * $factor + 1) / 2}]
+                } else {
+                    set mantissa [expr {($power * $factor - 1) / 2}]
+                }
+                set bits   [expr {([random_bits 1] << 63) | (($e + 1075) << 52) | ($mantissa - (1 << 52))}]
+                set bound  [string trimright [expr {$factor << ($e - 1 - $p)}] 0]
+                set digits [dict get [marshal::decimal_f64 $bits] digits]
+                if {$side eq "lower" && $digits ne $bound} {
+                    error "lower bound case [format %016llx $bits] prints $digits, not $bound"
+                }
+                if {$side eq "upper" && [string length $digits] <= [string length $bound]} {
+                    error "upper bound case [format %016llx $bits] prints $digits, no longer than $bound"
+                }
+                lappend values $bits
+                incr found
+            }
+        }
+    }
+    return $values
+}
+
+# Doubles whose interval holds close to 200 units of the last digit that
+# Ryu's printer keeps before its first removal, the widest there is. Most
+# leave more than 190 units below after that removal. At the three
+# exponents whose half interval is above 199 units, vr - vm is 200, so the
+# offset below is 20 whole tens.
+proc wide_interval_doubles {} {
+    set values {}
+    for {set field 1} {$field < 2047} {incr field} {
+        set e2  [expr {$field - 1077}]
+        set e10 [ryu_decimal_exponent $e2]
+
+        # Half the interval is 2 2^e2 / 10^e10 units
+        set numerator   [expr {2 * (2 ** max($e2, 0)) * (10 ** max(-$e10, 0))}]
+        set denominator [expr {(2 ** max(-$e2, 0)) * (10 ** max($e10, 0))}]
+        if {$numerator <= 190 * $denominator} {
+            continue
+        }
+        set widest [expr {$numerator > 199 * $denominator}]
+        set wanted [expr {$widest ? 8 : 3}]
+        set found  0
+        for {set tries 0} {$found < $wanted && $tries < 400} {incr tries} {
+            set mantissa [expr {(1 << 52) | [random_bits 52]}]
+            set vr [scaled_floor [expr {4 * $mantissa}] $e2 $e10]
+            set vm [scaled_floor [expr {4 * $mantissa - 2}] $e2 $e10]
+            if {$widest ? ($vr - $vm == 200) : ($vr - $vm - $vr % 10 > 190)} {
+                lappend values [expr {([random_bits 1] << 63) | ($field << 52) | ($mantissa - (1 << 52))}]
+                incr found
+            }
+        }
+        if {$widest && $found < $wanted} {
+            error "only $found intervals of 200 units for exponent field $field"
+        }
+    }
+    return $values
+}
+
+# Doubles from 2^48 to 2^57, where the printer's trailing-zero tests move
+# from the low bits of mv to the table, with even and odd significands and
+# short decimals
+proc low_exponent_doubles {} {
+    set values {}
+    for {set field 1071} {$field <= 1079} {incr field} {
+        foreach parity {0 1 0 1} {
+            set fraction [expr {([random_bits 52] & ~1) | $parity}]
+            lappend values [expr {($field << 52) | $fraction}]
+        }
+        foreach digits {1 25 125 375 4096} {
+            set value [expr {$digits * 10 ** 15}]
+            if {$value >= (1 << ($field - 1023)) && $value < (1 << ($field - 1022))} {
+                lappend values [double_bits [expr {double($value)}]]
+            }
+        }
+    }
+    return $values
+}
+
+# One power of ten for every printed exponent, alternately negative
+proc decade_doubles {} {
+    set values {}
+    for {set k -323} {$k <= 308} {incr k} {
+        lappend values [expr {[double_bits [expr "1e$k"]] | (($k & 1) << 63)}]
+    }
+    return $values
+}
+
+proc decade_floats {} {
+    set values {}
+    for {set k -45} {$k <= 38} {incr k} {
+        lappend values [expr {[float_bits [expr "1e$k"]] | (($k & 1) << 31)}]
+    }
+    return $values
+}
+
 # Rescale operands at the edge of the 64-bit range for each scale, and
 # overflows that only one bit of the high product word shows
 proc rescale_edges {} {
@@ -305,6 +446,72 @@ proc fallback_texts {} {
         1.000000000000000055511151231258
         2.2250738585072012e-308
     }
+}
+
+# The words in mixed case, with and without a sign, and their near misses
+proc word_texts {} {
+    return {
+        infinity INFINITY Infinity InFiNiTy iNFINITY +infinity -infinity +INFINITY -Infinity
+        -InFiNiTy inf INF -Inf +iNf nan NAN -NaN +nAn infinit infinityy infinxty infinitx
+        infinixy infiniTx -infinit0 +infinityy infin inff -nann
+    }
+}
+
+# Texts of more than 19 digits next to a point halfway between two doubles,
+# four for each leading-zero count of the 19 kept digits w. The exact value
+# lies between w and w + 1 units when a dropped digit is nonzero. With the
+# halfway point 0.55 to 0.95 units above w, w followed by the digit 1 falls
+# back. w - 1 followed by 5 keeps both bounds below the halfway point and
+# gives the lower double.
+proc halfway_texts {} {
+    set texts  {}
+    set wanted [dict create 0 0 1 0 2 0 3 0 4 0]
+    for {set tries 0} {$tries < 20000} {incr tries} {
+        set field    [expr {423 + [random_below 1200]}]
+        set mantissa [expr {(1 << 52) | [random_bits 52]}]
+        set e2       [expr {$field - 1075}]
+
+        # Halfway point (2m + 1) 2^(e2 - 1) in units of 10^p, 19 digits whole
+        set p           [expr {int(floor(log10(2 * $mantissa + 1) + ($e2 - 1) * log10(2))) - 18}]
+        set numerator   [expr {(2 * $mantissa + 1) * (2 ** max($e2 - 1, 0)) * (10 ** max(-$p, 0))}]
+        set denominator [expr {(2 ** max(1 - $e2, 0)) * (10 ** max($p, 0))}]
+        set w           [expr {$numerator / $denominator}]
+        set remainder   [expr {$numerator - $w * $denominator}]
+        if {$w < 10 ** 18 || $w >= 10 ** 19 || $remainder == 0} {
+            continue
+        }
+        set zeros [expr {64 - [marshal::bit_length $w]}]
+        set count [dict get $wanted $zeros]
+        if {$count >= 4} {
+            continue
+        }
+
+        if {$count % 2 == 0} {
+            if {20 * $remainder <= 11 * $denominator || 20 * $remainder >= 19 * $denominator} {
+                continue
+            }
+            set kept     $w
+            set fallback 1
+        } else {
+            set kept     [expr {$w - 1}]
+            set fallback 0
+        }
+        if {64 - [marshal::bit_length $kept] != $zeros} {
+            continue
+        }
+        set text ${kept}[expr {$fallback ? 1 : 5}]e[expr {$p - 1}]
+        if {[dict get [marshal::parse $text] fallback] != $fallback} {
+            continue
+        }
+        lappend texts $text
+        dict incr wanted $zeros
+    }
+    dict for {zeros count} $wanted {
+        if {$count < 4} {
+            error "only $count halfway texts with $zeros leading zeros"
+        }
+    }
+    return $texts
 }
 
 proc syntax_error_texts {} {
@@ -836,6 +1043,30 @@ proc case_extremes {} {
     write_case extremes [list $beats]
 }
 
+# Interval bounds of printing and parsing, every printed exponent and the
+# words, one row a beat
+proc case_bounds {} {
+    seed 1010
+    set beats {}
+    foreach values [list [bound_doubles] [wide_interval_doubles] [low_exponent_doubles] [decade_doubles]] {
+        for {set start 0} {$start < [llength $values]} {incr start 4} {
+            lappend beats [binary_beat $::type_f64 [lrange $values $start [expr {$start + 3}]] 0 1]
+        }
+    }
+    set values [decade_floats]
+    for {set start 0} {$start < [llength $values]} {incr start 4} {
+        lappend beats [binary_beat $::type_f32 [lrange $values $start [expr {$start + 3}]] 0 1]
+    }
+
+    # Each text four times, so that the emptiest-lane choice sends it to every lane
+    foreach text [concat [halfway_texts] [word_texts]] {
+        for {set copy 0} {$copy < 4} {incr copy} {
+            lappend beats [parse_beat $text 0 1]
+        }
+    }
+    write_case bounds [list $beats]
+}
+
 # Enough values to fill the tag window twice over
 proc case_window {} {
     seed 909
@@ -857,3 +1088,4 @@ case_core_reset
 case_hclk_reset
 case_extremes
 case_window
+case_bounds
