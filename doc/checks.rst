@@ -6,9 +6,10 @@
 Marshal-CVT project checks
 ==========================
 
-Sign-off judges most targets of Marshal-CVT. Three short checks of the
-project's own cover what it does not measure: unknown control outputs after
-reset, the SLVT and spare cell targets of each level, and the scan chains.
+Sign-off judges most targets of Marshal-CVT. Four checks of the project's
+own cover what it does not measure: unknown control outputs after reset,
+the SLVT and spare cell targets of each level, the scan chains, and timing
+and clock insertion flat through the hierarchy.
 Each check prints one line per item with PASS or FAIL, and exits non-zero on
 any failure. A missing input, a crash or a time-out is a failure.
 
@@ -26,6 +27,8 @@ Target                   Scripts                                Judges
 ``check-targets-LEVEL``  ``flow/checks/targets.tcl``            SLVT share, spare area and spare reach of the level
 ``check-scan-LEVEL``     ``flow/checks/scan_shift.sh``,         a pattern shifts through every scan chain of the
                          ``flow/checks/scan_shift.tcl``         level's stitched netlist
+``check-flat-CORNER``    ``flow/checks/flat_timing.tcl``        setup, hold, clock insertion and skew of the whole
+                                                                engine, flat, at ``slow`` or ``fast``
 =======================  =====================================  ====================================================
 
 The rules are in ``flow/checks/checks.mk``. The level checks read
@@ -118,7 +121,46 @@ The runs are::
     make check-scan-marshal_lane
     make check-scan-marshal_top    # runs both partitions first
 
-5. Failures seen on bad inputs
+5. Flat timing
+==============
+
+``flat_timing.tcl`` runs in OpenSTA, one mode and corner a session
+(``MODE``, ``CORNER``). It reads the corner's cell and SRAM libraries and
+the final netlists of all three levels, links ``marshal_top`` flat, reads
+the top's SPEF and each partition's SPEF onto every copy
+(``read_spef -path``), and reads the top's SDC of the mode with propagated
+clocks. The SRAMs get the 10% derate of the partitions' constraints. The
+following table gives the items, each of which prints PASS or FAIL.
+
+=====================  ====================================================================================
+Item                   Fails when
+=====================  ====================================================================================
+``views``              a netlist, SPEF or library is missing
+``link``               a module is missing, a partition has no instance, or linking warns
+``parasitics``         more than 100 loaded drivers have no or partial parasitics
+``constraints``        reading the SDC warns
+``setup``              the worst setup slack is below 0
+``hold``               the worst hold slack is below 0
+``clock_reach``        a register or SRAM clock pin has no propagated clock on its active edge
+``CLOCK_insertion``    the latency of any register or SRAM clock pin of ``core_clk`` or ``hclk`` exceeds
+                       600 ps, each latency midway between its early and late arrival
+``CLOCK_skew``         the spread of those latencies exceeds 100 ps
+=====================  ====================================================================================
+
+The reports hold the worst setup and hold paths, the worst paths through
+each partition's boundary, and the latencies per clock and per level
+instance, under ``build/checks/flat/MODE_CORNER``. ``FLAT_STAGE`` and
+``FLAT_PARASITICS=none`` run the check on an unrouted stage without SPEF,
+whose figures are estimates. Limits may be tightened through ``FLAT_*_PS``
+but not loosened.
+
+The check runs in the functional mode. In shift mode, with ``scan_en``
+held high, OpenSTA passes only the falling edge through the kit's clock
+gate, so every register behind a gate has no clock, and ``clock_reach``
+fails (19,960 of 32,792 sinks clocked on the tree views). Sign-off times
+each level's shift mode.
+
+6. Failures seen on bad inputs
 ==============================
 
 Each check was run on inputs with a known fault. The following table gives
@@ -140,7 +182,16 @@ Check                    Bad input                                          Resu
 ``check-scan-LEVEL``     the placed lane with the ``SI`` pin of one flop    FAIL in the trace: chain 2 ends after 757 flops,
                          of chain 2 left open                               and the chains hold 5,240 of 5,977 scan flops
 ``check-scan-LEVEL``     the lane's floorplan database, before stitching    FAIL in the trace: no chain reaches a flop
+``check-flat-CORNER``    the lane's SPEF missing                            FAIL on ``views``
+``check-flat-CORNER``    the packer module renamed in its netlist           FAIL on ``link``
+``check-flat-CORNER``    a skew limit of 1,000 ps requested                 FAIL on ``limits``
+``check-flat-CORNER``    ``u_lane2`` with its ``core_clk`` left open         FAIL on ``clock_reach``: 26,524 of 32,792 sinks
+``check-flat-CORNER``    an insertion limit of 1 ps requested               FAIL on both insertion items
 =======================  =================================================  ================================================
+
+``make test-flat-timing`` runs the flat cases on the netlists of the clock
+tree stage and passes when each fails as the table gives. It takes about
+20 minutes.
 
 Until the top is placed, the step through a partition was tried on a small
 top netlist built outside the repository. It holds one lane block, a buffer

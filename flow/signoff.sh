@@ -51,7 +51,10 @@ for level in marshal_lane marshal_packer marshal_top; do
 done
 make check-fourstate BUILD=$build > $out/fourstate.log 2>&1
 [ $? -eq 0 ] && record fourstate pass || record fourstate fail
-for target in check-flat-slow check-flat-fast check-flat-shift-slow check-flat-shift-fast; do
+# Flat timing runs in the functional mode only. With scan_en held high,
+# OpenSTA passes no rising edge through the kit's clock gate, so the gated
+# registers would go untimed in shift mode.
+for target in check-flat-slow check-flat-fast; do
     make $target BUILD=$build > $out/$target.log 2>&1
     [ $? -eq 0 ] && record "$target" pass || record "$target" fail
 done

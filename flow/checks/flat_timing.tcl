@@ -5,17 +5,19 @@
 # Run as: CORNER=slow MODE=func sta -no_init -no_splash -exit flow/checks/flat_timing.tcl
 # PARASITICS=none reads no SPEF, for work before the levels are routed.
 
+# Limits
 set setup_margin_ps    0.0
 set hold_margin_ps     0.0
 set insertion_limit_ps 600.0
 set skew_limit_ps      100.0
 set unannotated_limit  100
+
+# Design and reports
+set top_level          marshal_top
+set levels             {marshal_top marshal_lane marshal_packer}
+set clocks             {core_clk hclk}
 set path_count         3
 set crossing_count     1000
-
-set top_level      marshal_top
-set levels         {marshal_top marshal_lane marshal_packer}
-set clocks         {core_clk hclk}
 
 set failures 0
 
@@ -93,7 +95,7 @@ if {[catch {
     finish
 }
 
-# Limits
+# Limit overrides
 # An override may only tighten a limit, so that a run never passes on a
 # relaxed target.
 check limits {
@@ -127,6 +129,8 @@ if {$failures > 0} {
 # ----------------------------------------------------------------------------
 
 # Libraries of the corner; the SRAMs have one typical view for every corner
+# The kit's libraries warn on timing groups of output pins, once per arc.
+suppress_msg 1212
 if {[catch {
     set library_files [concat $::env([string toupper $corner]_LIB_FILES)]
     set macro_files   [concat $::env(MACRO_LIBS)]
@@ -189,22 +193,28 @@ check link {
             error "$top_level does not link"
         }
     }]
-    set unlinked {}
-    set leaves [sta::network_leaf_instances]
+    set unlinked    {}
+    set sram_count  0
+    set leaves      [sta::network_leaf_instances]
     foreach inst $leaves {
-        if {[$inst liberty_cell] eq "NULL"} {
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} {
             lappend unlinked "[get_full_name $inst] ([get_property $inst ref_name])"
+        } elseif {$cell in $macro_cells} {
+            incr sram_count
         }
     }
     set partitions {}
+    set strangers  {}
     foreach inst [get_cells *] {
-        if {[get_property $inst is_hierarchical]} {
-            set reference [get_property $inst ref_name]
-            if {$reference ni $levels} {
-                lappend unlinked "[get_full_name $inst] ($reference)"
-                continue
-            }
+        if {![get_property $inst is_hierarchical]} {
+            continue
+        }
+        set reference [get_property $inst ref_name]
+        if {$reference in $levels} {
             dict set partitions [get_full_name $inst] $reference
+        } else {
+            lappend strangers "[get_full_name $inst] ($reference)"
         }
     }
     set absent {}
@@ -213,13 +223,14 @@ check link {
             lappend absent $level
         }
     }
-    set linked [expr {[llength $unlinked] == 0 && [llength $absent] == 0 && [llength $warnings] == 0}]
-    if {$linked} {
-        report_line PASS link "[llength $leaves] cells flat, partitions [join [dict keys $partitions] { }]"
-    } elseif {[llength $unlinked]} {
+    if {[llength $unlinked]} {
         report_line FAIL link "[llength $unlinked] instances have no library cell, the first [lindex $unlinked 0]"
     } elseif {[llength $absent]} {
         report_line FAIL link "no instance of [join $absent {, }] in $top_level"
+    } elseif {[llength $strangers]} {
+        report_line FAIL link "[llength $strangers] instances of modules that are no level, the first [lindex $strangers 0]"
+    } elseif {[llength $warnings] == 0} {
+        report_line PASS link "[llength $leaves] cells and $sram_count SRAMs flat, partitions [join [dict keys $partitions] { }]"
     } else {
         report_line FAIL link "[llength $warnings] link warnings, the first: [lindex $warnings 0]"
     }
@@ -396,13 +407,14 @@ check paths {
 
 # A sink is every register and SRAM clock pin. Clock gates drive a clock
 # and are no sinks. The latency of a sink is the midpoint of its early and
-# late arrival, as sign-off measures it.
+# late arrival, as sign-off measures it, with the arrival procedures of
+# sign-off's SDC helper that the top's SDC sources.
 check clock_reach {
     sta::worst_slack_cmd max
-    set sinks    0
-    set sram     0
+    set sinks     0
+    set sram      0
     set unclocked {}
-    set latency  {}
+    set latency   {}
     foreach pin [all_registers -clock_pins] {
         set vertex [lindex [$pin vertices] 0]
         set edge   [::clock_arrival::active_edge $vertex]
@@ -425,9 +437,10 @@ check clock_reach {
             }
         }
     }
-    report_line [pass_fail {[llength $unclocked] == 0 && $sinks > 0}] clock_reach \
-        [format "%d of %d sinks (%d SRAM) have a propagated clock%s" [expr {$sinks - [llength $unclocked]}] \
-            $sinks $sram [expr {[llength $unclocked] ? ", the first without [lindex $unclocked 0]" : ""}]]
+    report_line [pass_fail {[llength $unclocked] == 0 && $sinks > 0 && $sram == $sram_count}] clock_reach \
+        [format "%d of %d sinks have a propagated clock, and %d of %d SRAMs are sinks%s" \
+            [expr {$sinks - [llength $unclocked]}] $sinks $sram $sram_count \
+            [expr {[llength $unclocked] ? ", the first without a clock [lindex $unclocked 0]" : ""}]]
 }
 
 # Per clock and per level instance, to the report

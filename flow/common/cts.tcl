@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/route_procs.tcl
+source $flow_dir/common/clock_tree.tcl
 load_stage 3_3_place
 
 # Clock wire model
@@ -12,20 +13,32 @@ load_stage 3_3_place
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# SRAM clock pins off the tree
+# SRAM and partition clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # apart from the registers that read them, so their clock pins are taken
-# off before the tree is built and put on a register leaf after it.
-set sram_clocks {}
+# off before the tree is built and put on a register leaf after it. The
+# partitions' pins go on the port side of the tree once it is built.
+set sram_clocks      {}
+set partition_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} {
+    set iterm  [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock]} {
         continue
     }
-    lappend sram_clocks $iterm [$iterm getNet]
+    if {[$master getName] in $::env(PARTITIONS)} {
+        lappend partition_clocks $iterm
+    } else {
+        lappend sram_clocks $iterm [$iterm getNet]
+    }
     $iterm disconnect
 }
 utl::info FLW 115 "[expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree."
+
+# Clock gate copies
+if {$::env(CLOCK_GATE_FANOUT) > 0} {
+    copy_clock_gates $::env(CLOCK_GATE_FANOUT)
+}
 
 # Clock tree
 # One buffer size throughout, so that the branches track each other
@@ -51,6 +64,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Partitions
+if {[llength $partition_clocks] > 0} {
+    balance_partitions core_clk $partition_clocks $::env(CTS_BUFFER)
+    detailed_placement
+    read_constraints
+    estimate_parasitics -placement
+}
 report_clock_tree 4_1_tree
 
 # Setup and hold at both corners

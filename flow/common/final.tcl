@@ -7,6 +7,25 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/route_procs.tcl
 load_stage 5_2_route
 
+# Port net names
+# A port buffer added in the database leaves the port on a new net and
+# the port's own name on the net behind the buffer. The netlist would then
+# tie the buffer's output to the port, so each port's net takes the port's
+# name and the other net a name of its own.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net  [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || [$net isSpecial]} {
+        continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+        $other rename "[string map {[ _ ] {}} $name]_internal"
+    }
+    $net rename $name
+}
+
 # Final views
 # Taps and fillers have no function, so the netlist leaves them out.
 global_connect

@@ -6,6 +6,10 @@ import sys
 
 import pya
 
+# KLayout defines no variable for an empty -rd value, as for a level
+# without partitions.
+partitions = globals().get("partitions", "")
+
 # The technology file's LEF paths count from the DEF's folder, and a DEF
 # read from elsewhere loses its vias with a warning only, so the LEFs are
 # given here by their full paths.

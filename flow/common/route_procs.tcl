@@ -66,12 +66,13 @@ proc nearest_leaf {root iterm} {
 
 # Insertion delay and skew of core_clk at every corner
 # The latency of each register and SRAM clock pin is the midpoint of its
-# early and late arrival, as sign-off measures it. One line per corner
-# goes to the stage's clock report and the log.
+# early and late arrival, as sign-off measures it. A partition's clock
+# pin is no sink here, since its registers lie further on. One line per
+# corner goes to the stage's clock report and the log.
 proc report_clock_tree {stage} {
     set report $::level_dir/reports/$stage.clock.rpt
     file mkdir [file dirname $report]
-    set latencies [::clock_arrival::latencies {}]
+    set latencies [::clock_arrival::latencies $::env(PARTITIONS)]
     set handle [open $report w]
     if {![dict exists $latencies core_clk]} {
         close $handle

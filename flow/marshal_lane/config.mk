@@ -18,3 +18,7 @@ marshal_lane_PLACE_DENSITY = 0.62
 marshal_lane_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
 marshal_lane_SPARE_TILE    = 35.0
 marshal_lane_SPARE_ANCHOR  =
+
+# Clock tree
+# A clock gate that drives more registers is copied next to each group.
+marshal_lane_CLOCK_GATE_FANOUT = 0

@@ -18,3 +18,7 @@ marshal_packer_PLACE_DENSITY = 0.60
 marshal_packer_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
 marshal_packer_SPARE_TILE    = 35.0
 marshal_packer_SPARE_ANCHOR  =
+
+# Clock tree
+# A clock gate that drives more registers is copied next to each group.
+marshal_packer_CLOCK_GATE_FANOUT = 0

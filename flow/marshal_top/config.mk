@@ -21,3 +21,7 @@ marshal_top_PLACE_DENSITY = 0.60
 marshal_top_SCAN_CHAINS   = 20:core_clk 21:hclk
 marshal_top_SPARE_TILE    = 33.0
 marshal_top_SPARE_ANCHOR  = u_registers.*
+
+# Clock tree
+# A clock gate that drives more registers is copied next to each group.
+marshal_top_CLOCK_GATE_FANOUT = 24

@@ -88,9 +88,13 @@ fence control {u_ahb_slave.* u_bridge_core.* u_registers.* u_reset.*} \
 
 # Pins
 # Columns enter along the north edge over the distributor, and strings
-# leave under the packer. On the west edge the AHB-Lite slave, its clock
+# leave under the packer. The core clock enters at the middle of the north
+# edge, the shortest way to the centre of its tree. On the west edge the AHB-Lite slave, its clock
 # and reset face the south-west corner, and the scan ports are above them.
-set north [concat [port_names core_clk] [port_names core_rst_n] [port_names col_*]]
+set columns [port_names col_*]
+set middle  [expr {[llength $columns] / 2}]
+set north   [concat [lrange $columns 0 [expr {$middle - 1}]] [port_names core_clk] \
+                 [port_names core_rst_n] [lrange $columns $middle end]]
 set south [port_names str_*]
 set ahb   [concat [port_names hclk] [port_names hresetn] [port_names ahb_*]]
 set scan  [concat [port_names scan_en] [port_names scan_in*] [port_names scan_out*]]
