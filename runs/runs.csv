@@ -24,3 +24,9 @@ packer_route,marshal_packer,5_2_route,,,,,,,,,,11806
 outline_aspect,marshal_lane,3_3_place,59401,7777,0.497,0.115,0.0232,-8.2,-26.3,-7.8,,
 outline_aspect,marshal_packer,3_3_place,32582,4967,0.475,0.160,0.0229,-37.0,-360.6,-4.3,,
 outline_aspect,marshal_top,3_3_place,7704,1115,0.688,0.051,0.0640,10.2,0.0,-2.4,,
+partition_route,marshal_lane,4_cts,62494,8124,0.512,0.163,0.0222,-53.5,-1461.2,-0.5,,
+partition_route,marshal_lane,5_1_grt,62762,8149,0.513,0.181,0.0221,-73.9,-5433.0,8.0,0,
+partition_route,marshal_lane,6_final,62762,8149,0.513,0.181,0.0221,-45.9,-1371.4,-3.9,0,0
+partition_route,marshal_packer,4_cts,39545,5629,0.514,0.164,0.0202,-47.4,-1428.6,3.5,,
+partition_route,marshal_packer,5_1_grt,40382,5692,0.518,0.164,0.0199,-41.8,-2514.0,2.4,0,
+partition_route,marshal_packer,6_final,40382,5692,0.518,0.164,0.0199,-43.4,-1573.9,2.4,0,0

@@ -27,6 +27,14 @@ sdc  = ["constraints/marshal_packer.func.sdc"]
 name = "shift"
 sdc  = ["constraints/marshal_packer.shift.sdc"]
 
+# A tag and the tag 128 later are never both in flight, so the low seven
+# bits name a reorder slot and the top bit of each lane's tag is not read
+# (Marshal-CVT specification, section 3).
+[[allow]]
+what   = "unread_input"
+names  = ["res_tag[7]", "res_tag[15]", "res_tag[23]", "res_tag[31]"]
+reason = "the top tag bit of each lane is not needed to name a reorder slot"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

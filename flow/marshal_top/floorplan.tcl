@@ -89,17 +89,46 @@ fence control {u_ahb_slave.* u_bridge_core.* u_registers.* u_reset.*} \
 # Pins
 # Columns enter along the north edge over the distributor, and strings
 # leave under the packer. The core clock enters at the middle of the north
-# edge, the shortest way to the centre of its tree. On the west edge the AHB-Lite slave, its clock
-# and reset face the south-west corner, and the scan ports are above them.
+# edge, the shortest way to the centre of its tree. On the west edge the
+# AHB-Lite slave, its clock and reset face the south-west corner. Scan
+# outputs stand just above them, level with the lanes' scan outputs on
+# their south edges, and scan inputs above the lanes, level with the lanes'
+# scan inputs on their north edges, so that no scan net has to cross a
+# lane. A net across a lane finds no horizontal track there.
 set columns [port_names col_*]
 set middle  [expr {[llength $columns] / 2}]
 set north   [concat [lrange $columns 0 [expr {$middle - 1}]] [port_names core_clk] \
                  [port_names core_rst_n] [lrange $columns $middle end]]
-set south [port_names str_*]
-set ahb   [concat [port_names hclk] [port_names hresetn] [port_names ahb_*]]
-set scan  [concat [port_names scan_en] [port_names scan_in*] [port_names scan_out*]]
+set south     [port_names str_*]
+set ahb       [concat [port_names hclk] [port_names hresetn] [port_names ahb_*]]
+set scan_in   [concat [port_names scan_en] [port_names scan_in*]]
+set scan_out  [port_names scan_out*]
+set scan_span 20.0
 
-spread_pins $north north $lanes_x [expr {$lanes_x + $row_width}]
-spread_pins $south south [microns [$packer_box xMin]] [microns [$packer_box xMax]]
-spread_pins $ahb   west  $core_lly [expr {$lanes_y - 2.0}]
-spread_pins $scan  west  $lanes_y $core_ury
+spread_pins $north    north $lanes_x [expr {$lanes_x + $row_width}]
+spread_pins $south    south [microns [$packer_box xMin]] [microns [$packer_box xMax]]
+spread_pins $ahb      west  $core_lly [expr {$lanes_y - 2.0 - $scan_span}]
+spread_pins $scan_out west  [expr {$lanes_y - $scan_span}] [expr {$lanes_y - 2.0}]
+spread_pins $scan_in  west  [expr {$lanes_top + 1.0}] $core_ury
+
+# Rows beside the lanes
+# The west strip beside the lanes could be reached only around a lane, so
+# its rows are cut back to the first lane, and no cell stands there.
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] < $lanes_y || [microns [$box yMax]] > $lanes_top} {
+        continue
+    }
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set start  [dbu $lanes_x]
+    set offset [expr {(($start - [$box xMin]) + $width - 1) / $width}]
+    set sites  [expr {[$row getSiteCount] - $offset}]
+    set origin [lindex [$row getOrigin] 1]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {[$box xMin] + $offset * $width}] $origin \
+        $orient HORIZONTAL $sites $width
+}
