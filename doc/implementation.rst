@@ -429,30 +429,31 @@ The following were not run or are known to be incomplete.
 12.1 Stages
 -----------
 
-The partitions go on from ``3_3_place`` through four more stages of the
+Every level goes on from ``3_3_place`` through four more stages of the
 same pattern, one OpenROAD session each. The following table lists them.
 
 =====================  ====================  ================================================
 Target                 Result                Work
 =====================  ====================  ================================================
-``cts-LEVEL``          ``4_cts.odb``         clock tree, SRAM clock pins on register leaves,
-                                             SDC read again, setup and hold repair, legal
-                                             placement
+``cts-LEVEL``          ``4_cts.odb``         clock gate copies, clock tree, SRAM clock pins on
+                                             register leaves, partition clock balance, SDC
+                                             read again, setup and hold repair
 ``groute-LEVEL``       ``5_1_grt.odb``       global route, repair on routed wires with
                                              incremental routes, antenna check, guides
-``route-LEVEL``        ``5_2_route.odb``     filler and decap cells, detailed route, timing
-                                             on extracted wires
+``route-LEVEL``        ``5_2_route.odb``     detailed route, then filler and decap cells,
+                                             timing on extracted wires
 ``final-LEVEL``        ``6_final.gds``       ``6_final.odb``, ``.v``, ``.def``, ``.sdc`` and
                                              ``.spef``, extracted timing, GDS stream-out
+``abstract-LEVEL``     abstract LEF, Liberty  one session a corner on the routed partition
 (file target)          routed picture        ``runs/LEVEL_route.png``
 =====================  ====================  ================================================
 
 Each stage writes a metrics line with setup and hold at both corners, the
 worst paths, and a clock report with the insertion delay and skew under
 ``build/LEVEL/reports/``. Make rebuilds a database whenever a script of an
-earlier stage is newer than it. Where such a change is known not to touch
-the stage, ``make -o build/LEVEL/3_3_place.odb cts-LEVEL`` starts from the
-database as it is.
+earlier stage is newer than it. ``make handoff`` collects the views of
+every level, and ``make signoff`` builds everything and runs the sign-off
+command and the project's checks (``flow/signoff.sh``).
 
 12.2 Clock tree
 ---------------
@@ -470,97 +471,100 @@ is then connected to the register leaf net whose driver is nearest to it.
 The search walks down from the SRAM's own clock net through buffers and
 inverters only, so an SRAM never ends up behind a clock gate.
 
+At the top, a clock gate that drives more than 24 registers is copied
+(``CLOCK_GATE_FANOUT``), and each copy drives a group of registers from the
+group's centre. A gate of 280 registers otherwise sits several tree levels
+above them, and its enable check loses those levels. The partitions' clock
+pins are taken off before the tree is built as well. Their registers lie
+their own insertion delay behind the pin, the midpoint of the timing
+view's shortest and longest clock tree path. Once the tree is built, the
+partitions hang on the port side of it, and buffers are added at the port
+ahead of the top's tree or ahead of the partitions, whichever side is
+early, until the mean arrival of the partitions' registers and that of the
+top's registers agree within 12 ps at the slow corner. On the routed
+partitions' views this took five stages on the partition side, with the
+partitions' registers at 461 ps and the top's at 467 ps.
+
 Once the tree is built the SDC is read again with ``clock_tree_built`` set,
 so clocks are propagated and port delays count from the register nearest
 the mean arrival. ``repair_design``, setup repair with 10 ps of margin and
-hold repair with a margin of ``HOLD_MARGIN`` (15 ps) then run at both
-corners together, and the repair is legalized.
+hold repair with a margin of ``HOLD_MARGIN`` (8 ps) then run at both
+corners together, and the repair is legalized. Flat timing at the top
+reads hold inside a block 4 to 6 ps worse than the block alone, which the
+margin covers.
 
 12.3 Routing
 ------------
 
-Signals route on M2 to M6 and the clock on M4 to M6. The tree builder
-gives the upper nets of each tree its own non-default rule (217 of the
-packer's 968 clock nets), and the routers keep to it. The global router keeps back 50% of M2,
-30% of M3 and 25% of M4 to M6 (``ROUTE_ADJUSTMENT``). M2 keeps the most
-because it carries the pin access over the M1 cell pins. After the first
-global route, ``repair_design`` and setup and hold repair run on the routed
-wires, and each repair is legalized and its nets routed again
-incrementally.
+Signals route on M2 to M6 in the partitions and M2 to M7 at the top, and
+the clock on M4 to M6. The tree builder gives the upper nets of each tree
+a non-default rule, and the routers keep to it. The global router keeps
+back 50% of M2, 30% of M3 and 25% of M4 to M6 (``ROUTE_ADJUSTMENT``). M2
+keeps the most because it carries the pin access over the M1 cell pins.
+After the first global route, ``repair_design`` and setup and hold repair
+run on the routed wires, and each repair is legalized and its nets routed
+again incrementally.
 
 The kit's technology LEF has no antenna rules and its libraries have no
 diode, so antenna repair has nothing to do. ``check_antennas`` runs after
 global and detailed routing and must report nothing.
 
-Filler and decap cells of all three threshold voltages fill the rows before
-detailed routing, so the router sees their shapes and no cell is added
-beside a finished wire. The detailed router runs up to 64 iterations on
-the same layers. If any violation is left, the stage fails and writes
-its database as ``5_2_route_failed.odb``, so make never takes it for a
-finished stage. Otherwise its database is written before extraction, because extraction drops the
-router's patches. Timing is then taken on wires extracted with the kit's
-rules, read into both corners.
+The detailed router runs up to 64 iterations. Filler and decap cells of
+all three threshold voltages go into the rows after it, since they carry
+only the rails on M1 and no signal uses M1. With them in the rows before
+the router, its first pass on the packer took 31 minutes at 4 threads. If
+any violation is left, the stage fails and writes its database as
+``5_2_route_failed.odb``, so make never takes it for a finished stage.
+Otherwise its database is written before extraction, because extraction
+drops the router's patches. Timing is then taken on wires extracted with
+the kit's rules, read into both corners.
 
 12.4 Final views
 ----------------
 
-The final stage writes the database, the netlist (without taps and
+The final stage gives each port's net the port's name. A port buffer added
+in the database leaves the port on a new net and the port's name on the
+net behind the buffer, and the netlist would then tie the buffer's output
+to the port. It then writes the database, the netlist (without taps and
 fillers), the DEF, the SDC as read and the SPEF. ``flow/common/gds.py``
 streams the DEF out with KLayout, with the platform's layer map and the
 kit's cell GDS merged in. It gives KLayout the LEF files by their full
 paths, because the technology file counts its LEF paths from the DEF's
-folder and a DEF read from elsewhere would lose its vias. The SRAMs have
-an abstract only, so their cells stay empty in the GDS.
+folder and a DEF read from elsewhere would lose its vias. At the top, each
+partition's own GDS fills the outline of its abstract. The SRAMs have an
+abstract only, so their cells stay empty in the GDS.
 
 12.5 Results
 ------------
 
-The following table gives the last stage that each partition reached,
-with setup at the slow corner and hold at the worst corner. Insertion
+The following table gives each partition's routed figures, with setup at
+the slow corner and hold at the worst corner on extracted wires. Insertion
 delay and skew are those of ``core_clk`` to every flop and SRAM clock pin,
-each pin's latency taken midway between its early and late arrival.
+each pin's latency taken midway between its early and late arrival. The
+run record ``runs/partition_route.rst`` gives every stage.
 
 ==========================  ==================  ==================
 Figure                      Lane                Packer
 ==========================  ==================  ==================
-Stage reached               global route        global route
-Cells                       64,940              41,794
-Setup WNS                   -76.1 ps            -61.3 ps
-Setup TNS                   -6,751 ps           -455 ps
-Hold WNS                    -41.4 ps            -47.4 ps
-Insertion at SS, max        308.2 ps            347.6 ps
-Skew at SS                  41.8 ps             63.9 ps
-Insertion at FF, max        198.1 ps            223.5 ps
-Skew at FF                  33.3 ps             47.1 ps
-Global route overflow       0                   0
-Routing violations          (not routed)        11,806 (stopped)
+Cells                       62,762              40,382
+Utilization                 51.3%               51.8%
+Setup WNS                   -45.9 ps            -43.4 ps
+Setup TNS                   -1,371 ps           -1,574 ps
+Hold WNS                    -3.9 ps             +2.4 ps
+Insertion at SS, max        272.3 ps            314.7 ps
+Skew at SS                  48.7 ps             60.5 ps
+Insertion at FF, max        178.3 ps            200.4 ps
+Routing violations          0                   0
+Detailed route              50 min, 8 threads   114 min, 6 threads
 ==========================  ==================  ==================
-
-The insertion delay misses the 300 ps budget of the specification
-(section 9.3) in both partitions, by 8 ps in the lane and by 48 ps in the
-packer. The packer's 104 clock gates make the tree builder put delay
-buffers at the root of the register tree to balance the gated branches.
-Hold misses are all at pin registers of inputs, whose minimum input delay
-of 0 leaves no room between hold at the fast corner and setup at the slow
-one. The worst setup paths are those of placement: the lane's digit
-emitter and the packer's ``str_data`` output registers. The run records
-``runs/lane_route.rst`` and ``runs/packer_route.rst`` give the paths and
-the figures of every stage.
 
 12.6 Limits of these runs
 -------------------------
 
-* The lane stopped after global route, since its setup was not near
-  enough to met to start a detailed route.
-* The packer's detailed route was stopped in its second iteration, at
-  11,806 violations. Its first iteration took 31 minutes at 4 threads and
-  15.8 GB, and ended with 15,219 violations, so no routed database, final
-  views or GDS exist yet.
-  The GDS step was tried on a placed DEF of the packer only.
-* Hold repair inserted 7,468 buffers in the packer and 3,194 in the lane,
-  which brings the packer's spares to 1.97% of its cell area, below the
-  2% target.
-* The flow's extraction and timing are estimates beside sign-off's, which
-  has not been run on these databases. Every figure that includes an SRAM
-  arc rests on its typical view.
-* No DRC or LVS deck has been run on the GDS.
+* The packer's insertion delay is 15 ps over the partition's 300 ps, for
+  its 104 clock gates. Clock gate copies are used at the top only so far.
+* Setup misses by about 45 ps in both partitions, and the repairs after
+  routing that would take the last misses are not part of the flow yet
+  (``runs/partition_route.rst``, section 7).
+* The flow's extraction and timing are estimates beside sign-off's. Every
+  figure that includes an SRAM arc rests on its typical view.

@@ -118,7 +118,48 @@ corner, are at the data inputs of a table SRAM from the table write
 registers (``tw_data``). The SRAM has a typical view only, so its hold
 time carries the 10% derate of the constraints.
 
-6. Not done
+6. Sign-off
+===========
+
+The whole sign-off run of each partition (``signoff run --record``,
+``runs/signoff.csv``) passed the bench, coverage, mutants, gate
+simulation, equivalence, crossings, placement, macros, grid, routing,
+antennas, power, DRC, LVS, corners, parasitics, clocks, SDC and exception
+checks. The following table gives the items that failed.
+
+===========  =====================================================================
+Level        Items that failed
+===========  =====================================================================
+lane         setup -45.9 ps at SS (79 endpoints), output setup -8.3 ps, hold
+             -3.9 ps at FF (12 endpoints), slew over 320 ps at 61 to 66 pins,
+             VDD drop 0.510% against 0.5%
+packer       setup -43.4 ps at SS (121 endpoints), output setup -25.7 ps, slew
+             over 320 ps at 76 to 158 pins, four unread tag inputs
+===========  =====================================================================
+
+The unread inputs are the top tag bit of each lane, which the packer does
+not need, and its configuration now lists them with that reason. Every
+check that passed was also on the pending list, so both runs end in FAIL
+until the list is brought in line, which it now is.
+
+7. Repairs on the routed database
+=================================
+
+An ECO stage was tried on the routed lane: extraction, ``repair_design``
+and setup and hold repair on the extracted wires, legalization of the new
+and resized cells with the others locked, the wires of every touched net
+removed, and an incremental global and detailed route. The repairs touched
+461 cells and 1,007 nets, but the router's first pass ran to 1.4 million
+violations at 23.8 GB, and the packer's run went the same way. Both were
+stopped. The stage is left out of the flow until the cause is found.
+
+::
+
+    [INFO FLW-0122] ECO: 461 cells new, resized or moved, 1007 nets to route again.
+        Completing 80% with 1395273 violations.
+        elapsed time = 00:16:08, memory = 23802.29 (MB).
+
+8. Not done
 ===========
 
 * The lane's emitter path and the clock gates' enable paths call for RTL
