@@ -162,10 +162,20 @@ bridge and the register block sit in the south-west corner, between the
 west strip and the packer. Partition origins are on the 0.048 um grid, so
 their M4 and M5 pins fall on the top's tracks.
 
-The ``col_`` pins, the clock and the reset are spread along the north edge
-over the row of lanes. The ``str_`` pins are spread under the packer. On the
-west edge the AHB-Lite, ``hclk`` and ``hresetn`` pins face the south-west
-corner, and the scan pins stand above them.
+The ``col_`` pins are spread along the north edge over the row of lanes,
+with the clock and the reset in their middle, the shortest way to the
+centre of the clock tree. The ``str_`` pins are spread under the packer.
+On the west edge the AHB-Lite, ``hclk`` and ``hresetn`` pins face the
+south-west corner. The scan outputs stand just above them, level with the
+lanes' scan outputs on their south edges, and the scan inputs and
+``scan_en`` above the lanes, level with the lanes' scan inputs on their
+north edges.
+
+The west strip beside the lanes and the channels between them are plain
+routing channels, and no row stands level with the lanes. A lane leaves no
+horizontal track across it and only M7 above it, so a cell in a channel
+could be reached only around a lane. The first global route of the top,
+with rows there, overflowed on the nets of such cells.
 
 Two inclusive regions hold the top's own logic in place. The distributor's
 registers are kept to the strip above the lanes, and the registers of the
@@ -482,8 +492,9 @@ partitions hang on the port side of it, and buffers are added at the port
 ahead of the top's tree or ahead of the partitions, whichever side is
 early, until the mean arrival of the partitions' registers and that of the
 top's registers agree within 12 ps at the slow corner. On the routed
-partitions' views this took five stages on the partition side, with the
-partitions' registers at 461 ps and the top's at 467 ps.
+partitions' views this took 13 stages on the partition side, with the
+partitions' registers at 616 ps and the top's at 609 ps
+(``runs/top_route.rst``).
 
 Once the tree is built the SDC is read again with ``clock_tree_built`` set,
 so clocks are propagated and port delays count from the register nearest
@@ -566,5 +577,8 @@ Detailed route              50 min, 8 threads   114 min, 6 threads
 * Setup misses by about 45 ps in both partitions, and the repairs after
   routing that would take the last misses are not part of the flow yet
   (``runs/partition_route.rst``, section 7).
+* The top's global route overflows on the nets that cross the row of
+  lanes, so the top has no detailed route or GDS yet, and its clock tree
+  is over the 600 ps insertion limit (``runs/top_route.rst``).
 * The flow's extraction and timing are estimates beside sign-off's. Every
   figure that includes an SRAM arc rests on its typical view.

@@ -30,3 +30,6 @@ partition_route,marshal_lane,6_final,62762,8149,0.513,0.181,0.0221,-45.9,-1371.4
 partition_route,marshal_packer,4_cts,39545,5629,0.514,0.164,0.0202,-47.4,-1428.6,3.5,,
 partition_route,marshal_packer,5_1_grt,40382,5692,0.518,0.164,0.0199,-41.8,-2514.0,2.4,0,
 partition_route,marshal_packer,6_final,40382,5692,0.518,0.164,0.0199,-43.4,-1573.9,2.4,0,0
+top_route,marshal_top,3_3_place,7707,1130,0.687,0.062,0.0464,13.4,0.0,-2.3,,
+top_route,marshal_top,4_cts,10517,1437,0.689,0.095,0.0365,-163.5,-3411.1,-164.8,,
+top_route,marshal_top,5_1_grt,,,,,,,,,37041,

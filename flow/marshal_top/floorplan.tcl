@@ -94,7 +94,7 @@ fence control {u_ahb_slave.* u_bridge_core.* u_registers.* u_reset.*} \
 # outputs stand just above them, level with the lanes' scan outputs on
 # their south edges, and scan inputs above the lanes, level with the lanes'
 # scan inputs on their north edges, so that no scan net has to cross a
-# lane. A net across a lane finds no horizontal track there.
+# lane.
 set columns [port_names col_*]
 set middle  [expr {[llength $columns] / 2}]
 set north   [concat [lrange $columns 0 [expr {$middle - 1}]] [port_names core_clk] \
@@ -111,24 +111,14 @@ spread_pins $ahb      west  $core_lly [expr {$lanes_y - 2.0 - $scan_span}]
 spread_pins $scan_out west  [expr {$lanes_y - $scan_span}] [expr {$lanes_y - 2.0}]
 spread_pins $scan_in  west  [expr {$lanes_top + 1.0}] $core_ury
 
-# Rows beside the lanes
-# The west strip beside the lanes could be reached only around a lane, so
-# its rows are cut back to the first lane, and no cell stands there.
+# Rows beside and between the lanes
+# The strip beside the first lane and the channels between lanes are plain
+# routing channels. A cell there could be reached only around a lane, since
+# a lane leaves no track across it, so no row stands level with the lanes.
 set block [ord::get_db_block]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[microns [$box yMin]] < $lanes_y || [microns [$box yMax]] > $lanes_top} {
-        continue
+    if {[microns [$box yMin]] >= $lanes_y && [microns [$box yMax]] <= $lanes_top} {
+        odb::dbRow_destroy $row
     }
-    set site   [$row getSite]
-    set width  [$site getWidth]
-    set start  [dbu $lanes_x]
-    set offset [expr {(($start - [$box xMin]) + $width - 1) / $width}]
-    set sites  [expr {[$row getSiteCount] - $offset}]
-    set origin [lindex [$row getOrigin] 1]
-    set name   [$row getName]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site [expr {[$box xMin] + $offset * $width}] $origin \
-        $orient HORIZONTAL $sites $width
 }

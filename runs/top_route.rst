@@ -1,0 +1,109 @@
+.. ---------------------------------------------------------------------------
+.. top_route.rst : top level on the routed partitions, clock tree and route
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Run record: top on the routed partitions, tree, route
+=====================================================
+
+The top was placed again on the abstracts of the routed partitions
+(``partition_route.rst``) and taken through its clock tree to global
+route three times, at 8 to 10 threads. Global route overflowed each time,
+so the top has no detailed route, GDS or whole sign-off run yet.
+
+1. Clock tree
+=============
+
+The first trees were tried with the partitions on the tree builder's
+macro tree, in scratch runs on the views of the partitions' global route
+databases. The builder balanced the macro tree against the register tree
+with the partitions' insertion delay, but left the top's own registers
+470 ps apart. On the placed partitions' views, whose clock pin is the
+unbuffered net of every flop, it added 1,560 delay buffers.
+
+::
+
+    [INFO FLW-0112] clock core_clk corner slow sinks 1257 insertion_min_ps 422.1 insertion_mean_ps 804.5 insertion_max_ps 891.7 skew_ps 469.6
+
+The partitions' clock pins are now taken off before the tree is built, and
+hung on the port side of it afterwards. Buffers are then added at the port
+ahead of the top's tree or ahead of the partitions, whichever side is
+early, until the mean arrival of the partitions' registers (pin arrival
+plus the midpoint of the view's clock tree path) and that of the top's
+registers agree within 12 ps at the slow corner. Wide clock gates are
+copied next to each group of 24 registers, so that a gate's clock pin is
+reached close to its registers' arrival.
+
+::
+
+    [INFO FLW-0118] 49 clock gate copies added.
+    [INFO FLW-0119] core_clk: 1 tree and 6 partition delay stages, partition registers 480.5 ps, top registers 484.4 ps
+
+The clock port was moved from the west end to the middle of the north edge,
+which took about 100 ps off the wire from the port to the root. The
+following table gives the trees on placement parasitics. Skew is that of
+the top's own registers.
+
+============================  ==============  ==============  ==============
+Figure                        Macro tree      Port side,      Port side,
+                                              rows by lanes   no rows by lanes
+============================  ==============  ==============  ==============
+Top registers, mean at SS     804.5 ps        484.4 ps        609.3 ps
+Partition registers, mean     (not balanced)  480.5 ps        616.1 ps
+Top registers, max at SS      891.7 ps        567.2 ps        807.1 ps
+Skew of the top's registers   469.6 ps        238.8 ps        335.8 ps
+============================  ==============  ==============  ==============
+
+With no rows level with the lanes (section 2), the top's registers are
+split between the distributor strip and the south-west corner, and its
+tree grows by about 125 ps. Insertion then passes the 600 ps limit, and
+the gated and ungated branches stay more than 100 ps apart.
+
+2. Global route
+===============
+
+Each global route overflowed. The following table gives the overflow and
+the nets behind it.
+
+=====================================  ==========  ======  ==========================================
+Placement                              Overflow    Nets    Nets behind it
+=====================================  ==========  ======  ==========================================
+scan ports beside the lanes, rows in   5,376       30      scan port buffers and spare clock beside
+the west strip and the channels                            the first lane, reached across it
+scan ports above and below the lanes   6,339       42      buffers in the channels between lanes,
+                                                           reached across a lane
+no rows level with the lanes           37,041      111     nets from the distributor strip to the
+                                                           south of the lanes, straight over a lane
+=====================================  ==========  ======  ==========================================
+
+A lane's view blocks M1 to M6, so over a lane only M7 is free. In all three
+runs the router left M7 empty and reported the overflow on M3, M5 and M6,
+where a lane has no capacity, instead of taking M7 or the plain channels
+between the lanes.
+
+::
+
+    M3             2087264         95958            4.60%             0 /  3 / 26309
+    M5             1650643         24891            1.51%             0 /  1 / 1631
+    M6             1072461         68436            6.38%             8 /  0 / 9083
+    M7             1561529             0            0.00%             0 /  0 /  0
+
+A trial with 95% of M3 and M5 held back moved 27,895 units of demand to M7,
+but still overflowed by 40,178, now also on M7 and M6. The nets that cross
+the lane band are those of the plan's floorplan: the distributor stands
+north of the lanes, and the AHB-Lite slave, the bridge, the register block
+and the reset logic south-west of them.
+
+3. Not done
+===========
+
+* Detailed route, final views, GDS and the whole sign-off run of the top,
+  and flat timing through the hierarchy on routed views.
+* The fix of the global route: the crossing nets routed through the plain
+  channels (by region adjustments, or by buffers placed in the channels'
+  ends), or the register block and the bridge's core side moved north of
+  the lanes.
+* Setup after the tree is -163.5 ps and hold -164.8 ps at worst. At the
+  fast corner the worst hold path runs from the core reset synchronizer to
+  the distributor's beat registers (-133.5 ps). Both are figures on
+  placement parasitics with the tree over its limit.

@@ -18,16 +18,19 @@ reorder SRAMs).
 The design is **not signed off**. Both partitions are routed to GDS with
 no routing violation and have had a whole sign-off run, in which every
 check passes but setup and hold slack, slew, and the lane's IR drop. The
-top is being taken through its first routed pass. Figures below name the
-run that made them; the flow is that of commit `c9cd839` and the RTL has
-not changed since commit `19f25d8`.
+top is placed and has its clock tree on the routed partitions' abstracts,
+but its global route overflows on the nets that cross the row of lanes,
+so it has no GDS yet (`runs/top_route.rst`). Figures below name the run
+that made them. The partitions' flow is that of commit `c9cd839`, and the
+RTL has not changed since commit `19f25d8`.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
 Partition figures come from the whole sign-off runs of the first routed
 pass (`runs/signoff.csv`, `runs/partition_route.rst`). The top's come from
-its placement on the partitions' placed abstracts (`runs/top_place.rst`).
+its placement and clock tree on the routed partitions' abstracts
+(`runs/top_route.rst`).
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
@@ -37,16 +40,16 @@ estimates.
 | Setup WNS at SS, lane | 0 at sign-off | -45.9 ps routed, 79 endpoints (digit emitter) | `signoff run`, `runs/partition_route.rst` |
 | Setup WNS at SS, packer | 0 at sign-off | -43.4 ps routed, 121 endpoints | `signoff run`, `runs/partition_route.rst` |
 | Hold WNS at FF | 0 at sign-off | lane -3.9 ps (table SRAM write data), packer +2.1 ps | `signoff run` |
-| Placed WNS at SS, top | no worse than -47 ps (5% of 0.943 ns) | +10.2 ps, on the partitions' placed abstracts | `runs/top_place.rst` |
+| Placed WNS at SS, top | no worse than -47 ps (5% of 0.943 ns) | +13.4 ps on the routed partitions' abstracts; -163.5 ps after the clock tree | `runs/top_route.rst` |
 | Lane cells | 26,000 (estimate) | 54,582 synthesized, 62,762 routed | `signoff run` |
 | Packer cells | 19,000 (estimate) | 28,565 synthesized, 40,382 routed | `runs/partition_route.rst` |
-| Top own cells | 9,000 (estimate) | 5,579 synthesized, 7,704 placed | `runs/top_place.rst` |
+| Top own cells | 9,000 (estimate) | 5,579 synthesized, 7,707 placed | `runs/top_route.rst` |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um, 51.3% routed | `runs/partition_route.rst` |
 | Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 51.8% routed | `runs/partition_route.rst` |
-| Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `runs/top_place.rst` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 315 ps and 61 ps, at SS routed | `runs/partition_route.rst` |
-| SLVT share | at most 35% at each level | 18.1% lane, 16.4% packer routed; 5.1% top placed | `runs/partition_route.rst` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.99% packer (open) routed; 6.40% top placed; reach at most 24.7 um in the partitions, 25.18 um at the top (open) | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
+| Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `runs/top_route.rst` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 315 ps and 61 ps, at SS routed; top registers up to 807 ps and 336 ps apart, partitions' registers at a mean of 616 ps, on placement parasitics | `runs/partition_route.rst`, `runs/top_route.rst` |
+| SLVT share | at most 35% at each level | 18.1% lane, 16.4% packer routed; 6.2% top placed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.99% packer (open) routed; 4.64% top placed; reach at most 24.7 um in the partitions, 23.28 um at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
 | IR drop | 0.5% in a partition | lane 0.510% (open), packer 0.263% | `signoff run` |
 | Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions | `signoff run` |
@@ -101,10 +104,13 @@ Closed:
 
 Open:
 
-- The top's routed pass. Its first global route overflowed on 30 nets that
-  could only reach the west edge across a lane. The scan ports are now
-  placed above and below the lanes' span and the strip beside the lanes has
-  no rows, and the top is being routed again.
+- The top's route. Global route overflows on the nets that cross the row
+  of lanes (37,041 on 111 nets in the last run), since the router keeps
+  them on M3 to M6 over the lanes, where a lane leaves no capacity, rather
+  than on M7 or in the plain channels. The top's clock tree is over the
+  600 ps insertion limit (807 ps) with 336 ps between its registers. Until
+  the top routes, it has no GDS, no whole sign-off run and no flat timing
+  on routed views (`runs/top_route.rst`).
 - Setup slack in both partitions (about -45 ps), hold at the lane's table
   SRAM inputs (-3.9 ps), slew at 60 to 160 pins, the lane's IR drop
   (0.510%) and the packer's spare area (1.99%). A scripted ECO stage on the
