@@ -139,8 +139,18 @@ packer       setup -43.4 ps at SS (121 endpoints), output setup -25.7 ps, slew
 
 The unread inputs are the top tag bit of each lane, which the packer does
 not need, and its configuration now lists them with that reason. Every
-check that passed was also on the pending list, so both runs end in FAIL
-until the list is brought in line, which it now is.
+check that passed was also on the pending list, so both runs ended in
+FAIL. With the list brought in line, a second run of each ended as
+follows, on the same databases.
+
+::
+
+    SIGNOFF OPEN marshal_lane (not signed off): 24 passed; open: ir, slack, electrical
+    SIGNOFF OPEN marshal_packer (not signed off): 25 passed; open: slack, electrical
+
+The project's scan shift simulation passes on both final netlists, 128
+bits through each of the four chains of 1,566 or 1,567 flops, and the
+four-state simulation of the RTL passes.
 
 7. Repairs on the routed database
 =================================

@@ -16,8 +16,9 @@ reorder SRAMs).
 ![Lane partition after routing](runs/marshal_lane_route.png)
 
 The design is **not signed off**. Both partitions are routed to GDS with
-no routing violation and have had a whole sign-off run, in which every
-check passes but setup and hold slack, slew, and the lane's IR drop. The
+no routing violation, and their whole sign-off runs end in SIGNOFF OPEN:
+every check passes but setup and hold slack, slew, and the lane's IR drop,
+which stand in `signoff/pending`. The
 top is placed and has its clock tree on the routed partitions' abstracts,
 but its global route overflows on the nets that cross the row of lanes,
 so it has no GDS yet (`runs/top_route.rst`). Figures below name the run
@@ -99,8 +100,10 @@ Closed:
   abstracts written one corner a session from the routed database.
 - Whole sign-off runs of both partitions: bench, coverage, mutants, gate
   simulation, equivalence, structure, crossings, placement, macros, grid,
-  routing, antennas, power, DRC, LVS, corners, parasitics, clocks, SDC and
-  exceptions pass. `make signoff` runs every level and the project's checks.
+  routing, power, DRC, LVS, corners, parasitics, clocks, SDC and
+  exceptions pass. The project's scan shift simulation passes on both
+  final netlists and the four-state simulation on the RTL. `make signoff`
+  runs every level and the project's checks.
 
 Open:
 
