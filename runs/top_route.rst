@@ -89,7 +89,10 @@ between the lanes.
     M7             1561529             0            0.00%             0 /  0 /  0
 
 A trial with 95% of M3 and M5 held back moved 27,895 units of demand to M7,
-but still overflowed by 40,178, now also on M7 and M6. The nets that cross
+but still overflowed by 40,178, now also on M7 and M6. A second trial
+moved the 1,849 cells within 4 um of the lanes' band 4 um further out, in
+case the router could not climb to M7 in a routing cell that straddles a
+lane's edge. It still left 114 nets congested, so that is not the cause. The nets that cross
 the lane band are those of the plan's floorplan: the distributor stands
 north of the lanes, and the AHB-Lite slave, the bridge, the register block
 and the reset logic south-west of them.
