@@ -163,7 +163,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_3_place.odb flow/common/cts.tcl flow/common/r
 	$(call run_stage,$*,cts,4_cts,$(route_env) CLOCK_GATE_FANOUT=$($*_CLOCK_GATE_FANOUT))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/common/global_route.tcl
-	$(call run_stage,$*,global_route,5_1_grt,$(route_env))
+	$(call run_stage,$*,global_route,5_1_grt,$(route_env) GLOBAL_ROUTER=$($*_GLOBAL_ROUTER))
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/common/detail_route.tcl
 	$(call run_stage,$*,detail_route,5_2_route,$(route_env))

@@ -512,6 +512,10 @@ the clock on M4 to M6. The tree builder gives the upper nets of each tree
 a non-default rule, and the routers keep to it. The global router keeps
 back 50% of M2, 30% of M3 and 25% of M4 to M6 (``ROUTE_ADJUSTMENT``). M2
 keeps the most because it carries the pin access over the M1 cell pins.
+The top routes globally with CUGR, OpenROAD's three-dimensional router
+(``GLOBAL_ROUTER``). FastRoute plans in two dimensions with a lane's M7 in
+its capacity, but then assigned the wires over a lane to M3, where a lane
+leaves none, and the top overflowed by 37,041 (``runs/top_route.rst``).
 After the first global route, ``repair_design`` and setup and hold repair
 run on the routed wires, and each repair is legalized and its nets routed
 again incrementally.

@@ -97,7 +97,32 @@ the lane band are those of the plan's floorplan: the distributor stands
 north of the lanes, and the AHB-Lite slave, the bridge, the register block
 and the reset logic south-west of them.
 
-3. Not done
+3. Three-dimensional global route
+=================================
+
+The router's guides showed the cause. A net from the distributor strip
+to the south of the lanes had its whole length over the first lane on M3,
+and no guide of the top used M7 at all.
+
+::
+
+    net3350
+    65550 94620 66120 326040 M3
+
+OpenROAD's other global router, CUGR (``global_route -use_cugr``), routes
+in three dimensions. On the same database it put that net on M7 over the
+lane, used M7 for 1,031 guides, and left a wire overflow of 174 against
+37,041.
+
+::
+
+    65550 94620 66120 326040 M7
+    Total wire overflow:   174
+
+The top's global route now uses CUGR (``marshal_top_GLOBAL_ROUTER``), and
+the partitions keep FastRoute.
+
+4. Not done
 ===========
 
 * Detailed route, final views, GDS and the whole sign-off run of the top,

@@ -19,26 +19,37 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 }
 
 # Global route
+# The top routes with CUGR, a three-dimensional router. FastRoute counts a
+# lane's M7 in the capacity of its plan but assigns the wires over the
+# lane to M3, where a lane leaves no capacity, and the top overflowed.
 set congestion_report $level_dir/reports/5_1_grt.congestion.rpt
+set router {}
+if {$::env(GLOBAL_ROUTER) eq "cugr"} {
+    set router -use_cugr
+}
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+global_route {*}$router -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 report_timing_stage 5_0_grt
 
 # Repair on routed wires
-# Each repair is legalized and its nets routed again incrementally.
-set_placement_padding -global -left 1 -right 1
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+# Each repair is legalized and its nets routed again incrementally. The
+# resizer cannot build its trees from CUGR's routes (RSZ-0074), so a level
+# routed with CUGR keeps the repairs of its clock tree stage.
+if {$router eq ""} {
+    set_placement_padding -global -left 1 -right 1
+    repair_design -slew_margin 10 -cap_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+}
 
 # Antennas
 # The kit's technology LEF has no antenna rules and its libraries no

@@ -22,3 +22,6 @@ marshal_lane_SPARE_ANCHOR  =
 # Clock tree
 # A clock gate that drives more registers is copied next to each group.
 marshal_lane_CLOCK_GATE_FANOUT = 0
+
+# Routing
+marshal_lane_GLOBAL_ROUTER = fastroute

@@ -22,3 +22,6 @@ marshal_packer_SPARE_ANCHOR  =
 # Clock tree
 # A clock gate that drives more registers is copied next to each group.
 marshal_packer_CLOCK_GATE_FANOUT = 0
+
+# Routing
+marshal_packer_GLOBAL_ROUTER = fastroute

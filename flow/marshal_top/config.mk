@@ -25,3 +25,6 @@ marshal_top_SPARE_ANCHOR  = u_registers.*
 # Clock tree
 # A clock gate that drives more registers is copied next to each group.
 marshal_top_CLOCK_GATE_FANOUT = 24
+
+# Routing
+marshal_top_GLOBAL_ROUTER = cugr
