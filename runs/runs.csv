@@ -33,3 +33,4 @@ partition_route,marshal_packer,6_final,40382,5692,0.518,0.164,0.0199,-43.4,-1573
 top_route,marshal_top,3_3_place,7707,1130,0.687,0.062,0.0464,13.4,0.0,-2.3,,
 top_route,marshal_top,4_cts,10517,1437,0.689,0.095,0.0365,-163.5,-3411.1,-164.8,,
 top_route,marshal_top,5_1_grt,,,,,,,,,37041,
+top_route,marshal_top,5_2_route,10517,1437,0.689,0.095,0.0365,-178.2,-4028.4,-172.5,230,0

@@ -120,17 +120,38 @@ lane, used M7 for 1,031 guides, and left a wire overflow of 174 against
     Total wire overflow:   174
 
 The top's global route now uses CUGR (``marshal_top_GLOBAL_ROUTER``), and
-the partitions keep FastRoute.
+the partitions keep FastRoute. The resizer cannot build its trees from
+CUGR's routes (RSZ-0074), so the top keeps the repairs of its clock tree
+stage. Global route at 14 threads left a wire overflow of 230, and the
+detailed route then ended with no violation after seven iterations
+(3,093, 155, then 3 to 0) in 29 minutes and 16.6 GB.
+
+The following table gives the routed top on extracted wires.
+
+=============================  ==============
+Figure                         Routed top
+=============================  ==============
+Setup WNS at SS                -178.2 ps
+Setup TNS at SS                -4,028 ps
+Hold WNS at SS / FF            -172.5 / -145.0 ps
+Top registers, mean at SS      592.8 ps
+Top registers, max at SS       695.3 ps
+Skew of the top's registers    344.9 ps
+=============================  ==============
+
+The stream-out first stopped on a KLayout call that this version lacks
+(``CellMapping.create_missing_mapping``), and now maps the partitions'
+cells with ``from_names_full``. The GDS, the whole sign-off run and flat
+timing on these views were started at the end of the session and are not
+recorded here.
 
 4. Not done
 ===========
 
-* Detailed route, final views, GDS and the whole sign-off run of the top,
-  and flat timing through the hierarchy on routed views.
-* The fix of the global route: the crossing nets routed through the plain
-  channels (by region adjustments, or by buffers placed in the channels'
-  ends), or the register block and the bridge's core side moved north of
-  the lanes.
+* The top's GDS, its whole sign-off run, and flat timing through the
+  hierarchy on routed views.
+* Repairs after global route at the top, which the resizer cannot do on
+  CUGR's routes, and the clock tree's insertion (695 ps) and skew.
 * Setup after the tree is -163.5 ps and hold -164.8 ps at worst. At the
   fast corner the worst hold path runs from the core reset synchronizer to
   the distributor's beat registers (-133.5 ps). Both are figures on

@@ -46,8 +46,7 @@ for path in partitions.split():
         continue
     target = layout.cell(source_top.name)
     mapping = pya.CellMapping()
-    mapping.from_names(layout, target.cell_index(), source, source_top.cell_index())
-    mapping.create_missing_mapping(layout, target.cell_index(), source, source_top.cell_index())
+    mapping.from_names_full(layout, target.cell_index(), source, source_top.cell_index())
     target.copy_tree_shapes(source_top, mapping)
 
 # Only the design's own tree is kept

@@ -19,9 +19,10 @@ The design is **not signed off**. Both partitions are routed to GDS with
 no routing violation, and their whole sign-off runs end in SIGNOFF OPEN:
 every check passes but setup and hold slack, slew, and the lane's IR drop,
 which stand in `signoff/pending`. The
-top is placed and has its clock tree on the routed partitions' abstracts,
-but its global route overflows on the nets that cross the row of lanes,
-so it has no GDS yet (`runs/top_route.rst`). Figures below name the run
+top is routed on the partitions' abstracts with no routing violation,
+after its global route moved to CUGR, but misses setup by 178 ps and hold
+by 173 ps, and has no committed GDS or whole sign-off run yet
+(`runs/top_route.rst`). Figures below name the run
 that made them. The partitions' flow is that of commit `c9cd839`, and the
 RTL has not changed since commit `19f25d8`.
 
@@ -107,13 +108,12 @@ Closed:
 
 Open:
 
-- The top's route. Global route overflows on the nets that cross the row
-  of lanes (37,041 on 111 nets in the last run), since the router keeps
-  them on M3 to M6 over the lanes, where a lane leaves no capacity, rather
-  than on M7 or in the plain channels. The top's clock tree is over the
-  600 ps insertion limit (807 ps) with 336 ps between its registers. Until
-  the top routes, it has no GDS, no whole sign-off run and no flat timing
-  on routed views (`runs/top_route.rst`).
+- The top's sign-off. It routes with no violation since its global route
+  uses CUGR (FastRoute overflowed by 37,041 on the nets over the lanes),
+  but its setup (-178 ps) and hold (-173 ps) are unrepaired, its clock tree
+  is over the 600 ps limit (695 ps, 345 ps between its registers), and its
+  GDS, whole sign-off run and flat timing on routed views are not yet
+  recorded (`runs/top_route.rst`).
 - Setup slack in both partitions (about -45 ps), hold at the lane's table
   SRAM inputs (-3.9 ps), slew at 60 to 160 pins, the lane's IR drop
   (0.510%) and the packer's spare area (1.99%). A scripted ECO stage on the
