@@ -141,15 +141,16 @@ Skew of the top's registers    344.9 ps
 
 The stream-out first stopped on a KLayout call that this version lacks
 (``CellMapping.create_missing_mapping``), and now maps the partitions'
-cells with ``from_names_full``. The GDS, the whole sign-off run and flat
-timing on these views were started at the end of the session and are not
-recorded here.
+cells with ``from_names_full``. It then wrote the top's GDS with both
+partitions' layouts in place (``runs/marshal_top_route.png`` shows the
+routed top, with the M7 wires over the first lane). The whole sign-off
+run and flat timing on these views have not been run.
 
 4. Not done
 ===========
 
-* The top's GDS, its whole sign-off run, and flat timing through the
-  hierarchy on routed views.
+* The top's whole sign-off run, and flat timing through the hierarchy on
+  routed views.
 * Repairs after global route at the top, which the resizer cannot do on
   CUGR's routes, and the clock tree's insertion (695 ps) and skew.
 * Setup after the tree is -163.5 ps and hold -164.8 ps at worst. At the

@@ -13,16 +13,16 @@ The engine is built in ASAP7 for 1.06 GHz at the slow corner. The top level
 table SRAMs each) and one packer partition (`marshal_packer`, two 64x256
 reorder SRAMs).
 
-![Lane partition after routing](runs/marshal_lane_route.png)
+![Top level after routing](runs/marshal_top_route.png)
 
 The design is **not signed off**. Both partitions are routed to GDS with
 no routing violation, and their whole sign-off runs end in SIGNOFF OPEN:
 every check passes but setup and hold slack, slew, and the lane's IR drop,
 which stand in `signoff/pending`. The
 top is routed on the partitions' abstracts with no routing violation,
-after its global route moved to CUGR, but misses setup by 178 ps and hold
-by 173 ps, and has no committed GDS or whole sign-off run yet
-(`runs/top_route.rst`). Figures below name the run
+after its global route moved to CUGR, and streamed out to GDS with its
+partitions, but misses setup by 178 ps and hold by 173 ps and has had no
+whole sign-off run yet (`runs/top_route.rst`). Figures below name the run
 that made them. The partitions' flow is that of commit `c9cd839`, and the
 RTL has not changed since commit `19f25d8`.
 
@@ -112,8 +112,8 @@ Open:
   uses CUGR (FastRoute overflowed by 37,041 on the nets over the lanes),
   but its setup (-178 ps) and hold (-173 ps) are unrepaired, its clock tree
   is over the 600 ps limit (695 ps, 345 ps between its registers), and its
-  GDS, whole sign-off run and flat timing on routed views are not yet
-  recorded (`runs/top_route.rst`).
+  whole sign-off run and flat timing on routed views have not been run
+  (`runs/top_route.rst`).
 - Setup slack in both partitions (about -45 ps), hold at the lane's table
   SRAM inputs (-3.9 ps), slew at 60 to 160 pins, the lane's IR drop
   (0.510%) and the packer's spare area (1.99%). A scripted ECO stage on the
