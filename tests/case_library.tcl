@@ -160,15 +160,30 @@ proc window_hits {a b modulus low high count {limit 3}} {
     return $found
 }
 
-# Binary32 values whose product with the entry, or the product with twice
-# the entry added, has a low 64-bit half within 2^40 of a carry into bit 64.
-# A run is the number of equal bits from bit 63 down, counted no lower than
-# the entry's lowest set bit. For each multiplier term 4m and 4m + 2 and
-# each side, a carry made (zeros below it) or missed (ones), the best run of
-# every entry is kept and the entries with the longest runs are taken. The
-# term 4m + 2 is the upper bound of m and the lower bound of m + 1, so both
-# are taken.
-proc float_carry_values {{per_class 6}} {
+# Shift j of Ryu's printer for a binary32 exponent field
+proc float_print_shift {field} {
+    set e2 [expr {($field == 0 ? 1 : $field) - 150 - 2}]
+    set index [float_print_entry $field]
+    if {$e2 >= 0} {
+        set q [expr {$index - 326}]
+        return [expr {$q + 124 + [marshal::pow5_bits $q] - $e2}]
+    }
+    return [expr {-$e2 - $index - [marshal::pow5_bits $index] + 125}]
+}
+
+# Binary32 values whose product x T with the entry, x = 4m or 4m + 2, is
+# near a carry into bit 64. The term 4m + 2 is the upper bound of m and the
+# lower bound of m + 1, so both are taken. A run counts the equal bits from
+# bit 63 down, no lower than the entry's lowest set bit.
+#
+# A carry made: the low half carries and bits 64 to j - 1 are zero, so a
+# lost carry would take one from vr, vp or vm. Only multiples of 5^q at
+# entries 327 to 336 do this, and each entry gives its longest run.
+#
+# A carry missed: the low half is within 2^40 below 2^64. A spurious carry
+# stops in bits 64 to j - 1, so these exercise the carry chain without a
+# certain effect on the digits. The entries with the longest runs are taken.
+proc float_carry_values {{missed_count 3}} {
     set modulus [expr {1 << 64}]
     set reach   [expr {1 << 40}]
     set best    [dict create]
@@ -179,24 +194,23 @@ proc float_carry_values {{per_class 6}} {
             continue
         }
         lappend seen $index
-        set low   [expr {[marshal::table_entry $index] % $modulus}]
-        set slope [expr {(4 * $low) % $modulus}]
-        if {$slope == 0} {
+        set entry  [marshal::table_entry $index]
+        set low    [expr {$entry % $modulus}]
+        if {$low == 0} {
             continue
         }
         set lowest [expr {[marshal::bit_length [expr {$low & -$low}]] - 1}]
+        set top    [expr {1 << [float_print_shift $field]}]
         set first  [expr {$field == 0 ? 1 : 1 << 23}]
         set count  [expr {$field == 0 ? (1 << 23) - 1 : 1 << 23}]
         foreach offset {0 2} {
-            set base [expr {((4 * $first + $offset) * $low) % $modulus}]
+            set made [window_hits [expr {(4 * $entry) % $top}] \
+                [expr {((4 * $first + $offset) * $entry) % $top}] $top 0 [expr {$modulus - 1}] $count]
+            set missed [window_hits [expr {(4 * $low) % $modulus}] \
+                [expr {((4 * $first + $offset) * $low) % $modulus}] $modulus \
+                [expr {$modulus - $reach}] [expr {$modulus - 1}] $count]
             foreach side {made missed} {
-                if {$side eq "made"} {
-                    set hits [window_hits $slope $base $modulus 0 [expr {$reach - 1}] $count]
-                } else {
-                    set hits [window_hits $slope $base $modulus [expr {$modulus - $reach}] \
-                        [expr {$modulus - 1}] $count]
-                }
-                foreach x $hits {
+                foreach x [set $side] {
                     set significand [expr {$first + $x}]
                     set product     [expr {(4 * $significand + $offset) * $low}]
                     set half        [expr {$product % $modulus}]
@@ -219,19 +233,21 @@ proc float_carry_values {{per_class 6}} {
     }
 
     set values {}
-    foreach offset {0 2} {
-        foreach side {made missed} {
+    foreach side {made missed} {
+        foreach offset {0 2} {
             set ranked {}
-            dict for {key entry} $best {
+            dict for {key choice} $best {
                 lassign $key key_offset key_side index
                 if {$key_offset == $offset && $key_side eq $side} {
-                    lappend ranked [list {*}$entry $index]
+                    lappend ranked [list {*}$choice $index]
                 }
             }
             set ranked [lsort -integer -index 3 $ranked]
-            set ranked [lsort -integer -decreasing -index 0 $ranked]
-            foreach entry [lrange $ranked 0 [expr {$per_class - 1}]] {
-                lassign $entry run field significand
+            if {$side eq "missed"} {
+                set ranked [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {$missed_count - 1}]]
+            }
+            foreach choice $ranked {
+                lassign $choice run field significand
                 lappend values [float_pattern $field $significand]
                 if {$offset == 2} {
                     lappend values [float_pattern $field [expr {$significand + 1}]]
