@@ -171,22 +171,40 @@ proc float_print_shift {field} {
     return [expr {-$e2 - $index - [marshal::pow5_bits $index] + 125}]
 }
 
-# Binary32 values whose product x T with the entry, x = 4m or 4m + 2, is
-# near a carry into bit 64. The term 4m + 2 is the upper bound of m and the
-# lower bound of m + 1, so both are taken. A run counts the equal bits from
-# bit 63 down, no lower than the entry's lowest set bit.
+# Binary32 values whose product with the entry comes near a carry into
+# bit 64. The term 4m + 2 is the upper bound of m and the lower bound of
+# m + 1, so both values are taken for it.
 #
-# A carry made: the low half carries and bits 64 to j - 1 are zero, so a
-# lost carry would take one from vr, vp or vm. Only multiples of 5^q at
-# entries 327 to 336 do this, and each entry gives its longest run.
+# A carry made: for an even m and e of 9 to 33, 2m + 1 is 5^p times an odd
+# factor, with 10^p above the interval width 2^e, so the upper bound of m is
+# the one short string in reach. The low half of (4m + 2) T carries into
+# bit 64 and bits 64 to j - 1 are zero, so a lost carry takes one from vp
+# of m or vm of m + 1. The even m then loses its bound and the odd m + 1
+# gains it, and both print other digits. Below e of 9 the entry is
+# 2^124 + 1, whose low half never carries.
 #
-# A carry missed: the low half is within 2^40 below 2^64. A spurious carry
-# stops in bits 64 to j - 1, so these exercise the carry chain without a
-# certain effect on the digits. The entries with the longest runs are taken.
+# A carry missed: the low half of 4m T or (4m + 2) T is within 2^40 below
+# 2^64. A spurious carry stops in bits 64 to j - 1, so these exercise the
+# carry chain without a certain effect on the digits. The entries with the
+# longest runs of ones from bit 63 down are taken.
 proc float_carry_values {{missed_count 3}} {
+    set values {}
+    for {set e 9} {$e <= 33} {incr e} {
+        set power [expr {5 ** (int(floor($e * log10(2))) + 1)}]
+        set least [expr {((1 << 24) + 2 + $power) / $power | 1}]
+        for {set factor $least} {$power * $factor < (1 << 25) - 1} {incr factor 2} {
+            set significand [expr {($power * $factor - 1) / 2}]
+            if {$factor % 5 != 0 && $significand % 2 == 0} {
+                lappend values [float_pattern [expr {$e + 150}] $significand] \
+                    [float_pattern [expr {$e + 150}] [expr {$significand + 1}]]
+                break
+            }
+        }
+    }
+
     set modulus [expr {1 << 64}]
     set reach   [expr {1 << 40}]
-    set best    [dict create]
+    set missed  [dict create]
     set seen    {}
     for {set field 0} {$field < 255} {incr field} {
         set index [float_print_entry $field]
@@ -194,64 +212,40 @@ proc float_carry_values {{missed_count 3}} {
             continue
         }
         lappend seen $index
-        set entry  [marshal::table_entry $index]
-        set low    [expr {$entry % $modulus}]
+        set low [expr {[marshal::table_entry $index] % $modulus}]
         if {$low == 0} {
             continue
         }
-        set lowest [expr {[marshal::bit_length [expr {$low & -$low}]] - 1}]
-        set top    [expr {1 << [float_print_shift $field]}]
-        set first  [expr {$field == 0 ? 1 : 1 << 23}]
-        set count  [expr {$field == 0 ? (1 << 23) - 1 : 1 << 23}]
+        set first [expr {$field == 0 ? 1 : 1 << 23}]
+        set count [expr {$field == 0 ? (1 << 23) - 1 : 1 << 23}]
         foreach offset {0 2} {
-            set made [window_hits [expr {(4 * $entry) % $top}] \
-                [expr {((4 * $first + $offset) * $entry) % $top}] $top 0 [expr {$modulus - 1}] $count]
-            set missed [window_hits [expr {(4 * $low) % $modulus}] \
-                [expr {((4 * $first + $offset) * $low) % $modulus}] $modulus \
-                [expr {$modulus - $reach}] [expr {$modulus - 1}] $count]
-            foreach side {made missed} {
-                foreach x [set $side] {
-                    set significand [expr {$first + $x}]
-                    set product     [expr {(4 * $significand + $offset) * $low}]
-                    set half        [expr {$product % $modulus}]
-                    if {$side eq "made"} {
-                        if {$product < $modulus} {
-                            continue
-                        }
-                        set run [expr {64 - [marshal::bit_length $half]}]
-                    } else {
-                        set run [expr {64 - [marshal::bit_length [expr {$modulus - 1 - $half}]]}]
-                    }
-                    set run [expr {min($run, 64 - $lowest)}]
-                    set key [list $offset $side $index]
-                    if {![dict exists $best $key] || [lindex [dict get $best $key] 0] < $run} {
-                        dict set best $key [list $run $field $significand]
-                    }
+            set hits [window_hits [expr {(4 * $low) % $modulus}] [expr {((4 * $first + $offset) * $low) % $modulus}] \
+                $modulus [expr {$modulus - $reach}] [expr {$modulus - 1}] $count]
+            foreach x $hits {
+                set significand [expr {$first + $x}]
+                set half [expr {((4 * $significand + $offset) * $low) % $modulus}]
+                set run  [expr {64 - [marshal::bit_length [expr {$modulus - 1 - $half}]]}]
+                set key  [list $offset $index]
+                if {![dict exists $missed $key] || [lindex [dict get $missed $key] 0] < $run} {
+                    dict set missed $key [list $run $field $significand]
                 }
             }
         }
     }
 
-    set values {}
-    foreach side {made missed} {
-        foreach offset {0 2} {
-            set ranked {}
-            dict for {key choice} $best {
-                lassign $key key_offset key_side index
-                if {$key_offset == $offset && $key_side eq $side} {
-                    lappend ranked [list {*}$choice $index]
-                }
+    foreach offset {0 2} {
+        set ranked {}
+        dict for {key choice} $missed {
+            if {[lindex $key 0] == $offset} {
+                lappend ranked [list {*}$choice [lindex $key 1]]
             }
-            set ranked [lsort -integer -index 3 $ranked]
-            if {$side eq "missed"} {
-                set ranked [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {$missed_count - 1}]]
-            }
-            foreach choice $ranked {
-                lassign $choice run field significand
-                lappend values [float_pattern $field $significand]
-                if {$offset == 2} {
-                    lappend values [float_pattern $field [expr {$significand + 1}]]
-                }
+        }
+        set ranked [lsort -integer -decreasing -index 0 [lsort -integer -index 3 $ranked]]
+        foreach choice [lrange $ranked 0 [expr {$missed_count - 1}]] {
+            lassign $choice run field significand
+            lappend values [float_pattern $field $significand]
+            if {$offset == 2} {
+                lappend values [float_pattern $field [expr {$significand + 1}]]
             }
         }
     }
