@@ -945,6 +945,9 @@ proc case_extremes {} {
     foreach scale {19 -19 -32 31} {
         lappend beats [binary_beat $::type_rescale {1 1} 0 1 $scale]
     }
+
+    # binary32 edges of the product, the table and the digit count
+    lappend beats {*}[rotated_beats $::type_f32 [float_edge_slots]]
     write_case extremes [list $beats]
 }
 

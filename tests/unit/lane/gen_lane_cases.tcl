@@ -598,7 +598,28 @@ proc main_group {} {
     lappend lines {*}[text_values]
     lappend lines {*}[rescale_cases]
     lappend lines {*}[token_values]
-    return [shuffle $lines]
+    return [with_float_edges [shuffle $lines]]
+}
+
+# The binary32 edge set, spread evenly through the shuffled values. It
+# draws no random number, so the values around it stay as they were.
+proc with_float_edges {lines} {
+    set edges  [float_edge_slots]
+    set stride [expr {[llength $lines] / [llength $edges]}]
+    set merged {}
+    set next   0
+    foreach line $lines {
+        lappend merged $line
+        if {[llength $merged] % ($stride + 1) == $stride && $next < [llength $edges]} {
+            lappend merged [value $::type_f32 [lindex $edges $next] 0 0 [expr {$next & 1}]]
+            incr next
+        }
+    }
+    foreach bits [lrange $edges $next end] {
+        lappend merged [value $::type_f32 $bits 0 0 [expr {$next & 1}]]
+        incr next
+    }
+    return $merged
 }
 
 # ============================================================================

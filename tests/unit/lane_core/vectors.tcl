@@ -9,6 +9,7 @@
 
 set here [file dirname [file normalize [info script]]]
 source [file join $here .. .. .. model marshal_model.tcl]
+source [file join $here .. .. case_library.tcl]
 
 set output_directory [lindex $argv 0]
 set seed  [expr {[llength $argv] > 1 ? [lindex $argv 1] : 1}]
@@ -153,6 +154,9 @@ foreach value {0.1 3.4028235e38 1.17549435e-38 16777216.0 16777217.0 0.3 1e10} {
 }
 for {set power -149} {$power <= 127} {incr power 2} {
     lappend lines [print_record 1 [float_bits [expr {2.0 ** $power}]]]
+}
+foreach bits [float_edge_values] {
+    lappend lines [print_record 1 $bits]
 }
 foreach text {9999999999999999999e-342 9999999999999999999e100 1.00000000000000011103 5e-324
               2.4703282292062328e-324 1e23 9007199254740993 1e308 1.7976931348623157e308
