@@ -288,7 +288,8 @@ The unit bench (``tests/unit/lane_core``) loads the table, drives operand
 records and checks every digit record against the reference model. Its
 vectors are written by ``vectors.tcl``: extreme operands (the largest and
 smallest normal and subnormal binary64 and binary32 values, powers of two
-and ten, integers, the parse and rescale cases of the interface), random
+and ten, integers, the parse and rescale cases of the interface, the binary32
+edge set of Marshal-CVT verification, section 2), random
 operands of every type, and a workload of random binary64 patterns. Runs take
 every record, take records three cycles in four while table entries are
 rewritten with their own contents, or reset the core in mid-traffic. The

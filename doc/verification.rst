@@ -119,6 +119,24 @@ run covers.
        and a reserved type. Every binary beat is sent four times with its slots
        rotated and every text four times in a row, so that each operand
        passes through every lane.
+
+       The binary32 edge set of ``tests/case_library.tcl`` follows, 141
+       values and their negatives, with a fixed pattern in bits 63 to 32 of
+       each negative slot. It is aimed at a multiplier that forms the low
+       and high halves of a product apart, as a narrow mode would. In 42
+       values, pairs *m* and *m* + 1 with *m* even (0x4F8000CC among them),
+       the upper bound of *m* is the only short string in reach, and its
+       product with the entry carries into bit 64 and has bits 64 to *j* - 1
+       zero. A lost carry there takes one from vp of *m* or vm of *m* + 1 and
+       changes the digits of both. In 9 more the low half of a product falls
+       short of the carry by less than 2\ :sup:`40`, which exercises the
+       carry chain with no certain effect on the digits. The rest are every
+       power of two whose entry is the first or last that binary32 reads in
+       either table region, the largest and smallest normals and
+       subnormals, values that print one or nine digits, and values whose
+       interval bound is the only short string in reach. Reading that bound
+       ties to the even significand, so it is printed for an even one and
+       not for an odd one.
      - Every record.
      - R2, R12, S1
    * - ``window``
@@ -239,7 +257,7 @@ window but not the port. The testbench allows 200.
 
 ``tclsh tests/gen_cases.tcl`` writes ``tests/cases/table.hex`` and one file
 ``tests/cases/run_NAME.hex`` for each run, from fixed seeds, in about
-2 s. A case file holds 288-bit words, one a line as 72 hex digits. The
+4 s. A case file holds 288-bit words, one a line as 72 hex digits. The
 following table gives the layout.
 
 =================  =====================================================================
@@ -311,7 +329,7 @@ Run               Result    Figures and notes
 ``latency``       pass      longest row 115 cycles against 128 (interface, section 11)
 ``core_reset``    pass      all three cuts inside ``TBL_WORD3`` answered ERROR
 ``hclk_reset``    pass      all six ``TBL_WORD3`` writes cut by ``hresetn``
-``extremes``      pass      3,612 values in 1,010 rows
+``extremes``      pass      4,748 values in 1,294 rows
 ``window``        pass      at most 135 values in flight
 ``bounds``        pass      every record as the model gives it
 ================  ========  ================================================================
@@ -421,6 +439,12 @@ The following are not checked, or only in part:
   not reached.
 - ``error_seen`` set and cleared in the same cycle, and a table write meeting
   a conversion read in one SRAM, are not aimed at.
+- A carry into bit 64 that is lost from a binary32 product itself, or that
+  is added to any of its three products, is not known to change a binary32
+  result. A Ryu printer written from Lane arithmetic, section 4.1, was run
+  once with each such fault over the binary32 edge set and 20,000 random
+  patterns, and no result changed. A carry lost from a bound changed both
+  values of each of the 21 pairs of the edge set and no random pattern.
 - Scan ports are held low and ``shift`` mode is not simulated. The runs are
   two-state.
 
@@ -522,8 +546,11 @@ from the project's root:
 
 ``tclsh tests/unit/lane/gen_lane_cases.tcl`` writes
 ``tests/cases/lane_values.hex`` from the reference model and a fixed seed in
-about 2 s. The main group holds 6,174 values, shuffled so that every type
-meets every other. The following table gives its content.
+about 3 s. The main group holds 6,456 values. Its first 6,174 are shuffled so
+that every type meets every other, and the 282 of the binary32 edge set
+(section 2, ``extremes``) are then placed after every 21st of them. They draw
+no random number, so the other values are the same as without them. The
+following table gives the content.
 
 =============  ==================================================================================
 Type           Values
@@ -534,7 +561,8 @@ Type           Values
                that are the only short string in reach (section 9.4), the widest intervals, 300
                random patterns
 ``F32``        every exponent field with a random fraction and noise in bits 63 to 32, specials,
-               powers of two and ten, short decimals and neighbours, 100 random patterns
+               powers of two and ten, short decimals and neighbours, 100 random patterns, the
+               edge set
 ``I64``        0, the extremes, 10\ :sup:`k` and its neighbours, powers of two, random values
 ``PARSE``      ``inf``, ``infinity`` and ``nan`` in mixed case with signs and their near misses,
                leading zeros, 32 bytes without a zero byte, 19 to 32 digits with zero and nonzero
