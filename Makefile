@@ -7,6 +7,12 @@ SHELL       := /bin/bash
 BUILD       := build
 LEVELS      := marshal_lane marshal_packer marshal_top
 THREADS     ?= 8
+# Thread count of each level's stages, pinned, since the router's result
+# depends on it: the two partitions build side by side on 14 cores.
+marshal_lane_THREADS   ?= 8
+marshal_packer_THREADS ?= 6
+marshal_top_THREADS    ?= 8
+level_threads = $(or $(THREADS_OVERRIDE),$($(1)_THREADS))
 GPL_TIMING_DRIVEN ?= 1
 
 # Another copy of the constraints or the stage scripts, for a trial run
@@ -19,14 +25,15 @@ FLOW_DIR    ?= flow
 include flow/common/platform.mk
 include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_AT = openroad -no_init -no_splash -exit -threads $(1)
+OPENROAD := $(call OPENROAD_AT,$(THREADS))
 YOSYS    := yosys -q -c
 TIMED    := /usr/bin/time -f "stage time %e s, peak memory %M kB"
 
 # Tool environment of one level
 # SCAN_ENABLE_FREE leaves scan_en free in the functional SDC, with a
 # 10 ns bound, so that the flow buffers its fanout and repairs shift hold.
-level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1)) \
             SDC_FILE=$(SDC_DIR)/$(1).func.sdc \
             MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
             PARTITIONS="$($(1)_PARTITIONS)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
@@ -38,7 +45,7 @@ level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THRE
             BUILD=$(BUILD)
 
 run_stage = mkdir -p $(BUILD)/$(1)/logs && \
-            $(call level_env,$(1)) $(4) $(TIMED) $(OPENROAD) $(FLOW_DIR)/common/$(2).tcl \
+            $(call level_env,$(1)) $(4) $(TIMED) $(call OPENROAD_AT,$(call level_threads,$(1))) $(FLOW_DIR)/common/$(2).tcl \
             2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
 
 .PHONY: place-all ci-place $(foreach level,$(LEVELS), \

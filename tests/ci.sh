@@ -41,7 +41,7 @@ record model $?
 tail -n 1 $out/model.log
 
 # Lane through global placement, with the flow's own checks
-make ci-place THREADS=4 > $out/place.log 2>&1
+make ci-place THREADS_OVERRIDE=4 > $out/place.log 2>&1
 record place $?
 tail -n 3 $out/place.log
 
