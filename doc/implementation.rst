@@ -484,17 +484,34 @@ inverters only, so an SRAM never ends up behind a clock gate.
 At the top, a clock gate that drives more than 24 registers is copied
 (``CLOCK_GATE_FANOUT``), and each copy drives a group of registers from the
 group's centre. A gate of 280 registers otherwise sits several tree levels
-above them, and its enable check loses those levels. The partitions' clock
-pins are taken off before the tree is built as well. Their registers lie
-their own insertion delay behind the pin, the midpoint of the timing
-view's shortest and longest clock tree path. Once the tree is built, the
-partitions hang on the port side of it, and buffers are added at the port
-ahead of the top's tree or ahead of the partitions, whichever side is
-early, until the mean arrival of the partitions' registers and that of the
-top's registers agree within 12 ps at the slow corner. On the routed
-partitions' views this took 13 stages on the partition side, with the
-partitions' registers at 616 ps and the top's at 609 ps
-(``runs/top_route.rst``).
+above them, and its enable check loses those levels.
+
+The top's registers stand in the distributor strip above the lanes and in
+the south-west corner below them, with no row in the lanes' band. A tree
+rooted among both put its branch points over the lanes, legalization moved
+each to one side or the other, and the path to a south-west register
+crossed the band up to five times. The core clock therefore gets a root
+buffer above the band, next to the port, and one below it, at the foot of
+the channel under the port, and the tree builder works on the two region
+roots, the AHB-Lite clock and every gated net by name (``-clk_nets``).
+Three steps then balance the tree at the slow corner:
+
+1. Buffers go ahead of the earlier region root until the mean arrivals of
+   the two regions agree within 12 ps.
+2. Every group of registers whose earliest register lies more than 50 ps
+   before the latest register gets delay buffers of about 19 ps each. A
+   gated group gets them ahead of its clock gate, so that the gate's
+   enable check keeps its time, and a free leaf ahead of its registers.
+3. The partitions' clock pins, taken off before the tree is built, hang on
+   the port (the lanes) or on the southern root's input past the wire
+   across the band (the packer), each group behind delay buffers of its
+   own. Buffers are added ahead of a group, or ahead of the top's tree,
+   until the mean arrival of each group's registers and that of the top's
+   registers agree within 12 ps. A partition's registers lie its own
+   insertion delay behind the pin, the midpoint of the timing view's
+   shortest and longest clock tree path. The packer's pin shares the wire
+   across the band with the southern tree, so both scale alike across
+   corners.
 
 Once the tree is built the SDC is read again with ``clock_tree_built`` set,
 so clocks are propagated and port delays count from the register nearest

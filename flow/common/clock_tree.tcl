@@ -109,29 +109,40 @@ proc partition_insertion {part} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-12}]
 }
 
-# Mean slow-corner arrival at the partitions' clock pins, with their own
-# insertion added, and at the other register clock pins
-proc clock_arrivals {clock} {
+# Mean slow-corner arrival of each group of partitions, their own
+# insertion added, and of the other register clock pins
+proc clock_arrivals {clock groups} {
     set latencies [::clock_arrival::latencies {}]
     if {![dict exists $latencies $clock]} {
         error "$clock reaches no register with a propagated arrival"
     }
-    set parts   {}
-    set others  {}
+    set group_of {}
+    dict for {group pins} $groups {
+        foreach iterm $pins {
+            dict set group_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $group
+        }
+    }
+    set times {}
     dict for {pin corners} [dict get $latencies $clock] {
         set master [[$pin instance] cell]
         set time   [dict get $corners slow]
-        if {[$master name] in $::env(PARTITIONS)} {
-            lappend parts [expr {$time + [partition_insertion [$master name]]}]
+        set name   [get_full_name $pin]
+        if {[dict exists $group_of $name]} {
+            dict lappend times [dict get $group_of $name] [expr {$time + [partition_insertion [$master name]]}]
         } else {
-            lappend others $time
+            dict lappend times top $time
         }
     }
-    if {[llength $parts] == 0 || [llength $others] == 0} {
-        error "$clock reaches no partition or no register of the top"
+    set means {}
+    dict for {group values} $times {
+        dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
     }
-    return [list [expr {[tcl::mathop::+ {*}$parts] / [llength $parts]}] \
-                 [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]
+    foreach group [concat top [dict keys $groups]] {
+        if {![dict exists $means $group]} {
+            error "$clock reaches no register of $group"
+        }
+    }
+    return $means
 }
 
 # One buffer between a net and some of its loads, at a location in um
@@ -151,11 +162,14 @@ proc add_delay_stage {buffer name net loads location} {
     error "no driver for the delay stage $name"
 }
 
-# Partitions on the clock port, each side behind its own delay chain
+# Partitions on the clock, each group behind its own delay chain
 # A partition's registers lie its own insertion delay behind its clock
-# pin, so its pin is driven from the port side. Buffers are then added at
-# the port ahead of the top's tree or ahead of the partitions, whichever
-# is early, until the means of both sets of registers agree.
+# pin, so its pin is driven from the port side. Partitions above the band
+# hang on the port, and those below it on the southern root's input, past
+# the wire across the band that the southern tree also takes, so that
+# both track each other across corners. Buffers are then added ahead of
+# the top's tree or ahead of a group, whichever is early, until the mean
+# of each group's registers and of the top's own agree.
 proc balance_partitions {clock pins buffer} {
     set block  [ord::get_db_block]
     set port   [$block findBTerm $clock]
@@ -163,43 +177,332 @@ proc balance_partitions {clock pins buffer} {
     lassign [$port getFirstPinLocation] found x y
     set location [list [microns $x] [microns $y]]
 
-    # First stage ahead of the tree, then the partitions on the port net
+    # First stage ahead of the tree
     set tree_head [add_delay_stage $buffer ${clock}_tree_delay_0 $root [$root getITerms] $location]
+
+    # Groups by side of the band, each behind a first stage of its own
+    set groups {}
+    set heads  {}
+    set stages [dict create tree 1]
     foreach iterm $pins {
-        $iterm connect $root
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set side north
+        if {[info exists ::clock_region_band_low] && $pin_y < $::clock_region_band_low
+            && [dict exists $::clock_region_roots south]} {
+            set side south
+        }
+        dict lappend groups $side $iterm
+    }
+    dict for {side members} $groups {
+        set net $root
+        if {$side eq "south"} {
+            set net [[[dict get $::clock_region_roots south] findITerm A] getNet]
+        }
+        foreach iterm $members {
+            $iterm connect $net
+        }
+        lassign [[lindex $members 0] getAvgXY] found pin_x pin_y
+        set here [expr {$side eq "north" ? $location : [list [microns $pin_x] [microns $pin_y]]}]
+        dict set heads $side [add_delay_stage $buffer ${clock}_${side}_partition_delay_0 $net $members $here]
+        dict set stages $side 1
     }
     repair_clock_nets
-    set partition_head ""
 
     # Stages on the early side until the means agree
-    set stages [dict create tree 1 partition 0]
-    while 1 {
+    for {set step 0} {$step < 40} {incr step} {
         estimate_parasitics -placement
-        lassign [clock_arrivals $clock] parts others
-        set gap [expr {($parts - $others) * 1e12}]
-        utl::info FLW 119 [format "%s: %d tree and %d partition delay stages, partition registers %.1f ps, top registers %.1f ps" \
-            $clock [dict get $stages tree] [dict get $stages partition] [expr {$parts * 1e12}] [expr {$others * 1e12}]]
-        if {abs($gap) < 12.0 || [dict get $stages tree] + [dict get $stages partition] > 40} {
+        set means [clock_arrivals $clock $groups]
+        set top   [dict get $means top]
+        set line  [format "%s: %d tree stages, top registers %.1f ps" $clock [dict get $stages tree] $top]
+        set late  0
+        set moved 0
+        dict for {side members} $groups {
+            set gap [expr {[dict get $means $side] - $top}]
+            append line [format ", %s partitions %.1f ps after %d stages" $side [dict get $means $side] \
+                [dict get $stages $side]]
+            if {$gap < -12.0} {
+                set head [dict get $heads $side]
+                lassign [$head getLocation] head_x head_y
+                set input [$head findITerm A]
+                dict set heads $side [add_delay_stage $buffer ${clock}_${side}_partition_delay_[dict get $stages $side] \
+                    [$input getNet] [list $input] [list [microns $head_x] [microns $head_y]]]
+                dict incr stages $side
+                set moved 1
+            } elseif {$gap > 12.0 && $side eq "north"} {
+                set late 1
+            }
+        }
+        utl::info FLW 119 $line
+        if {$late} {
+            set tree_head [add_delay_stage $buffer ${clock}_tree_delay_[dict get $stages tree] $root \
+                [list [$tree_head findITerm A]] $location]
+            dict incr stages tree
+            set moved 1
+        }
+        if {!$moved} {
             break
         }
-        if {$gap > 0} {
-            set name      ${clock}_tree_delay_[dict get $stages tree]
-            set tree_head [add_delay_stage $buffer $name $root [list [$tree_head findITerm A]] $location]
-            dict incr stages tree
+    }
+}
+
+# Region roots of a clock below and above the partitions' band
+# The top's registers stand in the distributor strip above the lanes and
+# in the south-west corner below them, with no row in between. A tree
+# rooted among both puts its branch points over the lanes, and
+# legalization moves each to one side or the other, so that the tree
+# crossed the band up to five times. Each side gets a root buffer of its
+# own, the southern one at the foot of the channel below the clock port,
+# and the tree builder works on each side alone.
+proc split_clock_regions {clock buffer} {
+    set ::clock_region_roots {}
+    set block [ord::get_db_block]
+    set port  [$block findBTerm $clock]
+    set root  [$port getNet]
+    lassign [$port getFirstPinLocation] found port_x port_y
+    set top_edge -1
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(PARTITIONS)} {
+            set top_edge [expr {max($top_edge, [[$inst getBBox] yMax])}]
+        }
+    }
+    set band_low 1e12
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(PARTITIONS) && [[$inst getBBox] yMax] == $top_edge} {
+            set band_low [expr {min($band_low, [[$inst getBBox] yMin])}]
+        }
+    }
+    set ::clock_region_band_low $band_low
+    set north {}
+    set south {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$y > $band_low} {
+            lappend north $pin
         } else {
-            if {$partition_head eq ""} {
+            lappend south $pin
+        }
+    }
+    set nets {}
+    foreach {side pins y} [list north $north [expr {$port_y - 4000}] south $south [expr {$band_low - 4000}]] {
+        if {[llength $pins] == 0} {
+            continue
+        }
+        insert_buffer -buffer_cell $buffer -net [$root getName] -load_pins $pins \
+            -location [list [microns $port_x] [microns $y]] \
+            -buffer_name ${clock}_${side}_root -net_name ${clock}_${side}
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        foreach member [$net getITerms] {
+            if {[$member isOutputSignal]} {
+                dict set ::clock_region_roots $side [$member getInst]
+            }
+        }
+        lappend nets $net
+        utl::info FLW 123 "$clock: [llength $pins] sinks on the $side root"
+    }
+    return $nets
+}
+
+# Nets the tree builder works on when a clock is split by region
+# The region roots, every other clock's port net, and each clock gate's
+# output, since a gated net gets a tree only when it is named.
+proc clock_tree_nets {clock split_nets} {
+    set block [ord::get_db_block]
+    set nets  {}
+    foreach net $split_nets {
+        lappend nets [$net getName]
+    }
+    foreach other [all_clocks] {
+        if {[get_name $other] eq $clock} {
+            continue
+        }
+        foreach source [get_property $other sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend nets [[$bterm getNet] getName]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm GCLK] getNet]
+            if {$net ne "NULL"} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+
+# Region roots brought to one mean arrival
+# Buffers go ahead of the earlier root until the means of the sinks below
+# each root agree within 12 ps at the slow corner.
+proc balance_regions {clock buffer} {
+    set roots $::clock_region_roots
+    if {[dict size $roots] < 2} {
+        return
+    }
+    set heads  $roots
+    set stages 0
+    while {$stages < 30} {
+        estimate_parasitics -placement
+        set latencies [dict get [::clock_arrival::latencies $::env(PARTITIONS)] $clock]
+        set sums {north 0.0 south 0.0}
+        set counts {north 0 south 0}
+        dict for {pin corners} $latencies {
+            set side [region_of [sta::sta_to_db_pin $pin] $roots]
+            if {$side eq ""} {
+                continue
+            }
+            dict set sums $side [expr {[dict get $sums $side] + [dict get $corners slow]}]
+            dict incr counts $side
+        }
+        set north [expr {[dict get $sums north] / max(1, [dict get $counts north]) * 1e12}]
+        set south [expr {[dict get $sums south] / max(1, [dict get $counts south]) * 1e12}]
+        utl::info FLW 124 [format "%s: %d region delay stages, north %.1f ps, south %.1f ps" $clock $stages $north $south]
+        if {abs($north - $south) < 12.0} {
+            break
+        }
+        set early [expr {$north < $south ? "north" : "south"}]
+        set head  [dict get $heads $early]
+        set input [$head findITerm A]
+        lassign [$head getLocation] x y
+        dict set heads $early [add_delay_stage $buffer ${clock}_${early}_delay_$stages [$input getNet] \
+            [list $input] [list [microns $x] [microns $y]]]
+        incr stages
+    }
+}
+
+# Region root above a sink, found by walking up its clock path
+proc region_of {iterm roots} {
+    set current $iterm
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$current getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach member [$net getITerms] {
+            if {[$member isOutputSignal]} {
+                set driver $member
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        dict for {side root} $roots {
+            if {$inst eq $root} {
+                return $side
+            }
+        }
+        set master [[$inst getMaster] getName]
+        set current [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        if {$current eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Register leaves raised toward the latest one
+# The tree builder gives a clock gate's registers the gate and two more
+# buffers that the free registers beside them lack, and the southern
+# branch a wire across the lanes' band with no row to buffer it. Each
+# group of registers whose earliest one lies more than a window before the
+# latest register of the clock gets delay stages, ahead of the clock gate
+# for a gated group, so that the gate's enable check keeps its time, and
+# ahead of the registers for a free leaf.
+proc leaf_group {net} {
+    set current $net
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver ""
+        foreach member [$current getITerms] {
+            if {[$member isOutputSignal]} {
+                set driver $member
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [list gate [$inst findITerm CLK]]
+        }
+        if {![regexp {^BUF} $master]} {
+            break
+        }
+        set current [[$inst findITerm A] getNet]
+    }
+    return [list leaf $net]
+}
+
+proc balance_leaves {clock buffer window step} {
+    set registers [register_clock_iterms]
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set latencies [dict get [::clock_arrival::latencies $::env(PARTITIONS)] $clock]
+        set latest 0.0
+        set groups {}
+        set group_of {}
+        dict for {pin corners} $latencies {
+            set time   [expr {[dict get $corners slow] * 1e12}]
+            set iterm  [sta::sta_to_db_pin $pin]
+            set latest [expr {max($latest, $time)}]
+            set net    [$iterm getNet]
+            if {![dict exists $group_of $net]} {
+                dict set group_of $net [leaf_group $net]
+            }
+            set key [dict get $group_of $net]
+            if {![dict exists $groups $key] || $time < [dict get $groups $key]} {
+                dict set groups $key $time
+            }
+        }
+        set added 0
+        set raised 0
+        dict for {key earliest} $groups {
+            set stages [expr {int(round(($latest - $window - $earliest) / $step))}]
+            if {$stages < 1} {
+                continue
+            }
+            lassign $key kind object
+            if {$kind eq "gate"} {
+                set net   [$object getNet]
+                set loads [list $object]
+            } else {
+                set net   $object
                 set loads {}
-                foreach iterm [$root getITerms] {
-                    if {[$iterm getInst] ne $tree_head && [$iterm isInputSignal]} {
-                        lappend loads $iterm
+                foreach member [$net getITerms] {
+                    if {[dict exists $registers $member]} {
+                        lappend loads $member
                     }
                 }
-            } else {
-                set loads [list [$partition_head findITerm A]]
             }
-            set name           ${clock}_partition_delay_[dict get $stages partition]
-            set partition_head [add_delay_stage $buffer $name $root $loads $location]
-            dict incr stages partition
+            set sum_x 0
+            set sum_y 0
+            foreach member $loads {
+                lassign [$member getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count    [llength $loads]
+            set location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+            set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_[incr raised] $net $loads $location]
+            for {set stage 1} {$stage < $stages} {incr stage} {
+                set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_${raised}_$stage $net \
+                    [list [$head findITerm A]] $location]
+            }
+            incr added $stages
         }
+        utl::info FLW 125 [format "%s: round %d, latest register %.1f ps, %d groups raised by %d stages" \
+            $clock $round $latest $raised $added]
+        if {$added == 0} {
+            break
+        }
+        detailed_placement
     }
 }

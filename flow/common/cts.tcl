@@ -44,7 +44,16 @@ if {$::env(CLOCK_GATE_FANOUT) > 0} {
 # One buffer size throughout, so that the branches track each other
 # across corners.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# At a level with partitions, the core clock gets a root above and a root
+# below the partitions' band, and the tree builder works on the region
+# roots, the other clocks and every gated net by name.
+set tree_args {}
+if {[llength $partition_clocks] > 0} {
+    estimate_parasitics -placement
+    set tree_nets [clock_tree_nets core_clk [split_clock_regions core_clk $::env(CTS_BUFFER)]]
+    set tree_args [list -clk_nets [join $tree_nets " "]]
+}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$tree_args \
     -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER)
 
 # SRAM clock pins onto the nearest register leaf
@@ -65,8 +74,15 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Partitions
+# Regions, leaves and partitions
+# The region roots are brought to one mean, the register groups to within
+# 50 ps of the latest register, and the partitions to the top's mean.
 if {[llength $partition_clocks] > 0} {
+    balance_regions core_clk $::env(CTS_BUFFER)
+    detailed_placement
+    balance_leaves core_clk $::env(CTS_BUFFER) 50.0 19.0
+    read_constraints
+    estimate_parasitics -placement
     balance_partitions core_clk $partition_clocks $::env(CTS_BUFFER)
     detailed_placement
     read_constraints

@@ -56,11 +56,12 @@ foreach lane $lanes {
 place_block $packer [expr {$lanes_x + ($row_width - $packer_width) / 2}] \
     [expr {$core_lly + $packer_gap}] R0 0.048
 
-# Fences
-# The distributor keeps to the strip above the lanes, and the AHB-Lite
-# slave, the bridge, the register block and the reset logic to the
-# south-west corner between the west strip and the packer. Other cells may
-# enter both areas.
+# Regions
+# The distributor's strip above the lanes, and the south-west corner of
+# the AHB-Lite slave, the bridge, the register block and the reset logic.
+# The placers hold no cell to a region without a group, and with groups
+# they keep every other cell out of both, which cost the top 3.6 ns of
+# setup, so the regions only mark the areas.
 proc fence {name patterns box} {
     set block  [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
