@@ -166,7 +166,8 @@ $(addprefix groute-,$(LEVELS)): groute-%: $(BUILD)/%/5_1_grt.odb
 $(addprefix route-,$(LEVELS)):  route-%:  $(BUILD)/%/5_2_route.odb
 $(addprefix final-,$(LEVELS)):  final-%:  $(BUILD)/%/6_final.gds
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_3_place.odb flow/common/cts.tcl flow/common/route_procs.tcl
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_3_place.odb flow/common/cts.tcl flow/common/route_procs.tcl \
+                      flow/common/clock_tree.tcl
 	$(call run_stage,$*,cts,4_cts,$(route_env) CLOCK_GATE_FANOUT=$($*_CLOCK_GATE_FANOUT))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/common/global_route.tcl

@@ -34,3 +34,11 @@ top_route,marshal_top,3_3_place,7707,1130,0.687,0.062,0.0464,13.4,0.0,-2.3,,
 top_route,marshal_top,4_cts,10517,1437,0.689,0.095,0.0365,-163.5,-3411.1,-164.8,,
 top_route,marshal_top,5_1_grt,,,,,,,,,37041,
 top_route,marshal_top,5_2_route,10517,1437,0.689,0.095,0.0365,-178.2,-4028.4,-172.5,230,0
+second_pass,marshal_lane,3_3_place,59401,7777,0.497,0.115,0.0232,-8.2,-26.3,-7.8,,
+second_pass,marshal_lane,4_cts,62563,8129,0.512,0.163,0.0222,-53.5,-1461.2,-0.5,,
+second_pass,marshal_lane,5_1_grt,62750,8147,0.513,0.187,0.0221,-73.9,-4686.0,8.0,0,
+second_pass,marshal_lane,6_final,62750,8147,0.513,0.187,0.0221,-46.4,-1213.4,-3.5,0,0
+second_pass,marshal_packer,3_3_place,32582,4967,0.475,0.160,0.0229,-37.0,-360.6,-1.9,,
+second_pass,marshal_packer,4_cts,39579,5631,0.514,0.164,0.0202,-47.4,-1428.6,5.3,,
+second_pass,marshal_packer,5_1_grt,40377,5691,0.517,0.163,0.0199,-40.9,-2654.0,0.9,0,
+second_pass,marshal_packer,6_final,40377,5691,0.517,0.163,0.0199,-67.8,-5115.8,3.9,0,0
