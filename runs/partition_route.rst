@@ -169,7 +169,48 @@ stopped. The stage is left out of the flow until the cause is found.
         Completing 80% with 1395273 violations.
         elapsed time = 00:16:08, memory = 23802.29 (MB).
 
-8. Not done
+8. Second pass
+==============
+
+Both partitions were built again from their sources on a new machine,
+with the flow scripts of commit ``a5c2c61`` and the same RTL, the lane at 8
+threads and the packer at 6, side by side. Detailed route again ended
+with no violation, in four iterations each (the lane in 64 minutes, the
+packer in 143). The lane repeated its first pass within a picosecond, and
+the packer's placement came out the same, but its tree differed by 34
+cells and its routed setup by 24 ps. The following table gives both passes.
+
+===========================  ===============  ===============  ===============  ===============
+Figure                       Lane, first      Lane, second     Packer, first    Packer, second
+===========================  ===============  ===============  ===============  ===============
+Cells routed                 62,762           62,750           40,382           40,377
+Setup WNS at SS              -45.9 ps         -46.4 ps         -43.4 ps         -67.8 ps
+Output setup at SS           -8.3 ps          -8.5 ps          -25.7 ps         -29.7 ps
+Hold WNS at FF               -3.9 ps          -3.5 ps          +2.1 ps          +3.9 ps
+Slew misses at SS / FF       61 / 66 pins     34 / 56 pins     76 / 158 pins    114 / 157 pins
+VDD drop                     0.510%           0.508%           0.263%           0.26%
+Spare area                   2.21%            2.21%            1.99%            1.995%
+===========================  ===============  ===============  ===============  ===============
+
+The packer's worst path is now from the compactor's fill count
+(``u_compactor.fill[1]_reg``) into the output skid register. The lane's
+slew misses are the loads of one net of 122 pins, which a placement
+buffer (``place8074``, ``BUFx24_ASAP7_75t_L``) drives; the repairs judge
+slew on estimated wires and left it whole. The whole sign-off runs
+(``runs/signoff.csv``) ended as follows.
+
+::
+
+    SIGNOFF OPEN marshal_lane (not signed off): 24 passed; open: ir, slack, electrical
+    SIGNOFF OPEN marshal_packer (not signed off): 25 passed; open: slack, electrical
+
+The scan shift simulation passes on both final netlists and the
+four-state simulation on the RTL. The targets check passes on the lane
+and fails on the packer's spare area (1.995%), and the floorplan check
+passes on the lane and fails on the packer's utilization, 51.7% routed
+against 48% within a point. Both are on the pending list.
+
+9. Not done
 ===========
 
 * The lane's emitter path and the clock gates' enable paths call for RTL

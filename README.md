@@ -15,47 +15,45 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The design is **not signed off**. Both partitions are routed to GDS with
-no routing violation, and their whole sign-off runs end in SIGNOFF OPEN:
-every check passes but setup and hold slack, slew, and the lane's IR drop,
-which stand in `signoff/pending`. The
-top is routed on the partitions' abstracts with no routing violation,
-after its global route moved to CUGR, and streamed out to GDS with its
-partitions, but misses setup by 178 ps and hold by 173 ps and has had no
-whole sign-off run yet (`runs/top_route.rst`). Figures below name the run
-that made them. The partitions' flow is that of commit `c9cd839`, and the
-RTL has not changed since commit `19f25d8`.
+The design is **not signed off**. Every level is routed to GDS with no
+routing violation and has had a whole sign-off run. Both partitions end in
+SIGNOFF OPEN: every check passes but setup and hold slack, slew, and the
+lane's IR drop, which stand in `signoff/pending`. The top, routed on the
+partitions' final abstracts with its clock tree now built by region,
+TOP_STATUS (`runs/top_route.rst`). Figures below name the run that made
+them. The layouts are of the RTL frozen at commit `19f25d8` (section
+RTL freeze), with the flow of commit FLOW_COMMIT.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Partition figures come from the whole sign-off runs of the first routed
-pass (`runs/signoff.csv`, `runs/partition_route.rst`). The top's come from
-its placement and clock tree on the routed partitions' abstracts
-(`runs/top_route.rst`).
+Partition figures come from the whole sign-off runs of the second routed
+pass (`runs/signoff.csv`, `runs/partition_route.rst`, section 8), and the
+top's from its routed database and whole sign-off run
+(`runs/top_route.rst`, section 5).
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
-| Setup WNS at SS, lane | 0 at sign-off | -45.9 ps routed, 79 endpoints (digit emitter) | `signoff run`, `runs/partition_route.rst` |
-| Setup WNS at SS, packer | 0 at sign-off | -43.4 ps routed, 121 endpoints | `signoff run`, `runs/partition_route.rst` |
-| Hold WNS at FF | 0 at sign-off | lane -3.9 ps (table SRAM write data), packer +2.1 ps | `signoff run` |
-| Placed WNS at SS, top | no worse than -47 ps (5% of 0.943 ns) | +13.4 ps on the routed partitions' abstracts; -163.5 ps after the clock tree | `runs/top_route.rst` |
-| Lane cells | 26,000 (estimate) | 54,582 synthesized, 62,762 routed | `signoff run` |
-| Packer cells | 19,000 (estimate) | 28,565 synthesized, 40,382 routed | `runs/partition_route.rst` |
-| Top own cells | 9,000 (estimate) | 5,579 synthesized, 7,707 placed | `runs/top_route.rst` |
+| Setup WNS at SS, lane | 0 at sign-off | -46.4 ps routed, 62 endpoints (digit emitter) | `signoff run`, `runs/partition_route.rst` |
+| Setup WNS at SS, packer | 0 at sign-off | -67.8 ps routed, 332 endpoints (compactor to output skid) | `signoff run`, `runs/partition_route.rst` |
+| Hold WNS at FF | 0 at sign-off | lane -3.5 ps (table SRAM write data), packer +3.9 ps, top TOP_HOLD | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | TOP_SETUP; placed +10.4 ps, -88.2 ps after the clock tree | `runs/top_route.rst` |
+| Lane cells | 26,000 (estimate) | 54,582 synthesized, 62,750 routed | `signoff run` |
+| Packer cells | 19,000 (estimate) | 29,716 synthesized, 40,377 routed | `runs/partition_route.rst` |
+| Top own cells | 9,000 (estimate) | 5,619 synthesized, 7,717 placed, TOP_CELLS routed | `runs/top_route.rst` |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um, 51.3% routed | `runs/partition_route.rst` |
-| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 51.8% routed | `runs/partition_route.rst` |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 51.7% routed (open) | `runs/partition_route.rst` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `runs/top_route.rst` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 315 ps and 61 ps, at SS routed; top registers up to 807 ps and 336 ps apart, partitions' registers at a mean of 616 ps, on placement parasitics | `runs/partition_route.rst`, `runs/top_route.rst` |
-| SLVT share | at most 35% at each level | 18.1% lane, 16.4% packer routed; 6.2% top placed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.99% packer (open) routed; 4.64% top placed; reach at most 24.7 um in the partitions, 23.28 um at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| IR drop | 0.5% in a partition | lane 0.510% (open), packer 0.263% | `signoff run` |
-| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW | `signoff run` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions | `signoff run` |
-| Slew | at most 320 ps | lane 61 to 66 pins over, packer 76 to 158 (open) | `signoff run` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 316 ps and 65 ps, at SS routed; TOP_CLOCK | `runs/partition_route.rst`, `runs/top_route.rst` |
+| SLVT share | at most 35% at each level | 18.7% lane, 16.3% packer, TOP_SLVT top routed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.995% packer (open), TOP_SPARE top routed; reach at most 24.74 um in the partitions, TOP_REACH at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top TOP_IR | `signoff run` |
+| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW, top TOP_POWER | `signoff run` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; top TOP_DRC | `signoff run` |
+| Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top TOP_SLEW (open) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run` |
 | Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 19 of 20; the top bench alone now also catches 26 of 30 | `signoff run` |
@@ -95,42 +93,53 @@ Closed:
   partitions' sign-off. Coverage runs in CI at every level.
 - Constraints by level and mode, which pass `signoff run --early` at every
   level on the placed databases.
-- Flow from synthesis to GDS for the partitions: scan swap and stitching,
-  clock gates, spare clusters, clock tree with the SRAMs on register
-  leaves, global and detailed route on M2 to M6, final views, GDS, and
-  abstracts written one corner a session from the routed database.
-- Whole sign-off runs of both partitions: bench, coverage, mutants, gate
-  simulation, equivalence, structure, crossings, placement, macros, grid,
-  routing, power, DRC, LVS, corners, parasitics, clocks, SDC and
-  exceptions pass. The project's scan shift simulation passes on both
-  final netlists and the four-state simulation on the RTL. `make signoff`
-  runs every level and the project's checks.
+- Flow from synthesis to GDS at every level: scan swap and stitching,
+  clock gates, spare clusters, clock trees with the SRAMs on register
+  leaves, the top's tree by region with its partitions balanced to it,
+  global and detailed route on M2 to M6 (M7 at the top), final views,
+  GDS with the partitions' layouts in the top's, and abstracts written
+  one corner a session from the routed partitions.
+- Whole sign-off runs of every level. In both partitions bench, coverage,
+  mutants, gate simulation, equivalence, structure, crossings, placement,
+  macros, grid, routing, power, DRC, LVS, corners, parasitics, clocks, SDC
+  and exceptions pass. The project's scan shift simulation passes on both
+  final partition netlists and the four-state simulation on the RTL.
+  `make signoff` runs every level and the project's checks.
+- RTL freeze (section RTL freeze).
 
 Open:
 
-- The top's sign-off. It routes with no violation since its global route
-  uses CUGR (FastRoute overflowed by 37,041 on the nets over the lanes),
-  but its setup (-178 ps) and hold (-173 ps) are unrepaired, its clock tree
-  is over the 600 ps limit (695 ps, 345 ps between its registers), and its
-  whole sign-off run and flat timing on routed views have not been run
-  (`runs/top_route.rst`).
-- Setup slack in both partitions (about -45 ps), hold at the lane's table
-  SRAM inputs (-3.9 ps), slew at 60 to 160 pins, the lane's IR drop
-  (0.510%) and the packer's spare area (1.99%). A scripted ECO stage on the
-  routed database was tried and left 1.4 million router violations after an
-  incremental reroute (`runs/partition_route.rst`), so it is not part of
-  the flow yet.
-- RTL changes that these runs call for: the lane's digit emitter path, the
-  enables of wide clock gates, and the packer's output pin registers. The
-  RTL freeze waits for them.
-- Narrow mode of the lane multiplier is not part of the RTL. A binary32
-  takes the four passes of a binary64.
+- TOP_OPEN
+- Setup slack in both partitions (lane -46.4 ps, packer -67.8 ps), hold
+  at the lane's table SRAM inputs (-3.5 ps), slew at 34 to 157 pins, the
+  lane's IR drop (0.508%), the packer's spare area (1.995%) and its routed
+  utilization (51.7% against 48%). The lane's slew misses are the loads
+  of one 122-pin net. A scripted ECO stage on the routed database was
+  tried in the first pass and left 1.4 million router violations after an
+  incremental reroute (`runs/partition_route.rst`, section 7), and is not
+  part of the flow.
+- The clock tree's insertion limit of 600 ps at the top: its latest
+  registers, a gated group in the south-west corner behind the wire across
+  the lanes' band, set the level that every other group is raised to
+  (`runs/top_clock.rst`).
+- The lane's digit emitter path, the enables of wide clock gates and the
+  packer's output pin registers miss setup by up to 68 ps. The RTL is
+  frozen without changes for them (section RTL freeze).
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
   notes (Marshal-CVT top, section 8).
 - Flat timing runs in the functional mode only (Marshal-CVT project
   checks, section 5).
+
+## RTL freeze
+
+The RTL is frozen at commit `19f25d8`. Every layout, abstract and
+sign-off figure of the second routed pass is of that RTL. A later change
+needs a reason from a report, a review or a failing test, and is listed
+here with it.
+
+NARROW_ROW
 
 ## Layout of the repository
 
