@@ -9,6 +9,8 @@ module lane_bounds #(
 
     // Array cycle of each pass
     input  wire [(127 + SLICE_WIDTH) / SLICE_WIDTH - 1:0] array_pass,
+    input  wire                        array_last,
+    input  wire                        array_narrow,
     input  wire [127:0]                entry,
     input  wire                        upper_entry_enable,
     input  wire [2:0]                  upper_entry_shift,
@@ -38,7 +40,9 @@ module lane_bounds #(
 
     localparam W      = SLICE_WIDTH;
     localparam PASSES = (128 + W - 1) / W;
+    localparam NARROW = (96 + W - 1) / W;
     localparam EXTENT = PASSES * W + 1;
+    localparam TOP    = 64;
 
     // Entry terms. An entry is below 2^126 and a shifted one below 2^129, so
     // at most one bit spills above the last slice.
@@ -59,15 +63,24 @@ module lane_bounds #(
     end
 
     // Entry terms wait a cycle, and are then added to the operand terms a
-    // cycle ahead of their step
-    reg [W-1:0] upper_term;
-    reg [W-1:0] lower_term;
-    reg         upper_spill;
+    // cycle ahead of their step. The entry bits above the last slice go to
+    // the last step on their own, one bit after a wide pass and up to 33
+    // after a narrow one, which covers fewer slices.
+    reg [W-1:0]   upper_term;
+    reg [W-1:0]   lower_term;
+    reg [TOP-1:0] upper_rest;
+    reg [TOP-1:0] lower_rest;
+
+    wire [TOP-1:0] upper_wide_rest   = {{(TOP - 1){1'b0}}, upper_extended[PASSES * W]};
+    wire [TOP-1:0] upper_narrow_rest = {{(TOP - EXTENT + NARROW * W){1'b0}}, upper_extended[EXTENT-1:NARROW*W]};
+    wire [TOP-1:0] lower_wide_rest   = {{(TOP - 1){1'b0}}, lower_extended[PASSES * W]};
+    wire [TOP-1:0] lower_narrow_rest = {{(TOP - EXTENT + NARROW * W){1'b0}}, lower_extended[EXTENT-1:NARROW*W]};
 
     always @(posedge core_clk) begin
-        upper_term  <= upper_slice & {W{upper_entry_enable}};
-        lower_term  <= lower_slice & {W{lower_entry_enable}};
-        upper_spill <= array_pass[PASSES-1] && upper_extended[PASSES * W] && upper_entry_enable;
+        upper_term <= upper_slice & {W{upper_entry_enable}};
+        lower_term <= lower_slice & {W{lower_entry_enable}};
+        upper_rest <= (array_narrow ? upper_narrow_rest : upper_wide_rest) & {TOP{array_last && upper_entry_enable}};
+        lower_rest <= (array_narrow ? lower_narrow_rest : lower_wide_rest) & {TOP{array_last && lower_entry_enable}};
     end
 
     // Operand terms, 64 bits and so at most two chunks. The chunk for the
@@ -91,14 +104,19 @@ module lane_bounds #(
     wire [W-1:0] upper_operand_next = load ? upper_load[W-1:0] : {{(2 * W - 64){1'b0}}, upper_operand_high};
     wire [W-1:0] lower_operand_next = load ? lower_load[W-1:0] : {{(2 * W - 64){1'b0}}, lower_operand_high};
 
-    // Terms of the next step. The spill bit sits just above the last chunk,
-    // and the lower terms are complemented.
-    reg  [W+1:0] upper_terms;
-    reg  [W:0]   lower_terms;
+    // Terms of the next step, the lower ones complemented. The rest above
+    // the last slice enters the last step above its carry, the lower one
+    // negated.
+    reg  [W+1:0]   upper_terms;
+    reg  [W:0]     lower_terms;
+    reg  [TOP-1:0] upper_rest_term;
+    reg  [TOP-1:0] lower_rest_term;
 
     always @(posedge core_clk) begin
-        upper_terms <= {1'b0, upper_spill, upper_term} + {2'b00, upper_operand_next};
-        lower_terms <= {1'b0, ~lower_term} + {1'b0, ~lower_operand_next};
+        upper_terms     <= {2'b00, upper_term} + {2'b00, upper_operand_next};
+        lower_terms     <= {1'b0, ~lower_term} + {1'b0, ~lower_operand_next};
+        upper_rest_term <= upper_rest;
+        lower_rest_term <= -lower_rest;
     end
 
     // Chunk sums
@@ -129,12 +147,12 @@ module lane_bounds #(
     wire [WIDE-1:0] lower_wide;
 
     lane_adder_tree #(.WIDTH(WIDE), .TERMS(3)) u_upper_wide (
-        .terms ({accumulator, {{(WIDE - W - 2){1'b0}}, upper_terms}, {{(WIDE - 5){1'b0}}, upper_carry}}),
+        .terms ({accumulator, {{(WIDE - W - 2){1'b0}}, upper_terms}, {upper_rest_term, {(W - 5){1'b0}}, upper_carry}}),
         .sum   (upper_wide)
     );
 
     lane_adder_tree #(.WIDTH(WIDE), .TERMS(3)) u_lower_wide (
-        .terms ({accumulator, {{(WIDE - W - 1){1'b1}}, lower_terms}, {{(WIDE - 2){1'b0}}, lower_carry}}),
+        .terms ({accumulator, {{(WIDE - W - 1){1'b1}}, lower_terms}, {lower_rest_term, {(W - 2){1'b0}}, lower_carry}}),
         .sum   (lower_wide)
     );
 

@@ -46,8 +46,12 @@ module lane_core #(
 
     localparam W      = SLICE_WIDTH;
     localparam PASSES = (128 + W - 1) / W;
+    localparam NARROW = (96 + W - 1) / W;
     localparam STORE  = 2 * W + 64;
-    localparam INFO   = 47;
+    localparam INFO   = 48;
+
+    // Narrow passes need a low slice of 32 bits and must save a pass
+    localparam NARROW_USED = W >= 32 && NARROW < PASSES;
 
     localparam [1:0] KIND_PRINT   = 2'd0;
     localparam [1:0] KIND_PARSE   = 2'd1;
@@ -147,7 +151,9 @@ module lane_core #(
     // Start of a conversion and its schedule
     // ========================================================================
 
-    // schedule[n] is high in cycle n + 1 after the table read:
+    // schedule[n] is high in cycle n + 1 after the table read of a wide
+    // conversion, and narrow_schedule[n] after that of a narrow one, with
+    // PASSES or NARROW passes:
     //   0               entry captured, operand to the array
     //   0 to PASSES-1   slice decoded
     //   1 to PASSES     array passes
@@ -155,6 +161,7 @@ module lane_core #(
     //   3 to PASSES+2   bound steps
     //   PASSES+3        finish
     reg  [PASSES+3:0] schedule;
+    reg  [NARROW+3:0] narrow_schedule;
     reg  [2:0]        read_wait;
     reg               slow_busy;
     wire              removal_space;
@@ -162,20 +169,23 @@ module lane_core #(
     wire              read_grant;
 
     wire print_job    = job_kind == KIND_PRINT;
+    wire narrow_job   = NARROW_USED && print_job && job_side[12:10] == 3'd1;
     wire read_request = job_valid && read_wait == 3'd0 && (print_job ? removal_space : !slow_busy);
 
     assign job_start = read_grant;
-    assign job_leave = schedule[0];
+    assign job_leave = schedule[0] || narrow_schedule[0];
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
-            schedule  <= {(PASSES + 4){1'b0}};
-            read_wait <= 3'd0;
-            slow_busy <= 1'b0;
+            schedule        <= {(PASSES + 4){1'b0}};
+            narrow_schedule <= {(NARROW + 4){1'b0}};
+            read_wait       <= 3'd0;
+            slow_busy       <= 1'b0;
         end else begin
-            schedule <= {schedule[PASSES+2:0], job_start};
+            schedule        <= {schedule[PASSES+2:0], job_start && !narrow_job};
+            narrow_schedule <= {narrow_schedule[NARROW+2:0], job_start && narrow_job};
             if (job_start) begin
-                read_wait <= PASSES[2:0] - 3'd1;
+                read_wait <= narrow_job ? NARROW[2:0] - 3'd1 : PASSES[2:0] - 3'd1;
             end else if (read_wait != 3'd0) begin
                 read_wait <= read_wait - 3'd1;
             end
@@ -186,6 +196,16 @@ module lane_core #(
             end
         end
     end
+
+    // Events of either kind of conversion
+    wire [3:0] early       = schedule[3:0] | narrow_schedule[3:0];
+    wire       array_last  = schedule[PASSES] || narrow_schedule[NARROW];
+    wire       accumulate  = schedule[PASSES+1:2] != {PASSES{1'b0}} || narrow_schedule[NARROW+1:2] != {NARROW{1'b0}};
+    wire       step        = schedule[PASSES+2:3] != {PASSES{1'b0}} || narrow_schedule[NARROW+2:3] != {NARROW{1'b0}};
+    wire       step_last   = schedule[PASSES+2] || narrow_schedule[NARROW+2];
+    wire       step_drop   = schedule[PASSES+2:5] != {(PASSES - 2){1'b0}}
+                             || (narrow_schedule[NARROW+2:3] >> 2) != {NARROW{1'b0}};
+    wire       finish      = schedule[PASSES+3] || narrow_schedule[NARROW+3];
 
     // ========================================================================
     // Table
@@ -214,7 +234,7 @@ module lane_core #(
 
     // The upper parse bound for q > 53 adds (w + s) << lz, taken as w << lz
     // in the operand term and s << lz in the first carry.
-    wire [INFO-1:0] job_info = {job_kind, job_side, job_negative, job_positive, job_window,
+    wire [INFO-1:0] job_info = {narrow_job, job_kind, job_side, job_negative, job_positive, job_window,
                                 job_exponent, job_accept, job_check, job_check_select,
                                 job_check_base, job_vr_zeros, job_vm_zeros, job_vp_decrement};
 
@@ -231,8 +251,8 @@ module lane_core #(
     reg  [INFO-1:0]  finish_info;
 
     always @(posedge core_clk) begin
-        if (schedule[0]) begin
-            array_operand                 <= job_operand;
+        if (early[0]) begin
+            array_operand                 <= narrow_job ? {job_operand[31:0], job_operand[31:0]} : job_operand;
             array_upper_entry_enable      <= job_upper_entry_enable;
             array_upper_entry_shift       <= job_upper_entry_shift;
             array_lower_entry_enable      <= job_lower_entry_enable;
@@ -243,10 +263,10 @@ module lane_core #(
             array_lower_operand_enable    <= job_lower_operand_enable;
             array_info                    <= job_info;
         end
-        if (schedule[2]) begin
+        if (early[2]) begin
             step_info <= array_info;
         end
-        if (schedule[PASSES+2]) begin
+        if (step_last) begin
             finish_info <= step_info;
         end
     end
@@ -256,17 +276,36 @@ module lane_core #(
     // ========================================================================
 
     // Slice p is decoded in cycle p + 1 after the read, slice 0 straight
-    // from the SRAM and the others from the entry register
+    // from the SRAM and the others from the entry register. A narrow pass 0
+    // takes entry bits 0 to 31 on the low operand half and the W bits above
+    // them on the high half, and each later pass one slice on the high half.
     wire [PASSES-1:0]   array_pass     = schedule[PASSES:1];
+    wire [NARROW-1:0]   narrow_pass    = narrow_schedule[NARROW:1];
     wire [PASSES-1:0]   decode_pass    = schedule[PASSES-1:0];
+    wire [NARROW-1:0]   narrow_decode  = narrow_schedule[NARROW-1:0];
     wire [PASSES*W-1:0] entry_extended = {{(PASSES * W - 128){1'b0}}, entry};
+    wire [NARROW*W+31:0] entry_high    = {{(NARROW * W - 96){1'b0}}, entry};
+    wire [W+31:0]       read_high      = read_word[W+31:0];
+    wire [W-1:0]        read_low       = read_high[W-1:0] & ~({W{1'b1}} << 32);
     reg  [W-1:0]        slice;
+    reg  [W-1:0]        low_slice;
+    reg  [W-1:0]        high_slice;
+    reg  [PASSES-1:0]   bound_pass;
     integer             pass;
 
     always @(*) begin
         slice = read_word[W-1:0] & {W{decode_pass[0]}};
         for (pass = 1; pass < PASSES; pass = pass + 1) begin
             slice = slice | (entry_extended[pass * W +: W] & {W{decode_pass[pass]}});
+        end
+        low_slice  = slice | (read_low & {W{narrow_decode[0]}});
+        high_slice = slice | (read_high[W+31:32] & {W{narrow_decode[0]}});
+        for (pass = 1; pass < NARROW; pass = pass + 1) begin
+            high_slice = high_slice | (entry_high[pass * W + 32 +: W] & {W{narrow_decode[pass]}});
+        end
+        bound_pass = array_pass;
+        for (pass = 0; pass < NARROW && pass < PASSES; pass = pass + 1) begin
+            bound_pass[pass] = bound_pass[pass] | narrow_pass[pass];
         end
     end
 
@@ -276,9 +315,11 @@ module lane_core #(
 
     lane_multiplier #(.SLICE_WIDTH(W)) u_multiplier (
         .core_clk      (core_clk),
-        .load          (decode_pass != {PASSES{1'b0}}),
-        .slice         (slice),
-        .enable        (array_pass != {PASSES{1'b0}}),
+        .load          (decode_pass != {PASSES{1'b0}} || narrow_decode != {NARROW{1'b0}}),
+        .load_narrow   (narrow_decode != {NARROW{1'b0}}),
+        .low_slice     (low_slice),
+        .high_slice    (high_slice),
+        .enable        (bound_pass != {PASSES{1'b0}}),
         .operand       (array_operand),
         .product_sum   (product_sum),
         .product_carry (product_carry)
@@ -286,8 +327,8 @@ module lane_core #(
 
     lane_accumulator #(.SLICE_WIDTH(W)) u_accumulator (
         .core_clk      (core_clk),
-        .enable        (schedule[PASSES+1:2] != {PASSES{1'b0}}),
-        .first_next    (schedule[1]),
+        .enable        (accumulate),
+        .first_next    (early[1]),
         .product_sum   (product_sum),
         .product_carry (product_carry),
         .accumulator   (accumulator)
@@ -301,21 +342,23 @@ module lane_core #(
 
     lane_bounds #(.SLICE_WIDTH(W)) u_bounds (
         .core_clk                (core_clk),
-        .array_pass              (array_pass),
+        .array_pass              (bound_pass),
+        .array_last              (array_last),
+        .array_narrow            (narrow_schedule[NARROW]),
         .entry                   (entry),
         .upper_entry_enable      (array_upper_entry_enable),
         .upper_entry_shift       (array_upper_entry_shift),
         .lower_entry_enable      (array_lower_entry_enable),
         .lower_entry_shift       (array_lower_entry_shift),
-        .load                    (schedule[2]),
+        .load                    (early[2]),
         .operand                 (array_operand),
         .upper_operand_enable    (array_upper_operand_enable),
         .upper_carry_first       (array_upper_carry),
         .lower_operand_enable    (array_lower_operand_enable),
-        .step                    (schedule[PASSES+2:3] != {PASSES{1'b0}}),
-        .step_first              (schedule[3]),
-        .step_last               (schedule[PASSES+2]),
-        .step_drop               (schedule[PASSES+2:5] != {(PASSES - 2){1'b0}}),
+        .step                    (step),
+        .step_first              (early[3]),
+        .step_last               (step_last),
+        .step_drop               (step_drop),
         .accumulator             (accumulator),
         .product_store           (product_store),
         .upper_store             (upper_store),
@@ -328,6 +371,7 @@ module lane_core #(
     // Finish
     // ========================================================================
 
+    wire        finish_narrow       = finish_info[47];
     wire [1:0]  finish_kind         = finish_info[46:45];
     wire [12:0] finish_side         = finish_info[44:32];
     wire        finish_negative     = finish_info[31];
@@ -342,8 +386,6 @@ module lane_core #(
     wire        finish_vm_zeros     = finish_info[1];
     wire        finish_vp_decrement = finish_info[0];
 
-    wire        finish = schedule[PASSES+3];
-
     wire [63:0] vr;
     wire [8:0]  above;
     wire [8:0]  below;
@@ -354,6 +396,7 @@ module lane_core #(
         .product_store      (product_store),
         .upper_store        (upper_store),
         .lower_store        (lower_store),
+        .narrow             (finish_narrow),
         .window             (finish_window),
         .check              (finish_check),
         .check_select       (finish_check_select),

@@ -8,6 +8,7 @@ module lane_finish #(
     input  wire [2*SLICE_WIDTH+63:0] product_store,
     input  wire [2*SLICE_WIDTH+63:0] upper_store,
     input  wire [2*SLICE_WIDTH+63:0] lower_store,
+    input  wire                      narrow,
     input  wire [2:0]                window,
     input  wire                      check,
     input  wire [1:0]                check_select,
@@ -24,7 +25,17 @@ module lane_finish #(
 
     localparam W      = SLICE_WIDTH;
     localparam PASSES = (128 + W - 1) / W;
+    localparam NARROW = (96 + W - 1) / W;
     localparam BASE   = (PASSES - 2) * W;
+    localparam STORE  = 2 * W + 64;
+    localparam OFFSET = PASSES > NARROW ? (PASSES - NARROW) * W : 0;
+
+    // A narrow product ends its steps OFFSET bits lower, and every bit that
+    // finish reads above its store is zero, since a binary32 product is
+    // below 2^152.
+    wire [STORE-1:0] product_aligned = narrow ? product_store >> OFFSET : product_store;
+    wire [STORE-1:0] upper_aligned   = narrow ? upper_store >> OFFSET : upper_store;
+    wire [STORE-1:0] lower_aligned   = narrow ? lower_store >> OFFSET : lower_store;
 
     // Window at bit j = 118 + window of each store
     reg [8:0] vp_low;
@@ -32,14 +43,14 @@ module lane_finish #(
 
     always @(*) begin
         case (window)
-            3'd0:    begin vr = product_store[118 - BASE +: 64]; vp_low = upper_store[118 - BASE +: 9]; vm_low = lower_store[118 - BASE +: 9]; end
-            3'd1:    begin vr = product_store[119 - BASE +: 64]; vp_low = upper_store[119 - BASE +: 9]; vm_low = lower_store[119 - BASE +: 9]; end
-            3'd2:    begin vr = product_store[120 - BASE +: 64]; vp_low = upper_store[120 - BASE +: 9]; vm_low = lower_store[120 - BASE +: 9]; end
-            3'd3:    begin vr = product_store[121 - BASE +: 64]; vp_low = upper_store[121 - BASE +: 9]; vm_low = lower_store[121 - BASE +: 9]; end
-            3'd4:    begin vr = product_store[122 - BASE +: 64]; vp_low = upper_store[122 - BASE +: 9]; vm_low = lower_store[122 - BASE +: 9]; end
-            3'd5:    begin vr = product_store[123 - BASE +: 64]; vp_low = upper_store[123 - BASE +: 9]; vm_low = lower_store[123 - BASE +: 9]; end
-            3'd6:    begin vr = product_store[124 - BASE +: 64]; vp_low = upper_store[124 - BASE +: 9]; vm_low = lower_store[124 - BASE +: 9]; end
-            default: begin vr = product_store[125 - BASE +: 64]; vp_low = upper_store[125 - BASE +: 9]; vm_low = lower_store[125 - BASE +: 9]; end
+            3'd0:    begin vr = product_aligned[118 - BASE +: 64]; vp_low = upper_aligned[118 - BASE +: 9]; vm_low = lower_aligned[118 - BASE +: 9]; end
+            3'd1:    begin vr = product_aligned[119 - BASE +: 64]; vp_low = upper_aligned[119 - BASE +: 9]; vm_low = lower_aligned[119 - BASE +: 9]; end
+            3'd2:    begin vr = product_aligned[120 - BASE +: 64]; vp_low = upper_aligned[120 - BASE +: 9]; vm_low = lower_aligned[120 - BASE +: 9]; end
+            3'd3:    begin vr = product_aligned[121 - BASE +: 64]; vp_low = upper_aligned[121 - BASE +: 9]; vm_low = lower_aligned[121 - BASE +: 9]; end
+            3'd4:    begin vr = product_aligned[122 - BASE +: 64]; vp_low = upper_aligned[122 - BASE +: 9]; vm_low = lower_aligned[122 - BASE +: 9]; end
+            3'd5:    begin vr = product_aligned[123 - BASE +: 64]; vp_low = upper_aligned[123 - BASE +: 9]; vm_low = lower_aligned[123 - BASE +: 9]; end
+            3'd6:    begin vr = product_aligned[124 - BASE +: 64]; vp_low = upper_aligned[124 - BASE +: 9]; vm_low = lower_aligned[124 - BASE +: 9]; end
+            default: begin vr = product_aligned[125 - BASE +: 64]; vp_low = upper_aligned[125 - BASE +: 9]; vm_low = lower_aligned[125 - BASE +: 9]; end
         endcase
     end
 
@@ -48,9 +59,9 @@ module lane_finish #(
     localparam LOW  = 76;
     localparam HIGH = 172;
 
-    wire [HIGH-LOW:0] chosen = check_select == 2'd0 ? product_store[HIGH - BASE:LOW - BASE]
-                             : (check_select == 2'd1 ? upper_store[HIGH - BASE:LOW - BASE]
-                                                     : lower_store[HIGH - BASE:LOW - BASE]);
+    wire [HIGH-LOW:0] chosen = check_select == 2'd0 ? product_aligned[HIGH - BASE:LOW - BASE]
+                             : (check_select == 2'd1 ? upper_aligned[HIGH - BASE:LOW - BASE]
+                                                     : lower_aligned[HIGH - BASE:LOW - BASE]);
 
     wire [8:0]       window_low  = {1'b0, check_base};
     wire [8:0]       window_high = window_low + 9'd48;

@@ -1,5 +1,5 @@
 // ============================================================================
-// lane_multiplier.v : 64 x SLICE_WIDTH Booth array, carry-save output
+// lane_multiplier.v : 64 x SLICE_WIDTH Booth array, wide or split
 // ============================================================================
 
 module lane_multiplier #(
@@ -7,7 +7,9 @@ module lane_multiplier #(
 ) (
     input  wire                      core_clk,
     input  wire                      load,
-    input  wire [SLICE_WIDTH-1:0]    slice,
+    input  wire                      load_narrow,
+    input  wire [SLICE_WIDTH-1:0]    low_slice,
+    input  wire [SLICE_WIDTH-1:0]    high_slice,
     input  wire                      enable,
     input  wire [63:0]               operand,
     output reg  [SLICE_WIDTH+63:0]   product_sum,
@@ -63,22 +65,34 @@ module lane_multiplier #(
     genvar level;
     genvar row;
 
-    // Radix-4 Booth digits of the slice, with zeros below and above it,
-    // decoded a cycle ahead of the array
-    wire [2*DIGITS:0] extended = {{(2 * DIGITS - SLICE_WIDTH){1'b0}}, slice, 1'b0};
+    // Radix-4 Booth digits of both slices, with zeros below and above them,
+    // decoded a cycle ahead of the array. The low digits drive operand bits
+    // 0 to 31 and the high digits bits 32 to 63, so a wide pass gives both
+    // the same slice.
+    wire [2*DIGITS:0] low_extended  = {{(2 * DIGITS - SLICE_WIDTH){1'b0}}, low_slice, 1'b0};
+    wire [2*DIGITS:0] high_extended = {{(2 * DIGITS - SLICE_WIDTH){1'b0}}, high_slice, 1'b0};
 
-    reg  [DIGITS-1:0] one;
-    reg  [DIGITS-1:0] two;
-    reg  [DIGITS-1:0] negative;
+    reg  [DIGITS-1:0] low_one;
+    reg  [DIGITS-1:0] low_two;
+    reg  [DIGITS-1:0] low_negative;
+    reg  [DIGITS-1:0] high_one;
+    reg  [DIGITS-1:0] high_two;
+    reg  [DIGITS-1:0] high_negative;
+    reg               narrow;
     integer           index;
 
     always @(posedge core_clk) begin
         if (load) begin
+            narrow <= load_narrow;
             for (index = 0; index < DIGITS; index = index + 1) begin
-                one[index]      <= extended[2 * index + 1] ^ extended[2 * index];
-                two[index]      <= (extended[2 * index + 2] & !extended[2 * index + 1] & !extended[2 * index])
-                                   | (!extended[2 * index + 2] & extended[2 * index + 1] & extended[2 * index]);
-                negative[index] <= extended[2 * index + 2] & !(extended[2 * index + 1] & extended[2 * index]);
+                low_one[index]       <= low_extended[2 * index + 1] ^ low_extended[2 * index];
+                low_two[index]       <= (low_extended[2 * index + 2] & !low_extended[2 * index + 1] & !low_extended[2 * index])
+                                        | (!low_extended[2 * index + 2] & low_extended[2 * index + 1] & low_extended[2 * index]);
+                low_negative[index]  <= low_extended[2 * index + 2] & !(low_extended[2 * index + 1] & low_extended[2 * index]);
+                high_one[index]      <= high_extended[2 * index + 1] ^ high_extended[2 * index];
+                high_two[index]      <= (high_extended[2 * index + 2] & !high_extended[2 * index + 1] & !high_extended[2 * index])
+                                        | (!high_extended[2 * index + 2] & high_extended[2 * index + 1] & high_extended[2 * index]);
+                high_negative[index] <= high_extended[2 * index + 2] & !(high_extended[2 * index + 1] & high_extended[2 * index]);
             end
         end
     end
@@ -87,38 +101,55 @@ module lane_multiplier #(
     // and the inverted sign on top. The one that completes the negation
     // goes into the next row, two bits below its start. The last digit is
     // never negative.
+    //
+    // A narrow row holds two products of operand halves below 2^28. The low
+    // product keeps bits 0 to 28 and its inverted sign at bit 29. Bit 30
+    // completes the negation of the high product in the row before, and bit
+    // 31 is zero. The high product fills bits 32 to 66 as in a wide row.
     genvar digit;
 
     generate
         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : g_digit
-            wire [65:0] multiple = ({66{one[digit]}} & {2'b00, operand}) | ({66{two[digit]}} & {1'b0, operand, 1'b0});
-            wire [65:0] selected = multiple ^ {66{negative[digit]}};
-            wire [WIDTH-1:0] placed = {{(WIDTH - 67){1'b0}}, !negative[digit], selected} << (2 * digit);
+            wire [31:0] low_multiple  = ({32{low_one[digit]}} & operand[31:0])
+                                        | ({32{low_two[digit]}} & {operand[30:0], 1'b0});
+            wire [33:0] high_multiple = ({34{high_one[digit]}} & {2'b00, operand[63:32]})
+                                        | ({34{high_two[digit]}} & {1'b0, operand[63:31]});
+            wire [31:0] low_selected  = low_multiple ^ {32{low_negative[digit]}};
+            wire [33:0] high_selected = high_multiple ^ {34{high_negative[digit]}};
+            wire        high_carry    = digit == 0 ? 1'b0 : high_negative[digit - 1];
+            wire [2:0]  low_top       = narrow ? {1'b0, high_carry, !low_negative[digit]} : low_selected[31:29];
+            wire [66:0] partial       = {!high_negative[digit], high_selected, low_top, low_selected[28:0]};
+            wire [WIDTH-1:0] placed   = {{(WIDTH - 67){1'b0}}, partial} << (2 * digit);
 
             if (digit == 0) begin : g_first
                 assign tree[0 +: WIDTH] = placed;
             end else begin : g_next
                 assign tree[digit * WIDTH +: WIDTH] = placed
-                                                      | ({{(WIDTH - 1){1'b0}}, negative[digit - 1]} << (2 * digit - 2));
+                                                      | ({{(WIDTH - 1){1'b0}}, low_negative[digit - 1]} << (2 * digit - 2));
             end
         end
     endgenerate
 
-    // Each row counts 2^66 too many, which one constant row takes back
+    // Each row counts 2^66 too many, and a narrow row 2^29 more, which one
+    // constant row takes back
     function [WIDTH-1:0] sign_constant;
         input integer digits;
+        input integer position;
         integer step;
         reg [WIDTH+2*DIGITS+66:0] total;
         begin
             total = {(WIDTH + 2 * DIGITS + 67){1'b0}};
             for (step = 0; step < digits; step = step + 1) begin
-                total = total + ({{(WIDTH + 2 * DIGITS){1'b0}}, 67'd1} << (66 + 2 * step));
+                total = total + ({{(WIDTH + 2 * DIGITS){1'b0}}, 67'd1} << (position + 2 * step));
             end
             sign_constant = -total[WIDTH-1:0];
         end
     endfunction
 
-    assign tree[DIGITS * WIDTH +: WIDTH] = sign_constant(DIGITS);
+    localparam [WIDTH-1:0] WIDE_CONSTANT   = sign_constant(DIGITS, 66);
+    localparam [WIDTH-1:0] NARROW_CONSTANT = sign_constant(DIGITS, 66) + sign_constant(DIGITS, 29);
+
+    assign tree[DIGITS * WIDTH +: WIDTH] = narrow ? NARROW_CONSTANT : WIDE_CONSTANT;
 
     // 3:2 reduction levels
     generate
