@@ -185,8 +185,8 @@ pow5bits, the table index, the shift, the normalization of the parse
 digits and the trailing-zero checks. A conversion starts with its table
 read in cycle R when all of the following hold:
 
-- no conversion started in the last ``PASSES`` - 1 cycles, with
-  ``PASSES`` = ceil(128 / ``SLICE_WIDTH``);
+- no conversion started in the last *P* - 1 cycles, where *P* is the pass
+  count of the conversion before it (section 5.2);
 - for a print, the removal unit has a free entry in its buffer, counting
   the prints already started;
 - for a parse or rescale, no other parse or rescale is in flight;
@@ -195,39 +195,61 @@ read in cycle R when all of the following hold:
 5.2 Schedule
 ------------
 
-A conversion then runs on a fixed schedule, which the following table
-gives.
+A conversion takes *P* passes. *P* is ``PASSES`` = ceil(128 /
+``SLICE_WIDTH``) in wide mode and ``NARROW`` = ceil(96 / ``SLICE_WIDTH``) in
+narrow mode, which a binary32 print uses where ``NARROW`` is the smaller
+(widths 32 and 48, giving 3 and 2 passes). A conversion then runs on a
+fixed schedule, which the following table gives.
 
 =======================================  ======================================================
 Cycle                                    Work
 =======================================  ======================================================
 R                                        table read
 R + 1                                    entry captured, operand to the array
-R + 1 to R + ``PASSES``                  one slice a cycle recoded to Booth digits, slice 0
+R + 1 to R + *P*                         one slice a cycle recoded to Booth digits, slice 0
                                          straight from the SRAM
-R + 2 to R + 1 + ``PASSES``              one array pass a cycle, carry-save output registered
-R + 3 to R + 2 + ``PASSES``              accumulation, 64 + ``SLICE_WIDTH`` bits
-R + 4 to R + 3 + ``PASSES``              one bound step a cycle on the chunk that leaves the
+R + 2 to R + 1 + *P*                     one array pass a cycle, carry-save output registered
+R + 3 to R + 2 + *P*                     accumulation, 64 + ``SLICE_WIDTH`` bits
+R + 4 to R + 3 + *P*                     one bound step a cycle on the chunk that leaves the
                                          accumulator: P, the upper and the lower bound
-R + 4 + ``PASSES``                       finish: vr, offsets and flags, or the first stage of
+R + 4 + *P*                              finish: vr, offsets and flags, or the first stage of
                                          parse rounding or rescale
 =======================================  ======================================================
 
-The array recodes the slice into radix-4 Booth digits, so it adds
+The array recodes each slice into radix-4 Booth digits, so it adds
 ``SLICE_WIDTH`` / 2 + 1 rows and one constant row for the signs (18 rows at
-a width of 32), and registers the sum in carry-save form. Every operation,
-binary32 included, passes one 64-bit operand against each slice.
+a width of 32), and registers the sum in carry-save form. The digits of
+operand bits 0 to 31 and those of bits 32 to 63 have registers of their
+own. A wide pass loads both from slice *p*, entry bits *p* ``SLICE_WIDTH``
+and up, against the 64-bit operand. A narrow conversion places its operand
+in both halves. Its pass 0 loads the low digits from entry bits 0 to 31 and
+the high digits from bits 32 to 31 + ``SLICE_WIDTH``, and its pass *p* > 0
+loads zero low digits and high digits from bits 32 + *p* ``SLICE_WIDTH``
+and up. Since the high half weighs 2^32, every product lands at the weight
+of its entry bits while the accumulator shifts by ``SLICE_WIDTH`` a pass, as
+in wide mode. A narrow row keeps the low product in its bits 0 to 28 with
+the inverted sign at bit 29, takes at bit 30 the one that completes the
+negation of the high product in the row before, and leaves bit 31 at zero.
+The constant row then takes back a further 2^29 for each row.
 
 The entry term and the operand term of a bound step are added a cycle
 ahead, so the step adds their sum and the carry of the step before to the
 chunk. The last step adds them across the top of the accumulator in one
-carry chain. The accumulator keeps its feedback in a register of its own,
-cleared the cycle before a first pass, so that its loop holds no select.
-The three-term sums of the bound steps are 3:2 levels with one
-carry-propagate adder (``lane_adder_tree``). The stores keep the last two chunks and the
-top, which hold every bit from (``PASSES`` - 2) times ``SLICE_WIDTH`` up,
-and every bit that finish reads lies there. A sticky bit per bound collects
-the chunks below.
+carry chain. The entry bits above the last slice enter the last step as a
+term of their own above its carry, the lower bound's negated. That is one
+bit after a wide conversion and up to 33 after a narrow one. The
+accumulator keeps its feedback in a register of its own, cleared the cycle
+before a first pass, so that its loop holds no select in either mode. The
+three-term sums of the bound steps are 3:2 levels with one carry-propagate
+adder (``lane_adder_tree``).
+
+The stores keep the last two chunks and the top, which hold every bit from
+(*P* - 2) times ``SLICE_WIDTH`` up to *P* ``SLICE_WIDTH`` + 63. After a
+wide conversion every bit that finish reads lies there. A narrow conversion
+ends (``PASSES`` - ``NARROW``) ``SLICE_WIDTH`` bits lower, so finish shifts
+its stores down by that many bits and reads zeros above them. This is exact
+because a binary32 product and its bounds are below 2^153. A sticky bit per
+bound collects the chunks below the stores.
 
 5.3 Removal unit
 ----------------
@@ -243,19 +265,28 @@ stage D, and a new value enters from the buffer in its place.
 5.4 Rates
 ---------
 
-A lane starts one conversion every ``PASSES`` cycles. The parse and rescale
-results are ready 4 and 2 cycles after finish. The digit record register
-is loaded only when empty, so it passes at most one record every two
-cycles, and no ready signal reaches from the emitter into the pipeline
-within a cycle. The following table gives the rates measured by the unit
-bench on random binary64 patterns.
+A lane starts a conversion *P* cycles after the one before it. The parse
+and rescale results are ready 4 and 2 cycles after finish. The digit record
+register is loaded only when empty, so it passes at most one record every
+two cycles, and no ready signal reaches from the emitter into the pipeline
+within a cycle. The following table gives the passes and the rates
+measured by the unit testbench, on its workload of random binary64 patterns
+and on a separate set of 199,288 random binary32 patterns.
 
-=================  ======  ==============================
-``SLICE_WIDTH``    Passes  Cycles per value, measured
-=================  ======  ==============================
-32                 4       4.00
-43 to 48           3       3.17
-=================  ======  ==============================
+=================  ===========  ===========  ==================  ==================
+``SLICE_WIDTH``    F64 passes   F32 passes   F64 cycles a value  F32 cycles a value
+=================  ===========  ===========  ==================  ==================
+32                 4            3            4.00                3.25
+43                 3            3            3.19                3.25
+48                 3            2            3.19                3.35
+=================  ===========  ===========  ==================  ==================
+
+Below four cycles a value the removal unit and the digit record register
+set the rate. The pass that narrow mode saves at a width of 48 therefore
+gains nothing, and the binary32 rate drops slightly there. In the lane the
+emitter takes four cycles a value in any case (Lane partition and text
+units, section 5.1), so narrow mode shortens the latency of a binary32 by
+one cycle and leaves the lane's rate as it is.
 
 6. Requests that meet
 =====================

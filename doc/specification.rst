@@ -124,8 +124,9 @@ Unit                            Work                                            
 ==============================  ===================================================  =======================
 Classifier and field scanner    unpack and classify binary values, scan text         1, or 8 for text
 Table read                      one 128-bit entry from one of three table SRAMs      1
-Multiplier and accumulator      ``SLICE_WIDTH`` slices of the entry against the      4 at a width of 32
-                                64-bit operand, one pass a cycle
+Multiplier and accumulator      ``SLICE_WIDTH`` slices of the entry against the      4 at a width of 32, 3
+                                64-bit operand, or two operand halves, one pass a    for a binary32
+                                cycle
 Digit removal and rounding      Ryu's removal loop, one step per value every four    one step a cycle over
                                 cycles; parse and rescale rounding                   up to four values
 Digit emitter                   binary to decimal and the text layout                4
@@ -140,26 +141,51 @@ arithmetic, section 5) give the schedule.
 5.2 Multiplier
 --------------
 
-The multiplier is one array of 64 by ``SLICE_WIDTH`` bits. It multiplies one
-64-bit operand by one slice of the 128-bit entry in each pass, for every
-operation. A narrow mode, in which the array would be split into two
-products of half the operand width so that binary32 values take fewer
-passes, is not built. A binary32 therefore takes the four passes of a
-binary64, and a column of binary32 values runs at the binary64 rate. The
-array's output is registered in carry-save form, so that the accumulator
-loop is a three-input add in one cycle. The accumulator and its adder are
-64 + ``SLICE_WIDTH`` bits wide. The low bits that leave the accumulator are
-kept, because the bounds of Ryu's interval are formed exactly from the
-product and the entry. No product is truncated.
+The multiplier is one array of 64 by ``SLICE_WIDTH`` bits with a wide and a
+narrow mode. In wide mode it multiplies one 64-bit operand by one slice of
+the 128-bit entry in each pass. In narrow mode the array is split at
+operand bit 32 into two products of half the operand width, and each half
+takes its own slice. Both halves carry the same operand, which must be
+below 2^28. In the first pass the low half takes entry bits 0 to 31 and the
+high half the ``SLICE_WIDTH`` bits above them. In each later pass the high
+half alone takes the next ``SLICE_WIDTH`` bits. A narrow pass thus covers
+32 entry bits more than a wide one, and the products keep their weights, so
+the accumulator works as in wide mode.
+
+Only the binary32 print uses narrow mode, since its operand (four times the
+significand) is below 2^26. Every other operand is wider than half the
+array. The binary64 print operand has 55 bits, a parse operand is
+normalized to 64 bits, and a rescale operand is a 64-bit magnitude. The
+exact small powers of five in the table therefore meet only wide operands
+and are multiplied in wide mode. Narrow mode needs a slice of at least 32
+bits and is used only where it saves a pass. The following table gives the
+passes for each width that the lane core accepts.
+
+=================  ==================================  ================
+``SLICE_WIDTH``    ``F64``, ``PARSE``, ``RESCALE``     ``F32``
+=================  ==================================  ================
+32                 4                                   3
+43 to 47           3                                   3
+48                 3                                   2
+=================  ==================================  ================
+
+The array's output is registered in carry-save form, so that the
+accumulator loop is a three-input add in one cycle. The accumulator and its
+adder are 64 + ``SLICE_WIDTH`` bits wide and shift by ``SLICE_WIDTH`` after
+every pass in both modes, so the mode never reaches the loop. The two
+narrow products meet in the array's reduction tree, which adds them
+exactly, so no carry between them has to be stopped. The low bits that
+leave the accumulator are kept, because the bounds of Ryu's interval are
+formed exactly from the product and the entry. No product is truncated.
 
 5.3 Slice width
 ---------------
 
-``SLICE_WIDTH`` sizes the lane. The number of passes is 128 divided by the
-width, rounded up, and a lane starts one conversion every that many cycles.
-The following table gives the resulting peak rate of the block, which the
-packer's two records a cycle and the emitters' four cycles a value also
-bound.
+``SLICE_WIDTH`` sizes the lane. The number of wide passes is 128 divided by
+the width, rounded up, and a lane starts one conversion every that many
+cycles. The following table gives the resulting peak rate of the block,
+which the packer's two records a cycle and the emitters' four cycles a value
+also bound.
 
 =================  ======  =============  ==========================
 ``SLICE_WIDTH``    Passes  Lane interval  Block peak (values a cycle)
@@ -169,6 +195,12 @@ bound.
 32 to 42           4       4              1.00
 43 to 48           3       3              1.00
 =================  ======  =============  ==========================
+
+A binary32 print in narrow mode takes 96 divided by the width, rounded up,
+passes, and the next conversion may start that many cycles after it. The
+emitter still takes four cycles a value, so a column of binary32 values has
+the peak rate of the table, and narrow mode shortens each binary32 by one
+cycle of latency.
 
 The width is chosen from 32 and 43 to 48, whichever brings the lane nearest
 its planned size, since widths 33 to 42 add cells for no gain. The lane came

@@ -123,8 +123,6 @@ Open:
 - RTL changes that these runs call for: the lane's digit emitter path, the
   enables of wide clock gates, and the packer's output pin registers. The
   RTL freeze waits for them.
-- Narrow mode of the lane multiplier is not part of the RTL. A binary32
-  takes the four passes of a binary64.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
