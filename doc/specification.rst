@@ -148,9 +148,9 @@ operand bit 32 into two products of half the operand width, and each half
 takes its own slice. Both halves carry the same operand, which must be
 below 2^28. In the first pass the low half takes entry bits 0 to 31 and the
 high half the ``SLICE_WIDTH`` bits above them. In each later pass the high
-half alone takes the next ``SLICE_WIDTH`` bits. A narrow pass thus covers
-32 entry bits more than a wide one, and the products keep their weights, so
-the accumulator works as in wide mode.
+half alone takes the next ``SLICE_WIDTH`` bits. The first narrow pass thus
+covers 32 entry bits more than a wide one. Every product keeps the weight of
+its entry bits, so the accumulator works as in wide mode.
 
 Only the binary32 print uses narrow mode, since its operand (four times the
 significand) is below 2^26. Every other operand is wider than half the
