@@ -120,7 +120,7 @@ run covers.
        rotated and every text four times in a row, so that each operand
        passes through every lane.
 
-       The binary32 edge set of ``tests/case_library.tcl`` follows, 141
+       The binary32 edge set of ``tests/case_library.tcl`` follows, 151
        values and their negatives, with a fixed pattern in bits 63 to 32 of
        each negative slot. It is aimed at a multiplier that forms the low
        and high halves of a product apart, as a narrow mode would. In 42
@@ -130,7 +130,11 @@ run covers.
        zero. A lost carry there takes one from vp of *m* or vm of *m* + 1 and
        changes the digits of both. In 9 more the low half of a product falls
        short of the carry by less than 2\ :sup:`40`, which exercises the
-       carry chain with no certain effect on the digits. The rest are every
+       carry chain with no certain effect on the digits. Ten more cross the
+       32-bit chunks of a narrow conversion: in four the upper bound carries
+       across bits 63 and 95, in four the low product of the first pass
+       carries past bit 63, and in two the lower bound borrows across bits 63
+       and 95. The rest are every
        power of two whose entry is the first or last that binary32 reads in
        either table region, the largest and smallest normals and
        subnormals, values that print one or nine digits, and values whose
@@ -442,8 +446,8 @@ The following are not checked, or only in part:
 - A carry into bit 64 that is lost from a binary32 product itself, or that
   is added to any of its three products, is not known to change a binary32
   result. A Ryu printer written from Lane arithmetic, section 4.1, was run
-  once with each such fault over the binary32 edge set and 20,000 random
-  patterns, and no result changed. A carry lost from a bound changed both
+  once with each such fault over the binary32 edge set less its ten chunk
+  values and 20,000 random patterns, and no result changed. A carry lost from a bound changed both
   values of each of the 21 pairs of the edge set and no random pattern.
 - Scan ports are held low and ``shift`` mode is not simulated. The runs are
   two-state.
@@ -546,9 +550,9 @@ from the project's root:
 
 ``tclsh tests/unit/lane/gen_lane_cases.tcl`` writes
 ``tests/cases/lane_values.hex`` from the reference model and a fixed seed in
-about 3 s. The main group holds 6,456 values. Its first 6,174 are shuffled so
-that every type meets every other, and the 282 of the binary32 edge set
-(section 2, ``extremes``) are then placed after every 21st of them. They draw
+about 3 s. The main group holds 6,476 values. Its first 6,174 are shuffled so
+that every type meets every other, and the 302 of the binary32 edge set
+(section 2, ``extremes``) are then placed after every 20th of them. They draw
 no random number, so the other values are the same as without them. The
 following table gives the content.
 

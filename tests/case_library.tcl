@@ -252,6 +252,16 @@ proc float_carry_values {{missed_count 3}} {
     return $values
 }
 
+# Carries between the 32-bit chunks of a narrow conversion. In the first
+# four the upper bound carries across bits 63 and 95, in the next four the
+# low product of the first pass carries past bit 63, and in the last two the
+# lower bound borrows across bits 63 and 95.
+proc float_chunk_values {} {
+    return {0x4FB2BF85 0x4FF19FE3 0x4FC62DF4 0x4F8F94B5
+            0x7E38C232 0x7DF99F42 0x7023CC43 0x6197936F
+            0x509FFCA9 0x227623C3}
+}
+
 # Exponent fields whose entry is the first or last that binary32 printing
 # reads in either region of the table
 proc float_segment_fields {} {
@@ -366,12 +376,12 @@ proc float_bound_ties {} {
     return $values
 }
 
-# The binary32 edge set: carries at the middle of the product, the ends of
-# the table regions, the extremes, one and nine digits and bound ties, each
+# The binary32 edge set: carries at the middle of the product and between
+# narrow chunks, the ends of the table regions, the extremes, one and nine digits and bound ties, each
 # once, then all of them negated
 proc float_edge_values {} {
     set values {}
-    foreach bits [concat [float_carry_values] 0x4F8000CC [float_segment_powers] \
+    foreach bits [concat [float_carry_values] 0x4F8000CC [float_chunk_values] [float_segment_powers] \
                       0x00000001 0x007FFFFF 0x00800000 0x7F7FFFFF [float_digit_values] [float_bound_ties]] {
         set bits [expr {$bits}]
         if {$bits ni $values} {
