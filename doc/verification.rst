@@ -333,7 +333,7 @@ Run               Result    Figures and notes
 ``latency``       pass      longest row 115 cycles against 128 (interface, section 11)
 ``core_reset``    pass      all three cuts inside ``TBL_WORD3`` answered ERROR
 ``hclk_reset``    pass      all six ``TBL_WORD3`` writes cut by ``hresetn``
-``extremes``      pass      4,748 values in 1,294 rows
+``extremes``      pass      4,828 values in 1,314 rows
 ``window``        pass      at most 135 values in flight
 ``bounds``        pass      every record as the model gives it
 ================  ========  ================================================================
