@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan (R1 to R13). A second reading of
 the plan and the requirements followed, in which nothing was run (S1 to S4).
 The changes that the design made to the plan were reviewed in the same way,
-with simulations of the cases (C1 to C7). Each finding below gave a failing
+with simulations of the cases (C1 to C11). Each finding below gave a failing
 case, and the plan or the design was corrected. The table gives
 each case, its severity, the fix and the test or run that covers it. Bench
 runs are named as in Marshal-CVT verification, section 2.
@@ -231,3 +231,33 @@ runs are named as in Marshal-CVT verification, section 2.
      - The offset is a parameter computed at elaboration.
      - bench ``latency`` from random start states (seeds 1 to 6); lane core
        unit bench
+   * - C8
+     - A binary32 took the four passes of a binary64, against the
+       requirement of one multiplier serving one wide operand or several
+       narrow ones.
+     - major
+     - Narrow mode splits the array into two operand halves. A binary32
+       takes 3 passes at a slice width of 32 and 2 at 48, and the
+       accumulator loop keeps its shift of one slice.
+     - lane core unit bench at widths 32, 43 and 48; bench ``extremes``
+   * - C9
+     - Only one vector (0x4F8000CC) carried the upper bound across bits
+       63 and 95, and a fault that drops bit 0 of the upper rest term
+       passed every other one.
+     - minor
+     - A binary32 edge set of 151 values and their negatives, found from
+       the model's exact products.
+     - bench ``extremes``; lane bench ``values``; lane core unit bench
+   * - C10
+     - The exact small powers of five never meet a narrow operand, since
+       a binary64, a parse and a rescale operand are 55 to 64 bits wide.
+     - minor
+     - They stay in wide mode, and the specification (section 5.2) says
+       so.
+     - reading of the RTL against the specification
+   * - C11
+     - Narrow mode gives no gain at the lane's pins, whose emitter takes
+       four cycles a value, and costs about 2,070 cells.
+     - minor
+     - Kept for the requirement. The specification gives the rates.
+     - bench ``workload`` figure; synthesis cell count

@@ -54,9 +54,9 @@ estimates.
 | Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW, top TOP_POWER | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; top TOP_DRC | `signoff run` |
 | Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top TOP_SLEW (open) | `signoff run` |
-| Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20; 26 of 30, 18 of 20 with narrow mode | `signoff run --only mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run` |
-| Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 19 of 20; the top bench alone now also catches 26 of 30 | `signoff run` |
+| Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 19 of 20; 27 of 30, 17 of 20 with narrow mode | `signoff run`, `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
 
@@ -83,7 +83,7 @@ Closed:
 
 - Specification, interface, unit notes and the review table with the plan's
   findings R1 to R13, the second reading's S1 to S4 and the review of the
-  design's own changes C1 to C7 (`doc/`).
+  design's own changes C1 to C11 (`doc/`).
 - Reference model of the engine in Tcl with its own tests, and the table
   generator (`model/`, `tests/model/`).
 - RTL of every level at full size: four lanes, the packer and the top,
@@ -139,7 +139,16 @@ sign-off figure of the second routed pass is of that RTL. A later change
 needs a reason from a report, a review or a failing test, and is listed
 here with it.
 
-NARROW_ROW
+| Change | Commit | Reason |
+|---|---|---|
+| Narrow mode of the lane multiplier: a binary32 splits the array into two operand halves and takes 3 passes instead of 4 at a slice width of 32 | the merge of `narrow` after `0d1f139` | the requirements ask for one wide multiplier serving one wide operand or several narrow ones, and the frozen RTL had wide mode only (design review, C8) |
+
+The layouts and sign-off runs above are of the frozen RTL, so narrow mode
+has no layout yet. On the narrow-mode RTL the lane and top benches pass,
+the lane core's unit bench passes at slice widths of 32, 43 and 48, and the
+mutant and coverage checks give the figures in the table of targets. The
+accumulator loop is unchanged, and the lane core synthesized alone met the
+loop's timing at least as well as before (no placement).
 
 ## Layout of the repository
 
