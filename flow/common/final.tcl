@@ -26,6 +26,18 @@ foreach bterm [$block getBTerms] {
     $net rename $name
 }
 
+# Nets named as a cell
+# insert_buffer appends a number to the buffer's and the net's names, so a
+# delay stage's net can take the name of another stage's buffer. A netlist
+# reader keeps cells and nets in one namespace and stops on it.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        set name [$net getName]
+        $net rename "${name}_net"
+        utl::info FLW 126 "Net $name renamed ${name}_net, the name of a cell."
+    }
+}
+
 # Final views
 # Taps and fillers have no function, so the netlist leaves them out.
 global_connect
