@@ -557,7 +557,10 @@ the kit's rules, read into both corners.
 The final stage gives each port's net the port's name. A port buffer added
 in the database leaves the port on a new net and the port's name on the
 net behind the buffer, and the netlist would then tie the buffer's output
-to the port. It then writes the database, the netlist (without taps and
+to the port. A net that bears a cell's name gets the suffix ``_net``,
+because ``insert_buffer`` names a delay stage's buffer and net alike and a
+netlist reader keeps cells and nets in one namespace. The stage then
+writes the database, the netlist (without taps and
 fillers), the DEF, the SDC as read and the SPEF. ``flow/common/gds.py``
 streams the DEF out with KLayout, with the platform's layer map and the
 kit's cell GDS merged in. It gives KLayout the LEF files by their full

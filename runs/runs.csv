@@ -42,3 +42,7 @@ second_pass,marshal_packer,3_3_place,32582,4967,0.475,0.160,0.0229,-37.0,-360.6,
 second_pass,marshal_packer,4_cts,39579,5631,0.514,0.164,0.0202,-47.4,-1428.6,5.3,,
 second_pass,marshal_packer,5_1_grt,40377,5691,0.517,0.163,0.0199,-40.9,-2654.0,0.9,0,
 second_pass,marshal_packer,6_final,40377,5691,0.517,0.163,0.0199,-67.8,-5115.8,3.9,0,0
+second_pass,marshal_top,3_3_place,7645,1119,0.687,0.061,0.0469,18.8,0.0,-2.4,,
+second_pass,marshal_top,4_cts,10722,1501,0.689,0.118,0.0349,-88.2,-1370.0,-21.1,,
+second_pass,marshal_top,5_1_grt,10722,1501,0.689,0.118,0.0349,-293.5,-7505.9,-116.8,251,
+second_pass,marshal_top,6_final,10722,1501,0.689,0.118,0.0349,-68.3,-1177.8,-77.8,251,0

@@ -146,14 +146,47 @@ partitions' layouts in place (``runs/marshal_top_route.png`` shows the
 routed top, with the M7 wires over the first lane). The whole sign-off
 run and flat timing on these views have not been run.
 
-4. Not done
+4. Second pass
+==============
+
+The top was built again from its sources on the final abstracts of the
+second partition pass (``partition_route.rst``, section 8), at 8 threads,
+with the clock tree by region of ``top_clock.rst``. CUGR left a wire
+overflow of 251, and detailed route ended with no violation after six
+iterations (978, 176, 55, 3, 3, then 0) in 77 minutes and 14.8 GB. The
+final stage found 492 delay-stage nets that bore the name of a cell, since
+``insert_buffer`` appends the same number to a buffer's and its net's
+names, and the sign-off command's netlist reader stopped on them. The
+final stage now renames them, and was run again on the same routed
+database. The following table gives the routed top on extracted wires in
+the flow's own timing, against the first pass.
+
+=============================  ==============  ==============
+Figure                         First pass      Second pass
+=============================  ==============  ==============
+Cells                          10,517          10,722
+Setup WNS at SS                -178.2 ps       -68.3 ps
+Setup TNS at SS                -4,028 ps       -1,178 ps
+Hold WNS at SS / FF            -172.5 / -145   -57.7 / -77.8 ps
+Top registers, min at SS       (not read)      441.9 ps
+Top registers, mean at SS      592.8 ps        550.3 ps
+Top registers, max at SS       695.3 ps        603.6 ps
+Spread at SS / FF              344.9 / (n/a)   161.7 / 106.3 ps
+=============================  ==============  ==============
+
+On placement parasitics after the tree the spread was 82 ps at SS and
+setup -88.2 ps. On CUGR's routes it read 165 ps and -293.5 ps, and the
+resizer cannot repair on those routes (RSZ-0074), so the top keeps the
+repairs of its tree stage and the routed spread is about twice the
+placed one. The whole sign-off run of the routed top was started at the
+end of the session and had not finished when the work stopped; the items
+it had finished are in the README.
+
+5. Not done
 ===========
 
-* The top's whole sign-off run, and flat timing through the hierarchy on
-  routed views.
-* Repairs after global route at the top, which the resizer cannot do on
-  CUGR's routes, and the clock tree's insertion (695 ps) and skew.
-* Setup after the tree is -163.5 ps and hold -164.8 ps at worst. At the
-  fast corner the worst hold path runs from the core reset synchronizer to
-  the distributor's beat registers (-133.5 ps). Both are figures on
-  placement parasitics with the tree over its limit.
+* A whole sign-off run of the routed top to its verdict.
+* Repairs after global route at the top. A scripted ECO on the routed
+  database, with extracted wires, would reach the top's hold and setup
+  misses that the tree stage's repairs leave.
+* The insertion limit: the latest register reads 603.6 ps at SS.

@@ -46,3 +46,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains in the layout database"
+
+# Inputs that the design does not read
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]"]
+reason = "the slave tells an active transfer by the top bit alone, set for NONSEQ and SEQ and clear for IDLE and BUSY"
+
+# Clock-domain crossings of the bridge between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acknowledge_reg", "bridge_idle_reg", "hclk_reset_flag_reg", "input_enable_reg", "request_reg", "u_reset.core_reset_flag_reg"]
+modes  = ["func"]
+reason = "levels of the request and acknowledge handshake, the reset flags and the input enable, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset.u_core_reset.stage1_reg"]
+modes  = ["func"]
+reason = "core reset, asserted at once and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write_reg", "clear_error_seen_reg", "table_index[*]_reg", "table_entry[*]_reg", "register_select[*]_reg", "request_table_reg"]
+modes  = ["func"]
+reason = "held in the hclk domain from the request until the acknowledge returns, and taken in the core_clk domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_read_data[*]_reg"]
+to     = ["ahb_rdata[*]_reg"]
+modes  = ["func"]
+reason = "held in the core_clk domain until the request falls, and taken in the hclk domain only on the synchronized acknowledge"

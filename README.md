@@ -16,13 +16,16 @@ reorder SRAMs).
 ![Top level after routing](runs/marshal_top_route.png)
 
 The design is **not signed off**. Every level is routed to GDS with no
-routing violation and has had a whole sign-off run. Both partitions end in
-SIGNOFF OPEN: every check passes but setup and hold slack, slew, and the
-lane's IR drop, which stand in `signoff/pending`. The top, routed on the
-partitions' final abstracts with its clock tree now built by region,
-TOP_STATUS (`runs/top_route.rst`). Figures below name the run that made
-them. The layouts are of the RTL frozen at commit `19f25d8` (section
-RTL freeze), with the flow of commit FLOW_COMMIT.
+routing violation. Both partitions have had whole sign-off runs, which end
+in SIGNOFF OPEN: every check passes but setup and hold slack, slew, and
+the lane's IR drop, which stand in `signoff/pending`. The top, routed on
+the partitions' final abstracts with its clock tree now built by region,
+misses setup by 68 ps and hold by 78 ps on its extracted wires in the
+flow's own timing, its registers lie 162 ps apart at SS, and its latest
+register is reached at 604 ps. Its whole sign-off run had not finished
+when the work stopped (`runs/top_route.rst`). Figures below name the run
+that made them. The layouts are of the RTL frozen at commit `19f25d8`
+(section RTL freeze), with the flow of commit `5fa4f22`.
 
 ## Targets and results
 
@@ -39,21 +42,21 @@ estimates.
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
 | Setup WNS at SS, lane | 0 at sign-off | -46.4 ps routed, 62 endpoints (digit emitter) | `signoff run`, `runs/partition_route.rst` |
 | Setup WNS at SS, packer | 0 at sign-off | -67.8 ps routed, 332 endpoints (compactor to output skid) | `signoff run`, `runs/partition_route.rst` |
-| Hold WNS at FF | 0 at sign-off | lane -3.5 ps (table SRAM write data), packer +3.9 ps, top TOP_HOLD | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | TOP_SETUP; placed +10.4 ps, -88.2 ps after the clock tree | `runs/top_route.rst` |
+| Hold WNS at FF | 0 at sign-off | lane -3.5 ps (table SRAM write data), packer +3.9 ps, top -77.8 ps (flow's figure) | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -68.3 ps routed (flow's figure); placed +18.8 ps, -88.2 ps after the clock tree | `runs/top_route.rst` |
 | Lane cells | 26,000 (estimate) | 54,582 synthesized, 62,750 routed | `signoff run` |
 | Packer cells | 19,000 (estimate) | 29,716 synthesized, 40,377 routed | `runs/partition_route.rst` |
-| Top own cells | 9,000 (estimate) | 5,619 synthesized, 7,717 placed, TOP_CELLS routed | `runs/top_route.rst` |
+| Top own cells | 9,000 (estimate) | 5,619 synthesized, 7,645 placed, 10,722 routed with the clock tree's delay stages | `runs/top_route.rst` |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um, 51.3% routed | `runs/partition_route.rst` |
 | Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 51.7% routed (open) | `runs/partition_route.rst` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `runs/top_route.rst` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 316 ps and 65 ps, at SS routed; TOP_CLOCK | `runs/partition_route.rst`, `runs/top_route.rst` |
-| SLVT share | at most 35% at each level | 18.7% lane, 16.3% packer, TOP_SLVT top routed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.995% packer (open), TOP_SPARE top routed; reach at most 24.74 um in the partitions, TOP_REACH at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top TOP_IR | `signoff run` |
-| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW, top TOP_POWER | `signoff run` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; top TOP_DRC | `signoff run` |
-| Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top TOP_SLEW (open) | `signoff run` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 316 ps and 65 ps, at SS routed; top registers 442 to 604 ps at SS (162 ps apart; 106 ps at FF) routed, partitions' registers balanced to the top's mean | `runs/partition_route.rst`, `runs/top_route.rst` |
+| SLVT share | at most 35% at each level | 18.7% lane, 16.3% packer, 11.8% top routed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.995% packer (open), 3.49% top routed; reach at most 24.74 um in the partitions, 23.28 um at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top (whole run not finished) | `signoff run` |
+| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW, top (whole run not finished) | `signoff run` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; top (whole run not finished) | `signoff run` |
+| Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top (whole run not finished) (open) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20; 26 of 30, 18 of 20 with narrow mode | `signoff run --only mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run` |
 | Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 19 of 20; 27 of 30, 17 of 20 with narrow mode | `signoff run`, `signoff run --only mutants` |
@@ -99,7 +102,7 @@ Closed:
   global and detailed route on M2 to M6 (M7 at the top), final views,
   GDS with the partitions' layouts in the top's, and abstracts written
   one corner a session from the routed partitions.
-- Whole sign-off runs of every level. In both partitions bench, coverage,
+- Whole sign-off runs of both partitions, in which bench, coverage,
   mutants, gate simulation, equivalence, structure, crossings, placement,
   macros, grid, routing, power, DRC, LVS, corners, parasitics, clocks, SDC
   and exceptions pass. The project's scan shift simulation passes on both
@@ -109,7 +112,15 @@ Closed:
 
 Open:
 
-- TOP_OPEN
+- The top's whole sign-off run. A first run stopped on the netlist's
+  delay-stage nets that bore cells' names, and a second found 260 clock
+  domain crossings with no entry in the top's configuration and one unread
+  AHB-Lite input. The configuration now lists them with their reasons, and
+  a third run was under way when the work stopped (`runs/top_route.rst`).
+- The top's setup (-68.3 ps) and hold (-77.8 ps) on extracted wires: the
+  resizer cannot repair on CUGR's routes (RSZ-0074), and no ECO stage on
+  the routed database exists yet. Its registers lie 162 ps apart at SS
+  against 100 ps.
 - Setup slack in both partitions (lane -46.4 ps, packer -67.8 ps), hold
   at the lane's table SRAM inputs (-3.5 ps), slew at 34 to 157 pins, the
   lane's IR drop (0.508%), the packer's spare area (1.995%) and its routed
@@ -118,8 +129,8 @@ Open:
   tried in the first pass and left 1.4 million router violations after an
   incremental reroute (`runs/partition_route.rst`, section 7), and is not
   part of the flow.
-- The clock tree's insertion limit of 600 ps at the top: its latest
-  registers, a gated group in the south-west corner behind the wire across
+- The clock tree's insertion limit of 600 ps at the top (604 ps routed):
+  its latest registers, a gated group in the south-west corner behind the wire across
   the lanes' band, set the level that every other group is raised to
   (`runs/top_clock.rst`).
 - The lane's digit emitter path, the enables of wide clock gates and the
@@ -141,7 +152,7 @@ here with it.
 
 | Change | Commit | Reason |
 |---|---|---|
-| Narrow mode of the lane multiplier: a binary32 splits the array into two operand halves and takes 3 passes instead of 4 at a slice width of 32 | the merge of `narrow` after `0d1f139` | the requirements ask for one wide multiplier serving one wide operand or several narrow ones, and the frozen RTL had wide mode only (design review, C8) |
+| Narrow mode of the lane multiplier: a binary32 splits the array into two operand halves and takes 3 passes instead of 4 at a slice width of 32 | `9e4cf9e` | the requirements ask for one wide multiplier serving one wide operand or several narrow ones, and the frozen RTL had wide mode only (design review, C8) |
 
 The layouts and sign-off runs above are of the frozen RTL, so narrow mode
 has no layout yet. On the narrow-mode RTL the lane and top benches pass,
