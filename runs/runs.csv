@@ -46,3 +46,4 @@ second_pass,marshal_top,3_3_place,7645,1119,0.687,0.061,0.0469,18.8,0.0,-2.4,,
 second_pass,marshal_top,4_cts,10722,1501,0.689,0.118,0.0349,-88.2,-1370.0,-21.1,,
 second_pass,marshal_top,5_1_grt,10722,1501,0.689,0.118,0.0349,-293.5,-7505.9,-116.8,251,
 second_pass,marshal_top,6_final,10722,1501,0.689,0.118,0.0349,-68.3,-1177.8,-77.8,251,0
+narrow_place,marshal_lane,3_3_place,61268,7990,0.506,0.110,0.0226,-4.6,-9.8,-7.3,,

@@ -158,8 +158,10 @@ The layouts and sign-off runs above are of the frozen RTL, so narrow mode
 has no layout yet. On the narrow-mode RTL the lane and top benches pass,
 the lane core's unit bench passes at slice widths of 32, 43 and 48, and the
 mutant and coverage checks give the figures in the table of targets. The
-accumulator loop is unchanged, and the lane core synthesized alone met the
-loop's timing at least as well as before (no placement).
+accumulator loop is unchanged. The lane on the narrow-mode RTL synthesizes
+to 55,421 cells (54,582 before) and places at -4.6 ps of setup at SS (run
+`narrow_place` in `runs/runs.csv`, at 4 threads in a folder of its own),
+against -8.2 ps for the frozen RTL.
 
 ## Layout of the repository
 
