@@ -178,15 +178,44 @@ On placement parasitics after the tree the spread was 82 ps at SS and
 setup -88.2 ps. On CUGR's routes it read 165 ps and -293.5 ps, and the
 resizer cannot repair on those routes (RSZ-0074), so the top keeps the
 repairs of its tree stage and the routed spread is about twice the
-placed one. The whole sign-off run of the routed top was started at the
-end of the session and had not finished when the work stopped; the items
-it had finished are in the README.
+placed one.
+
+The project's flat timing check (``make check-flat-slow``,
+``check-flat-fast``) linked the top with the final netlists and SPEF of
+all five partitions, 302,113 cells and 14 SRAMs, and gave the following
+lines.
+
+::
+
+    FAIL setup                worst slack -89.5 ps, TNS -32889.0 ps (limit 0.0 ps)
+    FAIL hold                 worst slack -57.7 ps, TNS -150.5 ps (limit 0.0 ps)
+    FAIL core_clk_insertion   32570 sinks, min 441.9 mean 551.6 max 610.5 ps at u_lane3/u_core.u_table.u_table0.u_macro/clk (limit 600 ps)
+    FAIL core_clk_skew        168.6 ps, earliest u_registers.fallback_count[8]_reg/CLK (limit 100 ps)
+    PASS hclk_insertion       201 sinks, min 139.0 mean 150.6 max 156.4 ps at table_entry[51]_reg/CLK (limit 600 ps)
+    FAIL hold (fast)          worst slack -77.8 ps, TNS -1965.5 ps (limit 0.0 ps)
+    FAIL core_clk_skew (fast) 112.7 ps, earliest u_registers.fallback_count[8]_reg/CLK (limit 100 ps)
+
+The whole sign-off run of the top (third start, with the crossings
+listed) had given these verdicts when the work stopped: lock, design,
+size, bench, structure, equivalence, crossings, parasitics, placement,
+corners, grid, coverage, constrained, exceptions, SDC, gate simulation,
+macros, RTL and power pass. Slack is open (setup -66.1 ps from the core
+reset register to a lane's reset pin, hold -77.8 ps at FF on scan paths
+between spare flops). Three checks fail that were not yet on the pending
+list, which now holds them: slew over 320 ps at 22 to 44 pins, clock
+slew at TT up to 103 ps against 60 ps at 105 register clock pins, and
+LVS, which found the partitions' cells in the top's GDS unlike their own
+GDS and traced no connection. Routing, IR drop, DRC and mutants had not
+reported.
 
 5. Not done
 ===========
 
-* A whole sign-off run of the routed top to its verdict.
+* A whole sign-off run of the routed top to its verdict, and the cause
+  of the LVS difference between the partitions' cells in the top's GDS
+  and their own GDS.
 * Repairs after global route at the top. A scripted ECO on the routed
   database, with extracted wires, would reach the top's hold and setup
   misses that the tree stage's repairs leave.
-* The insertion limit: the latest register reads 603.6 ps at SS.
+* The insertion limit: the latest sink reads 610.5 ps at SS in flat
+  timing, a lane's table SRAM, and the spread is 168.6 ps.

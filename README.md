@@ -20,10 +20,10 @@ routing violation. Both partitions have had whole sign-off runs, which end
 in SIGNOFF OPEN: every check passes but setup and hold slack, slew, and
 the lane's IR drop, which stand in `signoff/pending`. The top, routed on
 the partitions' final abstracts with its clock tree now built by region,
-misses setup by 68 ps and hold by 78 ps on its extracted wires in the
-flow's own timing, its registers lie 162 ps apart at SS, and its latest
-register is reached at 604 ps. Its whole sign-off run had not finished
-when the work stopped (`runs/top_route.rst`). Figures below name the run
+misses setup by 66 ps and hold by 78 ps at sign-off, and in flat timing
+through every level its clock sinks lie 169 ps apart at SS and the latest
+is reached at 611 ps. Its whole sign-off run had not finished when the
+work stopped (`runs/top_route.rst`). Figures below name the run
 that made them. The layouts are of the RTL frozen at commit `19f25d8`
 (section RTL freeze), with the flow of commit `5fa4f22`.
 
@@ -42,21 +42,21 @@ estimates.
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
 | Setup WNS at SS, lane | 0 at sign-off | -46.4 ps routed, 62 endpoints (digit emitter) | `signoff run`, `runs/partition_route.rst` |
 | Setup WNS at SS, packer | 0 at sign-off | -67.8 ps routed, 332 endpoints (compactor to output skid) | `signoff run`, `runs/partition_route.rst` |
-| Hold WNS at FF | 0 at sign-off | lane -3.5 ps (table SRAM write data), packer +3.9 ps, top -77.8 ps (flow's figure) | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -68.3 ps routed (flow's figure); placed +18.8 ps, -88.2 ps after the clock tree | `runs/top_route.rst` |
+| Hold WNS at FF | 0 at sign-off | lane -3.5 ps (table SRAM write data), packer +3.9 ps, top -77.8 ps | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -66.1 ps at sign-off, -89.5 ps flat; placed +18.8 ps, -88.2 ps after the clock tree | `runs/top_route.rst` |
 | Lane cells | 26,000 (estimate) | 54,582 synthesized, 62,750 routed | `signoff run` |
 | Packer cells | 19,000 (estimate) | 29,716 synthesized, 40,377 routed | `runs/partition_route.rst` |
 | Top own cells | 9,000 (estimate) | 5,619 synthesized, 7,645 placed, 10,722 routed with the clock tree's delay stages | `runs/top_route.rst` |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um, 51.3% routed | `runs/partition_route.rst` |
 | Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 51.7% routed (open) | `runs/partition_route.rst` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `runs/top_route.rst` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 316 ps and 65 ps, at SS routed; top registers 442 to 604 ps at SS (162 ps apart; 106 ps at FF) routed, partitions' registers balanced to the top's mean | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 316 ps and 65 ps, at SS routed; flat through all levels 442 to 611 ps at SS, 169 ps apart (113 ps at FF), on routed views (`make check-flat-slow`, `-fast`) | `runs/partition_route.rst`, `runs/top_route.rst` |
 | SLVT share | at most 35% at each level | 18.7% lane, 16.3% packer, 11.8% top routed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
 | Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.995% packer (open), 3.49% top routed; reach at most 24.74 um in the partitions, 23.28 um at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top (whole run not finished) | `signoff run` |
-| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW, top (whole run not finished) | `signoff run` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; top (whole run not finished) | `signoff run` |
-| Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top (whole run not finished) (open) | `signoff run` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top not reported when the work stopped | `signoff run` |
+| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW; the top's power check passes, its figure not reported when the work stopped | `signoff run` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; the top's LVS fails (the partitions' cells differ from their own GDS), its DRC not reported | `signoff run` |
+| Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top 22 to 44 (open) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20; 26 of 30, 18 of 20 with narrow mode | `signoff run --only mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run` |
 | Mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 19 of 20; 27 of 30, 17 of 20 with narrow mode | `signoff run`, `signoff run --only mutants` |
@@ -115,12 +115,17 @@ Open:
 - The top's whole sign-off run. A first run stopped on the netlist's
   delay-stage nets that bore cells' names, and a second found 260 clock
   domain crossings with no entry in the top's configuration and one unread
-  AHB-Lite input. The configuration now lists them with their reasons, and
-  a third run was under way when the work stopped (`runs/top_route.rst`).
-- The top's setup (-68.3 ps) and hold (-77.8 ps) on extracted wires: the
-  resizer cannot repair on CUGR's routes (RSZ-0074), and no ECO stage on
-  the routed database exists yet. Its registers lie 162 ps apart at SS
-  against 100 ps.
+  AHB-Lite input, which the configuration now lists with their reasons. A
+  third run had passed 19 checks when the work stopped, with slack open
+  and slew (22 to 44 pins), clock slew (103 ps against 60 ps at TT) and
+  LVS failing; LVS found the partitions' cells in the top's GDS unlike
+  their own GDS. Routing, IR drop, DRC and mutants had not reported
+  (`runs/top_route.rst`, section 4).
+- The top's setup (-66.1 ps at sign-off, -89.5 ps flat) and hold
+  (-77.8 ps at FF): the resizer cannot repair on CUGR's routes (RSZ-0074),
+  and no ECO stage on the routed database exists yet. The core clock's
+  sinks lie 169 ps apart at SS in flat timing against 100 ps, and the
+  latest is reached at 611 ps against 600 ps.
 - Setup slack in both partitions (lane -46.4 ps, packer -67.8 ps), hold
   at the lane's table SRAM inputs (-3.5 ps), slew at 34 to 157 pins, the
   lane's IR drop (0.508%), the packer's spare area (1.995%) and its routed
@@ -129,8 +134,8 @@ Open:
   tried in the first pass and left 1.4 million router violations after an
   incremental reroute (`runs/partition_route.rst`, section 7), and is not
   part of the flow.
-- The clock tree's insertion limit of 600 ps at the top (604 ps routed):
-  its latest registers, a gated group in the south-west corner behind the wire across
+- The clock tree's insertion limit of 600 ps (611 ps flat at SS): the
+  top's latest registers, a gated group in the south-west corner behind the wire across
   the lanes' band, set the level that every other group is raised to
   (`runs/top_clock.rst`).
 - The lane's digit emitter path, the enables of wide clock gates and the
