@@ -53,7 +53,7 @@ estimates.
 | Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 316 ps and 65 ps, at SS routed; flat through all levels 442 to 611 ps at SS, 169 ps apart (113 ps at FF), on routed views (`make check-flat-slow`, `-fast`) | `runs/partition_route.rst`, `runs/top_route.rst` |
 | SLVT share | at most 35% at each level | 18.7% lane, 16.3% packer, 11.8% top routed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
 | Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.995% packer (open), 3.49% top routed; reach at most 24.74 um in the partitions, 23.28 um at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top not reported when the work stopped | `signoff run` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top 0.97% VDD and 0.84% VSS | `signoff run` |
 | Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW; the top's power check passes, its figure not reported when the work stopped | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; the top's LVS fails (the partitions' cells differ from their own GDS), its DRC not reported | `signoff run` |
 | Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top 22 to 44 (open) | `signoff run` |
@@ -116,11 +116,11 @@ Open:
   delay-stage nets that bore cells' names, and a second found 260 clock
   domain crossings with no entry in the top's configuration and one unread
   AHB-Lite input, which the configuration now lists with their reasons. A
-  third run had passed 19 checks when the work stopped, with slack open
-  and slew (22 to 44 pins), clock slew (103 ps against 60 ps at TT) and
-  LVS failing; LVS found the partitions' cells in the top's GDS unlike
-  their own GDS. Routing, IR drop, DRC and mutants had not reported
-  (`runs/top_route.rst`, section 4).
+  third run had passed 21 checks when the work stopped, routing and IR
+  drop among them, with slack open and slew (22 to 44 pins), clock slew
+  (103 ps against 60 ps at TT) and LVS failing; LVS found the partitions'
+  cells in the top's GDS unlike their own GDS. DRC and mutants had not
+  reported (`runs/top_route.rst`, section 4).
 - The top's setup (-66.1 ps at sign-off, -89.5 ps flat) and hold
   (-77.8 ps at FF): the resizer cannot repair on CUGR's routes (RSZ-0074),
   and no ECO stage on the routed database exists yet. The core clock's
