@@ -199,14 +199,14 @@ The whole sign-off run of the top (third start, with the crossings
 listed) had given these verdicts when the work stopped: lock, design,
 size, bench, structure, equivalence, crossings, parasitics, placement,
 corners, grid, coverage, constrained, exceptions, SDC, gate simulation,
-macros, RTL, power, IR drop (0.97% on VDD, 0.84% on VSS) and routing
-pass. Slack is open (setup -66.1 ps from the core
+macros, RTL, power, IR drop (0.97% on VDD, 0.84% on VSS), routing and
+mutants (27 of 30, 18 of 20) pass. Slack is open (setup -66.1 ps from the core
 reset register to a lane's reset pin, hold -77.8 ps at FF on scan paths
 between spare flops). Three checks fail that were not yet on the pending
 list, which now holds them: slew over 320 ps at 22 to 44 pins, clock
 slew at TT up to 103 ps against 60 ps at 105 register clock pins, and
 LVS, which found the partitions' cells in the top's GDS unlike their own
-GDS and traced no connection. DRC and mutants had not reported.
+GDS and traced no connection. DRC had not reported.
 
 5. Not done
 ===========

@@ -116,10 +116,10 @@ Open:
   delay-stage nets that bore cells' names, and a second found 260 clock
   domain crossings with no entry in the top's configuration and one unread
   AHB-Lite input, which the configuration now lists with their reasons. A
-  third run had passed 21 checks when the work stopped, routing and IR
-  drop among them, with slack open and slew (22 to 44 pins), clock slew
+  third run had passed 22 checks when the work stopped, routing, IR
+  drop and mutants (27 of 30, 18 of 20) among them, with slack open and slew (22 to 44 pins), clock slew
   (103 ps against 60 ps at TT) and LVS failing; LVS found the partitions'
-  cells in the top's GDS unlike their own GDS. DRC and mutants had not
+  cells in the top's GDS unlike their own GDS. DRC had not
   reported (`runs/top_route.rst`, section 4).
 - The top's setup (-66.1 ps at sign-off, -89.5 ps flat) and hold
   (-77.8 ps at FF): the resizer cannot repair on CUGR's routes (RSZ-0074),
