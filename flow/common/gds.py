@@ -2,7 +2,10 @@
 # gds.py : GDS stream-out of a routed DEF with the kit's cells
 # ============================================================================
 
+import os
+import subprocess
 import sys
+import tempfile
 
 import pya
 
@@ -33,21 +36,45 @@ for library in gds.split():
     layout.read(library)
 
 # Partitions
-# Each hardened partition's own GDS fills the outline of its abstract.
-# Cells of the same name, the kit's cells and the vias, are shared.
+# Each hardened partition's own GDS fills the outline of its abstract. The
+# outline is marked as a ghost cell, which the reader fills; every other
+# cell of the partition's GDS whose name is here already (the kit's cells
+# and vias of the same name) is skipped, so the partition's instances refer
+# to the cells read above. Each partition is then compared with its own
+# GDS, shape for shape through its whole tree.
 errors = 0
+skip = pya.LoadLayoutOptions()
+skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in partitions.split():
     source = pya.Layout()
     source.read(path)
-    source_top = source.top_cell()
-    if not layout.has_cell(source_top.name):
-        print(f"[ERROR] partition {source_top.name} is not placed in {top}")
+    name = source.top_cell().name
+    if not layout.has_cell(name):
+        print(f"[ERROR] partition {name} is not placed in {top}")
         errors += 1
         continue
-    target = layout.cell(source_top.name)
-    mapping = pya.CellMapping()
-    mapping.from_names_full(layout, target.cell_index(), source, source_top.cell_index())
-    target.copy_tree_shapes(source_top, mapping)
+    target = layout.cell(name)
+    target.clear()
+    target.ghost_cell = True
+    layout.read(path, skip)
+    if target.is_ghost_cell() or target.is_empty():
+        print(f"[ERROR] partition {name} was not filled from {path}")
+        errors += 1
+        continue
+    # The comparison holds the merged copy, as it is streamed, to the
+    # partition's own GDS, with KLayout's stream comparison.
+    merged = pya.Layout()
+    merged.dbu = layout.dbu
+    merged.create_cell(name).copy_tree(target)
+    with tempfile.TemporaryDirectory() as folder:
+        copy = os.path.join(folder, name + ".gds")
+        merged.write(copy)
+        compared = subprocess.run(["strmcmp", "-s", copy, path])
+    if compared.returncode != 0:
+        print(f"[ERROR] partition {name} differs from {path}")
+        errors += 1
+    else:
+        print(f"[INFO] partition {name} equals {path}")
 
 # Only the design's own tree is kept
 result = pya.Layout()

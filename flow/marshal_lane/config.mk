@@ -25,3 +25,7 @@ marshal_lane_CLOCK_GATE_FANOUT = 0
 
 # Routing
 marshal_lane_GLOBAL_ROUTER = fastroute
+
+# Slew margin of the electrical repairs, in percent of the limit (10 if
+# unset): the lane's second pass had 34 to 56 pins over the slew limit on extracted wires at a 10% margin, on the loads of one 122-pin net.
+marshal_lane_SLEW_MARGIN = 30

@@ -28,3 +28,7 @@ marshal_top_CLOCK_GATE_FANOUT = 24
 
 # Routing
 marshal_top_GLOBAL_ROUTER = cugr
+
+# Slew margin of the electrical repairs, in percent of the limit (10 if
+# unset): the top's second pass had 22 to 44 pins over the slew limit on extracted wires at a 10% margin, on long wires of its repair buffers.
+marshal_top_SLEW_MARGIN = 30
