@@ -177,8 +177,14 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/common/global_route.tcl
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/common/detail_route.tcl
 	$(call run_stage,$*,detail_route,5_2_route,$(route_env))
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb flow/common/final.tcl
-	$(call run_stage,$*,final,6_final,$(route_env))
+# A level with <level>_ECO set repairs timing on its routed database
+# (eco.tcl) before the final views.
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/common/eco.tcl
+	$(call run_stage,$*,eco,5_3_eco,$(route_env))
+
+final_source = $(if $($(1)_ECO),5_3_eco,5_2_route)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/$$(call final_source,$$*).odb flow/common/final.tcl
+	$(call run_stage,$*,final,6_final,$(route_env) FINAL_SOURCE=$(call final_source,$*))
 
 # Stream-out from the DEF, with the kit's cell GDS merged in
 # A top takes its partitions' own GDS in place of their abstracts.

@@ -146,14 +146,17 @@ proc clock_arrivals {clock groups} {
 }
 
 # One buffer between a net and some of its loads, at a location in um
-# The buffer is found again as the driver of its first load.
+# The buffer is found again as the driver of its first load. insert_buffer
+# appends a number to both names, so the net's name ends in "_net" lest it
+# take the name of another stage's buffer, which a SPEF reader then maps
+# to the wrong object.
 proc add_delay_stage {buffer name net loads location} {
     set pins {}
     foreach iterm $loads {
         lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
-        -location $location -buffer_name $name -net_name $name
+        -location $location -buffer_name $name -net_name ${name}_net
     foreach iterm [[[lindex $loads 0] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
             return [$iterm getInst]
@@ -198,12 +201,20 @@ proc balance_partitions {clock pins buffer} {
         if {$side eq "south"} {
             set net [[[dict get $::clock_region_roots south] findITerm A] getNet]
         }
+        # Each partition's pin has a buffer of its own beside it, so that
+        # the long wire to it ends on a buffer and not on the pin: driven
+        # over the wire, two lanes' pins saw slews of 206 and 213 ps at SS.
+        set inputs {}
         foreach iterm $members {
             $iterm connect $net
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set name ${clock}_pin_[[$iterm getInst] getName]
+            set driver [add_delay_stage $buffer $name $net [list $iterm] [list [microns $pin_x] [microns $pin_y]]]
+            lappend inputs [$driver findITerm A]
         }
         lassign [[lindex $members 0] getAvgXY] found pin_x pin_y
         set here [expr {$side eq "north" ? $location : [list [microns $pin_x] [microns $pin_y]]}]
-        dict set heads $side [add_delay_stage $buffer ${clock}_${side}_partition_delay_0 $net $members $here]
+        dict set heads $side [add_delay_stage $buffer ${clock}_${side}_partition_delay_0 $net $inputs $here]
         dict set stages $side 1
     }
     repair_clock_nets
@@ -441,6 +452,29 @@ proc leaf_group {net} {
     return [list leaf $net]
 }
 
+# Pins split by place into groups of at most a given size
+# The split halves the pins along the longer side of their box, again and
+# again, so that each group is compact.
+proc split_by_place {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_by_place [lrange $sorted $half end] $size]]
+}
+
 proc balance_leaves {clock buffer window step} {
     set registers [register_clock_iterms]
     for {set round 0} {$round < 3} {incr round} {
@@ -482,19 +516,24 @@ proc balance_leaves {clock buffer window step} {
                     }
                 }
             }
-            set sum_x 0
-            set sum_y 0
-            foreach member $loads {
-                lassign [$member getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set count    [llength $loads]
-            set location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
-            set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_[incr raised] $net $loads $location]
-            for {set stage 1} {$stage < $stages} {incr stage} {
-                set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_${raised}_$stage $net \
-                    [list [$head findITerm A]] $location]
+            # A large group is split by place, so that no stage drives
+            # more than a leaf's worth of registers: one stage ahead of 101
+            # registers gave clock slews of 113 ps at SS.
+            foreach cluster [split_by_place $loads 24] {
+                set sum_x 0
+                set sum_y 0
+                foreach member $cluster {
+                    lassign [$member getAvgXY] found x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set count    [llength $cluster]
+                set location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+                set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_[incr raised] $net $cluster $location]
+                for {set stage 1} {$stage < $stages} {incr stage} {
+                    set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_${raised}_$stage $net \
+                        [list [$head findITerm A]] $location]
+                }
             }
             incr added $stages
         }

@@ -5,7 +5,13 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/route_procs.tcl
-load_stage 5_2_route
+
+# The routed database, or the ECO stage's where the level has one
+if {[info exists ::env(FINAL_SOURCE)]} {
+    load_stage $::env(FINAL_SOURCE)
+} else {
+    load_stage 5_2_route
+}
 
 # Port net names
 # A port buffer added in the database leaves the port on a new net and

@@ -32,3 +32,8 @@ marshal_top_GLOBAL_ROUTER = cugr
 # Slew margin of the electrical repairs, in percent of the limit (10 if
 # unset): the top's second pass had 22 to 44 pins over the slew limit on extracted wires at a 10% margin, on long wires of its repair buffers.
 marshal_top_SLEW_MARGIN = 30
+
+# Timing repair on the routed database: the top's routes cannot feed the
+# resizer after its global route (CUGR), and its second pass ended at
+# -66.1 ps of setup and -77.8 ps of hold on its extracted wires.
+marshal_top_ECO = 1

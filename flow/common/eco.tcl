@@ -1,0 +1,151 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+#
+# The routed database is timed on its own extracted wires, one SPEF read
+# for each corner. Hold is repaired with the routed wires in
+# place: the global router starts from the guides kept in the database,
+# the new and resized cells are legalized with every other cell locked,
+# the wires of each net whose pins changed or moved are removed, and only
+# those nets are routed again, globally and then in detail.
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/route_procs.tcl
+load_stage 5_2_route
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/5_2_route.spef
+}
+report_timing_stage 5_3_eco_before
+
+set block [ord::get_db_block]
+
+# Cells and their places before the repair
+proc cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} {
+            continue
+        }
+        dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Net pins of a cell, for the nets to route again
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+remove_fillers
+global_route -start_incremental
+set before [cell_places $block]
+set nets_before {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        dict set nets_before [$inst getName] [lmap net [cell_nets $inst] {$net getName}]
+    }
+}
+
+# Repairs
+# Hold only, with the margin of the tree stage; the repair times its own
+# new wires on estimates. Setup repair stopped the tool on the routed top
+# (signal 11), with buffering and without it, so setup is left to the
+# stages before routing.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 75 -max_buffer_percent 10
+
+# Legalization of the new and changed cells only
+set after [cell_places $block]
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $after $name]} {
+        continue
+    }
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex [dict get $after $name] 0]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again: every net of a new, resized or moved cell, and
+# every net whose pins are no longer those it had
+set after [cell_places $block]
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $after $name]} {
+        continue
+    }
+    set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+    set nets  [cell_nets $inst]
+    if {!$moved && [dict exists $nets_before $name]
+        && [lmap net $nets {$net getName}] eq [dict get $nets_before $name]} {
+        continue
+    }
+    foreach net $nets {
+        dict set touched [$net getName] $net
+    }
+}
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        foreach net_name [dict get $nets_before $name] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} {
+                dict set touched $net_name $net
+            }
+        }
+    }
+}
+set removed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+utl::info FLW 127 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets to route again, $removed wires removed."
+
+# Routing of the touched nets
+global_route -end_incremental
+global_connect
+detailed_route \
+    -output_drc           $level_dir/reports/5_3_eco.drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter      $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+
+# Filler cells and checks, as after the first detailed route
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+set violations [detailed_route_num_drvs]
+utl::info FLW 114 "Detailed route ends with $violations violations."
+if {$violations > 0} {
+    write_db $level_dir/5_3_eco_failed.odb
+    error "$violations routing violations remain, see $level_dir/reports/5_3_eco.drc.rpt"
+}
+save_stage 5_3_eco
+
+# Timing on extracted wires, after the database is written
+extract_corners $level_dir/5_3_eco.spef
+report_clock_tree 5_3_eco
+report_timing_stage 5_3_eco
