@@ -70,19 +70,13 @@ proc copy_clock_gates {limit} {
                 [$gate findITerm GCLK] connect $net
                 incr copies
             }
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $group {
-                lassign [$iterm getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                if {$number > 0} {
+            if {$number > 0} {
+                foreach iterm $group {
                     $iterm disconnect
                     $iterm connect $net
                 }
             }
-            set count [llength $group]
-            $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $gate setLocation {*}[centroid $group]
             $gate setPlacementStatus PLACED
             incr number
         }
@@ -452,6 +446,19 @@ proc leaf_group {net} {
     return [list leaf $net]
 }
 
+# Mean place of some pins, in database units
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 # Pins split by place into groups of at most a given size
 # The split halves the pins along the longer side of their box, again and
 # again, so that each group is compact.
@@ -520,15 +527,7 @@ proc balance_leaves {clock buffer window step} {
             # more than a leaf's worth of registers: one stage ahead of 101
             # registers gave clock slews of 113 ps at SS.
             foreach cluster [split_by_place $loads 24] {
-                set sum_x 0
-                set sum_y 0
-                foreach member $cluster {
-                    lassign [$member getAvgXY] found x y
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                }
-                set count    [llength $cluster]
-                set location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+                set location [lmap value [centroid $cluster] {microns $value}]
                 set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_[incr raised] $net $cluster $location]
                 for {set stage 1} {$stage < $stages} {incr stage} {
                     set head [add_delay_stage $buffer ${clock}_leaf_delay_${round}_${raised}_$stage $net \

@@ -127,25 +127,4 @@ utl::info FLW 127 "ECO: [llength $changed] cells new or resized, [dict size $tou
 # Routing of the touched nets
 global_route -end_incremental
 global_connect
-detailed_route \
-    -output_drc           $level_dir/reports/5_3_eco.drc.rpt \
-    -drc_report_iter_step 1 \
-    -droute_end_iter      $::env(ROUTE_ITERATIONS) \
-    -verbose 1
-
-# Filler cells and checks, as after the first detailed route
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-set violations [detailed_route_num_drvs]
-utl::info FLW 114 "Detailed route ends with $violations violations."
-if {$violations > 0} {
-    write_db $level_dir/5_3_eco_failed.odb
-    error "$violations routing violations remain, see $level_dir/reports/5_3_eco.drc.rpt"
-}
-save_stage 5_3_eco
-
-# Timing on extracted wires, after the database is written
-extract_corners $level_dir/5_3_eco.spef
-report_clock_tree 5_3_eco
-report_timing_stage 5_3_eco
+route_in_detail 5_3_eco

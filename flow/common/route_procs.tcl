@@ -166,3 +166,38 @@ proc extract_corners {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# Detailed route of a stage, fillers, checks, the stage's database, and
+# timing on extracted wires
+# A route with violations is kept for inspection under another name, so
+# that make does not take it for a finished stage. The database is written
+# before the extraction, because extraction drops the router's patches.
+proc route_in_detail {stage} {
+    set reports $::level_dir/reports
+    detailed_route \
+        -output_drc           $reports/$stage.drc.rpt \
+        -output_maze          $reports/$stage.maze.log \
+        -drc_report_iter_step 1  \
+        -droute_end_iter      $::env(ROUTE_ITERATIONS) \
+        -verbose 1
+
+    # Filler cells
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+
+    # Checks
+    check_antennas -report_file $reports/$stage.antenna.rpt
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 114 "Detailed route ends with $violations violations."
+    if {$violations > 0} {
+        write_db $::level_dir/${stage}_failed.odb
+        error "$violations routing violations remain, see $reports/$stage.drc.rpt"
+    }
+    save_stage $stage
+
+    # Timing on extracted wires
+    extract_corners $::level_dir/$stage.spef
+    report_clock_tree $stage
+    report_timing_stage $stage
+}
