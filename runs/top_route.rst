@@ -208,6 +208,53 @@ slew at TT up to 103 ps against 60 ps at 105 register clock pins, and
 LVS, which found the partitions' cells in the top's GDS unlike their own
 GDS and traced no connection. DRC had not reported.
 
+5. Whole sign-off run
+=====================
+
+The top's LVS had found each partition's cell in the top's GDS unlike the
+partition's own GDS. The stream-out had filled each partition's outline
+with ``copy_tree_shapes`` under a ``from_names_full`` cell mapping, which
+copies shapes but no instances: the lane's cell in the top's GDS held 828
+instances (vias and SRAM outlines) against 822,857 in its own GDS, and no
+standard cell. The stream-out (``flow/common/gds.py``) now marks each
+partition's outline as a ghost cell and reads the partition's GDS into
+the layout with ``SkipNewCell``, so that the reader fills the outline and
+the partition's instances refer to the kit's cells already read. It then
+writes the merged partition alone and compares it with the partition's
+own GDS with KLayout's ``strmcmp``, and stops on a difference. Seen to
+fail: the lane's cell as the earlier merge had written it differs from the
+lane's GDS under the same comparison; the new merge equals it, for both
+partitions.
+
+The top's GDS of the second pass was streamed again this way, and a whole
+sign-off run (``signoff run signoff/marshal_top.toml -j 6 --record``, the
+RTL of ``19f25d8`` with the configuration and pending list of this
+commit's parent) ended as follows (excerpt in ``signoff_marshal_top.txt``,
+figures in ``signoff.csv``)::
+
+    SIGNOFF OPEN marshal_top (not signed off): 25 passed; open: slack,
+    clocks, electrical, levels
+
+LVS passes (7 of 7 items) and DRC passes (3 of 3; the deck ran on 371 of
+the die's 1,855 windows, in 75 minutes of the run's 80). Every failure is
+on the pending list with its figure: setup -66.1 ps at SS (core reset
+register to a lane's reset pin, 51 endpoints), hold -77.8 ps at FF (scan
+paths between spare flops, 140 endpoints), slew over 320 ps at 22 to 44
+pins, clock slew at TT up to 103 ps against 60 ps at 105 of 1,432
+register clock pins, and the levels check, which reads the partitions'
+open runs. The LVS row is off the pending list.
+
+The clock slew misses were read in the flow's own timing of the routed
+top at SS: 80 register clock pins over 80 ps lie on one leaf delay stage
+of ``balance_leaves``, a BUFx12 ahead of 101 registers (113 ps), and two
+lanes' clock pins had 206 and 213 ps, at the end of a long wire from the
+group's delay chain. The clock tree stage now splits a raised group into
+groups of at most 24 registers by place, each behind its own chain, and
+puts a buffer beside each partition's clock pin. On the placed top of the
+second pass, with the earlier abstracts (a trial of the tree stage alone,
+3 threads), the worst register clock pin then read 69 ps at SS on
+placement parasitics, and no partition pin was among the worst ten.
+
 5. Not done
 ===========
 

@@ -16,16 +16,19 @@ reorder SRAMs).
 ![Top level after routing](runs/marshal_top_route.png)
 
 The design is **not signed off**. Every level is routed to GDS with no
-routing violation. Both partitions have had whole sign-off runs, which end
-in SIGNOFF OPEN: every check passes but setup and hold slack, slew, and
-the lane's IR drop, which stand in `signoff/pending`. The top, routed on
-the partitions' final abstracts with its clock tree now built by region,
-misses setup by 66 ps and hold by 78 ps at sign-off, and in flat timing
-through every level its clock sinks lie 169 ps apart at SS and the latest
-is reached at 611 ps. Its whole sign-off run had not finished when the
-work stopped (`runs/top_route.rst`). Figures below name the run
-that made them. The layouts are of the RTL frozen at commit `19f25d8`
-(section RTL freeze), with the flow of commit `5fa4f22`.
+routing violation, and every level has had a whole sign-off run that ends
+in SIGNOFF OPEN: every failure is on `signoff/pending` with its figure.
+Both partitions miss setup and hold slack and slew, and the lane its IR
+drop share. The top (`runs/top_route.rst`, section 5) passes 25 checks,
+DRC and LVS among them, and misses setup by 66 ps and hold by 78 ps,
+slew at 22 to 44 pins and clock slew at 105 register clock pins; in flat
+timing through every level its clock sinks lie 169 ps apart at SS and
+the latest is reached at 611 ps. Figures below name the run that made
+them. The layouts are of the RTL frozen at commit `19f25d8` (section RTL
+freeze), with the flow of commit `5fa4f22`; the top's GDS was streamed
+again with `flow/common/gds.py` of commit `396785c`. The RTL on this
+branch has the lane multiplier's narrow mode (merged at `9e4cf9e`), whose
+lane is being laid out again; the top has not yet been built on it.
 
 ## Targets and results
 
@@ -54,8 +57,8 @@ estimates.
 | SLVT share | at most 35% at each level | 18.7% lane, 16.3% packer, 11.8% top routed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
 | Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.995% packer (open), 3.49% top routed; reach at most 24.74 um in the partitions, 23.28 um at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
 | IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top 0.97% VDD and 0.84% VSS | `signoff run` |
-| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW; the top's power check passes, its figure not reported when the work stopped | `signoff run` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations and LVS pass in both partitions; the top's LVS fails (the partitions' cells differ from their own GDS), its DRC not reported | `signoff run` |
+| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW, top 154.3 mW with the partitions | `signoff run` |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level (the top's DRC on 371 of 1,855 windows) | `signoff run` |
 | Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top 22 to 44 (open) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20; 26 of 30, 18 of 20 with narrow mode | `signoff run --only mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff run` |
@@ -108,19 +111,14 @@ Closed:
   and exceptions pass. The project's scan shift simulation passes on both
   final partition netlists and the four-state simulation on the RTL.
   `make signoff` runs every level and the project's checks.
+- Whole sign-off run of the routed top, ending in SIGNOFF OPEN with 25
+  checks passed, DRC and LVS among them, and slack, electrical, clocks
+  and levels open, each on the pending list (`runs/top_route.rst`,
+  section 5; `runs/signoff_marshal_top.txt`).
 - RTL freeze (section RTL freeze).
 
 Open:
 
-- The top's whole sign-off run. A first run stopped on the netlist's
-  delay-stage nets that bore cells' names, and a second found 260 clock
-  domain crossings with no entry in the top's configuration and one unread
-  AHB-Lite input, which the configuration now lists with their reasons. A
-  third run had passed 22 checks when the work stopped, routing, IR
-  drop and mutants (27 of 30, 18 of 20) among them, with slack open and slew (22 to 44 pins), clock slew
-  (103 ps against 60 ps at TT) and LVS failing; LVS found the partitions'
-  cells in the top's GDS unlike their own GDS. DRC had not
-  reported (`runs/top_route.rst`, section 4).
 - The top's setup (-66.1 ps at sign-off, -89.5 ps flat) and hold
   (-77.8 ps at FF): the resizer cannot repair on CUGR's routes (RSZ-0074),
   and no ECO stage on the routed database exists yet. The core clock's
