@@ -42,7 +42,7 @@ level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(call
             SPARE_VT=$(VT_FIRST) SPARE_CLOCK=core_clk \
             SPARE_ANCHOR="$($(1)_SPARE_ANCHOR)" SPARE_TILE=$($(1)_SPARE_TILE) \
             GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
-            SLEW_MARGIN=$(or $($(1)_SLEW_MARGIN),10) \
+            SLEW_MARGIN=$(or $($(1)_SLEW_MARGIN),10) MAX_FANOUT=$(or $($(1)_MAX_FANOUT),32) \
             BUILD=$(BUILD)
 
 run_stage = mkdir -p $(BUILD)/$(1)/logs && \

@@ -47,3 +47,8 @@ second_pass,marshal_top,4_cts,10722,1501,0.689,0.118,0.0349,-88.2,-1370.0,-21.1,
 second_pass,marshal_top,5_1_grt,10722,1501,0.689,0.118,0.0349,-293.5,-7505.9,-116.8,251,
 second_pass,marshal_top,6_final,10722,1501,0.689,0.118,0.0349,-68.3,-1177.8,-77.8,251,0
 narrow_place,marshal_lane,3_3_place,61268,7990,0.506,0.110,0.0226,-4.6,-9.8,-7.3,,
+narrow_route,marshal_lane,1_synth,55421,,,,,,,,,
+narrow_route,marshal_lane,3_3_place,,,,,,-4.6,,,,
+narrow_route,marshal_lane,4_cts,,,,,,-6.8,,,,
+narrow_route,marshal_lane,5_1_grt,,,,,,-37.4,,,,
+narrow_route,marshal_lane,6_final,64902,,0.523,0.141,0.0215,-12.6,,-2.7,,0

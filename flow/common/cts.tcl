@@ -93,7 +93,7 @@ report_clock_tree 4_1_tree
 # Setup and hold at both corners
 # Hold is repaired with a margin, because flat timing at the top read hold
 # inside a block 4 to 6 ps worse than the block alone.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
 

@@ -38,7 +38,7 @@ report_timing_stage 5_0_grt
 # routed with CUGR keeps the repairs of its clock tree stage.
 if {$router eq ""} {
     set_placement_padding -global -left 1 -right 1
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+    repair_electrical
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report

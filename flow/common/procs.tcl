@@ -41,6 +41,20 @@ proc read_constraints {} {
 }
 
 # ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# Slew, capacitance and fanout, with the level's slew margin. The fanout
+# limit is the flow's own and is not in the sign-off SDC: the lane's
+# routed loads of one 106-pin net, which a placement buffer drove, broke
+# the slew limit at up to 347 ps, although the repairs had judged the net
+# on its estimated wires and left it whole.
+proc repair_electrical {} {
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+}
+
+# ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
 

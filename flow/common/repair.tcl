@@ -7,7 +7,7 @@ load_stage 3_1_gplace
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+repair_electrical
 
 # Setup
 # Hold is left to the stage after the clock tree, where clock arrivals

@@ -16,7 +16,9 @@ marshal_packer_SIGNAL_LAYERS = M2-M6
 # Placement and scan
 marshal_packer_PLACE_DENSITY = 0.60
 marshal_packer_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
-marshal_packer_SPARE_TILE    = 35.0
+# Tiles of 33 um give 8 by 3 clusters on the 231 um core; at 35 um the
+# 7 by 3 clusters came to 1.995% of the routed cell area, against 2%.
+marshal_packer_SPARE_TILE    = 33.0
 marshal_packer_SPARE_ANCHOR  =
 
 # Clock tree
