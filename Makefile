@@ -8,10 +8,11 @@ BUILD       := build
 LEVELS      := marshal_lane marshal_packer marshal_top
 THREADS     ?= 8
 # Thread count of each level's stages, pinned, since the router's result
-# depends on it: the two partitions build side by side on 14 cores.
+# depends on it: the two partitions build side by side on 14 cores, and
+# the top after them on 12, leaving cores for the partitions' sign-off.
 marshal_lane_THREADS   ?= 8
 marshal_packer_THREADS ?= 6
-marshal_top_THREADS    ?= 8
+marshal_top_THREADS    ?= 12
 level_threads = $(or $(THREADS_OVERRIDE),$($(1)_THREADS))
 GPL_TIMING_DRIVEN ?= 1
 

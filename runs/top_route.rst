@@ -255,14 +255,37 @@ second pass, with the earlier abstracts (a trial of the tree stage alone,
 3 threads), the worst register clock pin then read 69 ps at SS on
 placement parasitics, and no partition pin was among the worst ten.
 
-5. Not done
+6. ECO on the routed top
+========================
+
+The ECO stage (``flow/common/eco.tcl``, stage ``5_3_eco``) was tried on
+the routed top of the second pass, at 4 threads in a folder of its own.
+It reads the stage's SPEF for each corner, removes the fillers, repairs
+hold, legalizes the new cells with every other cell locked, removes the
+wires of the nets whose pins changed or moved, and routes those nets
+again from the guides kept in the database. Setup repair is left out:
+``repair_timing -setup`` stopped the tool (signal 11) on this database,
+with buffering and without it.
+
+=============================  ==============  ==============
+Figure (flow's own timing)     Before the ECO  After the ECO
+=============================  ==============  ==============
+Setup WNS at SS                -55.2 ps        -54.0 ps
+Hold WNS at FF                 -85.1 ps        -12.1 ps
+Hold WNS at SS                 (not read)      +11.2 ps
+=============================  ==============  ==============
+
+The repair placed 41 hold buffers; 167 cells were legalized and 549 nets
+routed again, and detailed route ended with no violation. The stage took
+152 minutes, most of it in detailed route, which worked over the whole
+die in each iteration. The top's registers then read 434 to 579 ps at SS,
+145 ps apart. A final stage and a sign-off run on this database were not
+run to their end, so these figures are the flow's own.
+
+7. Not done
 ===========
 
-* A whole sign-off run of the routed top to its verdict, and the cause
-  of the LVS difference between the partitions' cells in the top's GDS
-  and their own GDS.
-* Repairs after global route at the top. A scripted ECO on the routed
-  database, with extracted wires, would reach the top's hold and setup
-  misses that the tree stage's repairs leave.
+* The top on the narrow-mode lane (``narrow_pass.rst``).
+* Setup repair on the routed database, which stops the tool.
 * The insertion limit: the latest sink reads 610.5 ps at SS in flat
   timing, a lane's table SRAM, and the spread is 168.6 ps.
