@@ -16,9 +16,11 @@ marshal_packer_SIGNAL_LAYERS = M2-M6
 # Placement and scan
 marshal_packer_PLACE_DENSITY = 0.60
 marshal_packer_SCAN_CHAINS   = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
-# Tiles of 33 um give 8 by 3 clusters on the 231 um core; at 35 um the
-# 7 by 3 clusters came to 1.995% of the routed cell area, against 2%.
-marshal_packer_SPARE_TILE    = 33.0
+marshal_packer_SPARE_TILE    = 35.0
+# Spare share of the placed cell area, in percent (2.2 if unset). The
+# packer's cell area grows by 17% from global placement to global route
+# (4,912 to 5,758 um2), which took 2.24% of spares down to 1.91%.
+marshal_packer_SPARE_SHARE   = 2.6
 marshal_packer_SPARE_ANCHOR  =
 
 # Clock tree

@@ -167,9 +167,10 @@ if {$::env(SPARE_ANCHOR) ne ""} {
 
 # Cluster content
 # A full cluster holds two scan flops and a set of gates, repeated until
-# the spares reach 2.2% of the cell area. Where the 25 um reach alone
-# needs more than that, as at the top, each cluster holds one flop and a
-# smaller set.
+# the spares reach the level's share of the cell area (SPARE_SHARE, in
+# percent), which allows for the cells that later stages add. Where the
+# 25 um reach alone needs more than that, as at the top, each cluster
+# holds one flop and a smaller set.
 set vt        $::env(SPARE_VT)
 set tie       TIELOx1_ASAP7_75t_$vt
 set flop      SDFHx1_ASAP7_75t_$vt
@@ -189,7 +190,7 @@ proc set_area {gates vt} {
     return $area
 }
 
-set target    [expr {0.022 * [std_cell_area]}]
+set target    [expr {$::env(SPARE_SHARE) / 100.0 * [std_cell_area]}]
 set full_area [expr {[llength $sites] * (2 * [master_area $flop] + [set_area $full_set $vt])}]
 if {$full_area > $target} {
     set gate_set $small_set
