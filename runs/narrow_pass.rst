@@ -56,3 +56,62 @@ estimated or globally routed wires, and a net of over a hundred loads
 whose wires come out longer breaks the limit. The flow now sets a fanout
 limit of 32 of its own (``MAX_FANOUT``, not in the sign-off SDC) before
 each electrical repair, so that such a net is split into a tree.
+
+2. Second routed lane
+=====================
+
+The lane was built again from its sources at 8 threads with the fanout
+limit (run ``third_pass`` in ``runs.csv``, the flow of commit
+``fa44db3``). The placement repair found 378 nets over the limit and
+inserted 685 buffers in 394 nets, against 17 slew violations alone. The
+following table compares the two routed lanes in the flow's own timing.
+
+=========================  ================  ================
+Figure                     First route       Second route
+=========================  ================  ================
+Cells, routed              64,902            65,858
+Utilization, routed        52.3%             52.8%
+SLVT share                 14.1%             14.4%
+Spare area                 2.15%             2.12%
+Setup WNS at SS, placed    -4.6 ps           -20.5 ps
+Setup WNS at SS, tree      -6.8 ps           -23.6 ps
+Setup WNS at SS, global    -37.4 ps          -45.4 ps
+Setup WNS at SS, final     -12.6 ps          -21.8 ps
+Hold WNS at FF, final      -2.7 ps           -2.0 ps
+Insertion at SS            215.5 to 257.9    220.0 to 261.9 ps
+Detailed route             69 minutes        26 minutes, 5 iterations
+=========================  ================  ================
+
+The worst setup path is a ripple increment: the parse rounding's kept
+bits (``u_core.u_parse_round.u_lower.rounded_kept[0]_reg``) pass 20 OR
+gates in series into ``lower_bits[58]``, and the launching register is
+clocked 29 ps after the capturing one. The fanout limit cost about 16 ps
+of setup at placement, which the routed lane still shows.
+
+::
+
+    248.0  248.0   clock network delay (propagated)
+     63.5  311.5 v u_core.u_parse_round.u_lower.rounded_kept[0]_reg/QN (SDFHx1_ASAP7_75t_L)
+     47.2  358.7 v _073499_/Y (OR5x1_ASAP7_75t_SL)
+     ...
+     12.7 1150.6 ^ _073548_/Y (OAI21x1_ASAP7_75t_SL)
+    218.7 1161.7   clock network delay (propagated)
+    -21.8   slack (VIOLATED)
+
+The whole sign-off run of this lane (``signoff run signoff/marshal_lane.toml
+-j 5 --record``, excerpt in ``signoff_marshal_lane.txt``) ended as
+follows. Slew now passes, so the electrical row is off the pending list.
+The first start of the run had no GDS to read, since the abstract target
+does not stream one, and was repeated after ``make
+build/marshal_lane/6_final.gds``.
+
+::
+
+    SIGNOFF OPEN marshal_lane (not signed off): 26 passed; open: slack
+
+Setup misses by 21.8 ps at SS over 63 endpoints and hold by 2.0 ps at FF
+over 12 endpoints, a table SRAM's address (``tw_index[4]_reg`` to
+``u_core.u_table.u_table1.u_macro/addr_in[4]``). DRC (3 of 3, 18 minutes)
+and LVS (7 of 7) pass, and IR drop and slew pass. The targets check
+(spare reach at most 24.62 um), the floorplan check and the scan shift
+simulation (4 chains of 1,623 flops) pass on the final database.

@@ -52,3 +52,7 @@ narrow_route,marshal_lane,3_3_place,,,,,,-4.6,,,,
 narrow_route,marshal_lane,4_cts,,,,,,-6.8,,,,
 narrow_route,marshal_lane,5_1_grt,,,,,,-37.4,,,,
 narrow_route,marshal_lane,6_final,64902,,0.523,0.141,0.0215,-12.6,,-2.7,,0
+third_pass,marshal_lane,3_3_place,62042,8069.9,0.510,0.111,0.0223,-20.5,-311.6,-7.3,,
+third_pass,marshal_lane,4_cts,65192,8419.5,0.524,0.129,0.0214,-23.6,-443.7,6.3,,
+third_pass,marshal_lane,5_1_grt,65858,8519.5,0.528,0.144,0.0212,-45.4,-3264.3,8.0,0,
+third_pass,marshal_lane,6_final,65858,8519.5,0.528,0.144,0.0212,-21.8,-545.2,-2.0,0,0

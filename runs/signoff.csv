@@ -2,18 +2,18 @@ name,figure,value
 marshal_lane,bench_cycles,24610
 marshal_lane,bench_latency_max_cycles,115
 marshal_lane,bench_values_per_kcycle,798
-marshal_lane,cell_area_um2,8147.26
+marshal_lane,cell_area_um2,8519.46
 marshal_lane,core_area_um2,24268.1
 marshal_lane,die_area_um2,25719.1
 marshal_lane,excepted_endpoints,0
 marshal_lane,exceptions,2
-marshal_lane,hold_slack_ns,-0.003492
+marshal_lane,hold_slack_ns,-0.002022
 marshal_lane,period_ns,0.943
-marshal_lane,power_mw,32.4992
-marshal_lane,setup_slack_ns,-0.046398
-marshal_lane,synth_cells,54582
-marshal_lane,timed_endpoints,25998
-marshal_lane,wire_length_um,335893
+marshal_lane,power_mw,33.0379
+marshal_lane,setup_slack_ns,-0.021756
+marshal_lane,synth_cells,55419
+marshal_lane,timed_endpoints,26905
+marshal_lane,wire_length_um,355925
 marshal_packer,bench_cycles,24610
 marshal_packer,bench_latency_max_cycles,115
 marshal_packer,bench_values_per_kcycle,798
