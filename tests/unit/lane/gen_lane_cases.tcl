@@ -582,6 +582,40 @@ proc flag_group {} {
         [value $::type_parse -2.5e-3 0 0 1]]
 }
 
+# Null texts back to back. Each bypasses the arithmetic, so the scanner's
+# eight cycles a text set their rate.
+proc text_rate_group {} {
+    set lines {}
+    for {set k 0} {$k < 24} {incr k} {
+        lappend lines [value $::type_parse [random_digits [expr {1 + [random_below 19]}]] 0 1]
+    }
+    return $lines
+}
+
+# Parse texts that alternate between an exact halfway point and a text with
+# q above 53 and a nonzero dropped digit. The halfway point lies above a
+# double with an even significand, so both of its bounds round down to it
+# only if the upper bound gets no carry of its own. The second text is the
+# only kind whose upper bound takes a first carry, and it waits right behind
+# the first, since a parse occupies the lane's arithmetic for longer than
+# the scanner takes for a text.
+proc parse_pair_group {} {
+    set lines {}
+    for {set k 0} {$k < 16} {incr k} {
+        set e        [expr {1 + [random_below 10]}]
+        set mantissa [expr {((1 << 52) | [random_bits 52]) & ~1}]
+        set halfway  [expr {(2 * $mantissa + 1) << ($e - 1)}]
+        set lower    [expr {(($e + 1075) << 52) | ($mantissa - (1 << 52))}]
+        set result   [marshal::parse $halfway]
+        if {[dict get $result fallback] || [dict get $result bits] != $lower} {
+            error "halfway text $halfway does not give its lower neighbour"
+        }
+        lappend lines [value $::type_parse $halfway 0 0]
+        lappend lines [value $::type_parse [random_digits 19][expr {1 + [random_below 9]}]e[expr {40 + [random_below 240]}] 0 0]
+    }
+    return $lines
+}
+
 proc main_group {} {
     set lines {}
     lappend lines {*}[values_of $::type_f64 [double_exponent_sweep]]
@@ -628,6 +662,7 @@ proc with_float_edges {lines} {
 
 seed 8101
 set groups [list [main_group] [swapped_group 1] [swapped_group 0] [flag_group]]
+lappend groups [text_rate_group] [parse_pair_group]
 
 set header [expr {$case_magic | ([llength $groups] << 32)}]
 set lines  [list [format %086llx $header]]

@@ -22,11 +22,13 @@ module lane_tb;
     localparam int          CASE_LINES      = 8192;
     localparam int          TABLE_ENTRIES   = 768;
     localparam logic [31:0] CASE_MAGIC      = 32'h4C414E45;
-    localparam int          GROUP_COUNT     = 4;
+    localparam int          GROUP_COUNT     = 6;
     localparam int          GROUP_MAIN      = 0;
     localparam int          GROUP_SWAPPED   = 1;
     localparam int          GROUP_RESTORED  = 2;
     localparam int          GROUP_FLAGS     = 3;
+    localparam int          GROUP_TEXT_RATE = 4;
+    localparam int          GROUP_PAIRS     = 5;
     localparam logic [2:0]  TYPE_PARSE      = 3'd3;
 
     // Rescale by 10^3 and 10^-3, and the entries of 10^5 and 10^-5 whose
@@ -45,6 +47,10 @@ module lane_tb;
     localparam int          DRAIN_LIMIT     = 20000;
     localparam int          HOLD_WAIT       = 160;
     localparam int          ERRORS_SHOWN    = 20;
+
+    // Scanner cycles per text value, and the results before timing starts
+    localparam real         TEXT_INTERVAL   = 8.0;
+    localparam int          TEXT_SETTLE     = 4;
 
     // ========================================================================
     // Design under test
@@ -152,6 +158,7 @@ module lane_tb;
     int           resets_done     = 0;
     int           entries_written = 0;
     int           quiet_cycles    = 0;
+    int           result_cycle    [$];
 
     // Stimulus settings
     int           gap_percent     = 0;
@@ -309,6 +316,7 @@ module lane_tb;
             pending[current_tag]  = 1'b0;
             pending_count         = pending_count - 1;
             results_done          = results_done + 1;
+            result_cycle.push_back(cycle);
         end
     endtask
 
@@ -545,11 +553,37 @@ module lane_tb;
     // Runs
     // ========================================================================
 
-    // Every case at the full rate with no hold, then the table rewrites
+    // Every case at the full rate with no hold, then the text rate, the
+    // parse pairs and the table rewrites
     task automatic run_values();
         send_group(GROUP_MAIN);
         drain();
+        run_text_rate();
+        send_group(GROUP_PAIRS);
+        drain();
         run_table();
+    endtask
+
+    // Null texts back to back leave at the scanner's rate, timed from a
+    // few results in so that the pipeline is full
+    task automatic run_text_rate();
+        int  first;
+        int  count;
+        real interval;
+        first = result_cycle.size() + TEXT_SETTLE - 1;
+        count = group_size[GROUP_TEXT_RATE] - TEXT_SETTLE;
+        send_group(GROUP_TEXT_RATE);
+        drain();
+        if (result_cycle.size() < first + count + 1) begin
+            report_error("null texts missing, so their rate is not measured");
+            return;
+        end
+        interval = real'(result_cycle[first + count] - result_cycle[first]) / real'(count);
+        $display("text interval %0.2f cycles", interval);
+        if (interval > TEXT_INTERVAL) begin
+            report_error($sformatf("null texts leave every %0.2f cycles, more than %0.1f", interval,
+                                   TEXT_INTERVAL));
+        end
     endtask
 
     // A rewrite with other data shows, an incomplete burst changes nothing,
