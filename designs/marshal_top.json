@@ -92,7 +92,8 @@
       "+test=hclk_reset",
       "+test=extremes",
       "+test=window",
-      "+test=bounds"
+      "+test=bounds",
+      "+test=tokens"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,6 +72,12 @@ module marshal_tb;
     // and skid registers, and a full output window of one-byte tokens
     localparam int FLIGHT_BOUND        = 128 + 8 + 64;
 
+    // Tokens run: values in flight that end a stall, its longest wait, and
+    // the cycles of output between two stalls
+    localparam int TOKEN_FILL          = 120;
+    localparam int TOKEN_WAIT          = 400;
+    localparam int TOKEN_DRAIN         = 24;
+
     localparam int STALL_LIMIT         = 4000;
     localparam int AHB_WAIT_LIMIT      = 4000;
     localparam int WORKLOAD_WARMUP     = 400;
@@ -549,6 +555,7 @@ module marshal_tb;
     bit          latency_enforced     = 1'b0;
     int          idle_edges           = 0;
     int          flight_max           = 0;
+    int          flight_now           = 0;
     int          values_at_reset      = 0;
 
     bit          skip_row             = 1'b0;
@@ -728,6 +735,7 @@ module marshal_tb;
 
         // Values in flight
         flight = values_accepted - values_at_reset - records_delivered;
+        flight_now = flight;
         if (flight > flight_max) begin
             flight_max = flight;
         end
@@ -1547,6 +1555,37 @@ module marshal_tb;
     endtask
 
     // ========================================================================
+    // Run: tokens
+    // ========================================================================
+
+    // The writer stalls until the tag window is nearly full and then takes
+    // everything, over and over, so that most tokens reach the packer rows
+    // ahead of its head.
+    task automatic run_tokens();
+        int waited;
+        int stalls;
+
+        boot(1'b1);
+        ready_percent = 100;
+        stalls        = 0;
+        start_segment(0);
+        while (drive_done_cycle < 0) begin
+            ready_force_low = 1'b1;
+            waited          = 0;
+            while (flight_now < TOKEN_FILL && waited < TOKEN_WAIT) begin
+                @(posedge core_clk);
+                waited++;
+            end
+            ready_force_low = 1'b0;
+            core_cycles(TOKEN_DRAIN);
+            stalls++;
+        end
+        wait_segment();
+        $display("tokens: %0d stalls, at most %0d values in flight", stalls, flight_max);
+        check_counters(0);
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
 
@@ -1572,6 +1611,7 @@ module marshal_tb;
             "extremes":   run_extremes();
             "window":     run_window();
             "bounds":     run_bounds();
+            "tokens":     run_tokens();
             default: begin
                 report_error({"unknown test ", test_name});
             end

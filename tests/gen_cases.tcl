@@ -986,6 +986,41 @@ proc case_window {} {
     write_case window [list $beats]
 }
 
+# Null and error tokens only. While the lanes keep up, the distributor deals
+# the values to the lanes in turn, so a tag stays on one lane. A null text
+# after about every 120 values takes four beats of one lane's buffer and
+# moves the turn on. Beats of a reserved type give error tokens for the
+# slots that are not null.
+proc case_tokens {} {
+    seed 1111
+    set beats {}
+    set since 0
+    for {set k 0} {$k < 1600} {incr k} {
+        if {$since >= 120} {
+            for {set text [random_below 3]} {$text >= 0} {incr text -1} {
+                lappend beats [parse_beat [random_digits 5] 1 [chance 30]]
+            }
+            set since 0
+        }
+        set count [random_below 4]
+        incr since [expr {$count + 1}]
+        set slots {}
+        for {set slot 0} {$slot <= $count} {incr slot} {
+            lappend slots [random_bits 64]
+        }
+        if {[chance 25]} {
+            set type [expr {5 + [random_below 3]}]
+            set null [random_bits [expr {$count + 1}]]
+        } else {
+            set type $::type_f64
+            set null [expr {(1 << ($count + 1)) - 1}]
+        }
+        lappend beats [binary_beat $type $slots $null [chance 30]]
+    }
+    lappend beats [with_end [binary_beat $::type_f64 [list 0] 1]]
+    write_case tokens [list $beats]
+}
+
 marshal::write_table [file join $output_directory table.hex]
 case_workload
 case_mixed
@@ -997,3 +1032,4 @@ case_hclk_reset
 case_extremes
 case_window
 case_bounds
+case_tokens
