@@ -563,6 +563,8 @@ module marshal_tb;
     logic [511:0] hold_data           = '0;
     logic [6:0]  hold_count           = '0;
     logic        hold_last            = 1'b0;
+    logic [6:0]  idle_count           = '0;
+    logic        idle_last            = 1'b0;
 
     int          window_start_cycle   = -1;
     int          window_start_records = 0;
@@ -645,6 +647,18 @@ module marshal_tb;
         hold_data    <= str_data;
         hold_count   <= str_count;
         hold_last    <= str_last;
+
+        // Count and row end kept between beats
+        if (str_valid) begin
+            idle_count <= str_count;
+            idle_last  <= str_last;
+        end else if (reset_recent) begin
+            idle_count <= '0;
+            idle_last  <= 1'b0;
+        end else if (str_count !== idle_count || str_last !== idle_last) begin
+            report_error($sformatf("str_count %0d and str_last %b changed to %0d and %b with str_valid low",
+                                   idle_count, idle_last, str_count, str_last));
+        end
 
         // Beat contents
         if (transfer) begin
