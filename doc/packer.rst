@@ -333,6 +333,9 @@ throughput        24-byte strings at 0.67 a cycle, ``res_hold`` required low
 random            random lane order and latency, slow results, stalls
 burst             lanes start whenever allowed, heavy stalls
 window            one result in a hundred held 400 cycles, 128 tags in flight
+contention        lanes 1 to 3 send one-beat strings of odd tags as fast as
+                  ``res_hold`` allows while ``str_ready`` is low for 60 cycles,
+                  and the records that each has started differ by four at most
 reset             reset in mid-traffic, then a new stream from tag 0
 ================  ==========================================================
 

@@ -10,6 +10,12 @@ module packer_tb;
     localparam LATENCY_LIMIT = 9;
     localparam STALL_TIMEOUT = 20000;
 
+    // Contention phase: tokens ahead of the strings, cycles of writer stall,
+    // and the largest spread of records started by the contending lanes
+    localparam CONTEND_FIRST = 16;
+    localparam CONTEND_STALL = 60;
+    localparam CONTEND_SPREAD = 4;
+
     localparam KIND_STRING   = 0;
     localparam KIND_FALLBACK = 1;
     localparam KIND_ERROR    = 2;
@@ -125,6 +131,10 @@ module packer_tb;
     int         lane_value    [4];
     int         lane_beat     [4];
     bit         lane_hold     [4];
+
+    // Contention phase state
+    bit         contention;
+    int         contend_started [4];
 
     // Output protocol state
     bit         offered;
@@ -262,6 +272,9 @@ module packer_tb;
                 if (issued < values && value_release[issued] <= cycle &&
                     issued - head_seen < 128) begin
                     choice = $urandom_range(3, 0);
+                    if (contention) begin
+                        choice = value_kind[issued] == KIND_STRING ? 1 + (issued / 2) % 3 : 0;
+                    end
                     lane_pool[choice].push_back(issued);
                     value_ready[issued] = cycle + $urandom_range(latency_high, latency_low);
                     if ($urandom_range(99, 0) < slow_percent) begin
@@ -294,6 +307,9 @@ module packer_tb;
                     end
                 end
                 if (started) begin
+                    if (contention && value_kind[value] == KIND_STRING) begin
+                        contend_started[lane] = contend_started[lane] + 1;
+                    end
                     lane_value[lane] = value;
                     lane_beat[lane]  = 0;
                     drive_beat(lane, value, 0);
@@ -465,8 +481,25 @@ module packer_tb;
     // The lane buffers are not visible at the pins: an overflow shows as a
     // lost or changed record in the output check.
     task automatic check_buffers();
+        int most;
+        int least;
         if (scan_out !== 4'd0) begin
             fail("scan_out not tied low");
+        end
+
+        // Round robin: no contending lane falls behind the others
+        if (contention && cycle < CONTEND_STALL) begin
+            most  = contend_started[1];
+            least = contend_started[1];
+            for (int lane = 2; lane < 4; lane++) begin
+                most  = contend_started[lane] > most ? contend_started[lane] : most;
+                least = contend_started[lane] < least ? contend_started[lane] : least;
+            end
+            if (most - least > CONTEND_SPREAD) begin
+                fail($sformatf("lanes 1 to 3 have started %0d, %0d and %0d records for one SRAM",
+                               contend_started[1], contend_started[2], contend_started[3]));
+                contention = 1'b0;
+            end
         end
         if (res_hold != 4'd0 && cycle > 2) begin
             hold_cycles = hold_cycles + 1;
@@ -477,7 +510,9 @@ module packer_tb;
     endtask
 
     task automatic drive_ready();
-        if (ready_percent >= 100) begin
+        if (contention && cycle < CONTEND_STALL) begin
+            str_ready = 1'b0;
+        end else if (ready_percent >= 100) begin
             str_ready = 1'b1;
         end else begin
             if (stall_left == 0) begin
@@ -518,6 +553,7 @@ module packer_tb;
             lane_pool[lane].delete();
             lane_busy[lane] = 1'b0;
             lane_hold[lane] = 1'b0;
+            contend_started[lane] = 0;
         end
     endtask
 
@@ -622,6 +658,7 @@ module packer_tb;
 
     initial begin
         errors       = 0;
+        contention   = 1'b0;
         core_rst_n   = 1'b0;
         str_ready    = 1'b0;
         scan_en      = 1'b0;
@@ -721,6 +758,26 @@ module packer_tb;
             make_values(20000 * scale, 6, 50, 30, 1, 24, 0);
             apply_reset(3);
             run_phase();
+        end
+
+        // Lanes 1 to 3 send one-beat strings of odd tags as fast as they
+        // may while the writer stalls, so all three wait for the odd SRAM.
+        // Lane 0 sends the tokens of the even tags, and the first tags are
+        // tokens, so no read of that SRAM is waiting at the head.
+        if (selected == "all" || selected == "contention") begin
+            configure("contention", 1'b0, 1'b0, 100, 0, 0, 0, 0);
+            make_values(128, 8, 100, 0, 1, 8, 0);
+            for (int value = 0; value < values; value++) begin
+                if (value < CONTEND_FIRST || value % 2 == 0) begin
+                    value_kind[value] = KIND_NULL;
+                end
+            end
+            contention = 1'b1;
+            apply_reset(3);
+            run_phase();
+            $display("phase contention records started by lanes 1 to 3: %0d %0d %0d", contend_started[1],
+                     contend_started[2], contend_started[3]);
+            contention = 1'b0;
         end
 
         // Reset in mid-traffic, then a new stream from tag 0
