@@ -162,6 +162,16 @@ run covers.
        doubles from 2^48 to 2^57.
      - Every record.
      - R2, R12
+   * - ``tokens``
+     - 1,664 beats of null and error tokens in rows of random length, four
+       values or fewer to a beat, with one to three null texts after about
+       every 120 values. ``str_ready`` is low until 120 values are in flight
+       or 400 cycles pass, then high for 24 cycles, over and over.
+     - Every record. While the lanes keep up, the distributor deals the
+       values to the lanes in turn, and a text takes four beats of one lane,
+       which moves the turn on. Most tokens therefore reach the packer three
+       or more rows of eight ahead of its head, from every lane.
+     - S3
 
 3. Checks in every run
 ======================
@@ -183,6 +193,9 @@ rows                                        a beat never holds bytes of two rows
 hold                                        while ``str_ready`` is low, ``str_valid``,
                                             ``str_data``, ``str_count`` and ``str_last`` stay
                                             unchanged
+between beats                               while ``str_valid`` is low, ``str_count`` and
+                                            ``str_last`` keep the values of the last beat
+                                            offered, or zero since a core reset
 completeness                                every row of the segment arrives, and nothing after
 counters                                    ``VALUE_COUNT``, ``ERROR_COUNT`` and
                                             ``FALLBACK_COUNT`` equal the model's counts
@@ -309,6 +322,11 @@ Case                                           Reading
 ``TBL_INDEX`` after an ERROR on ``TBL_WORD3``  not read, since every table write starts by writing ``TBL_INDEX``
 a ``TBL_WORD3`` write cut by a short reset     either response, and the entry must afterwards print right
 ``STATUS.idle`` after a run                    1 once the last row has left
+``str_count`` and ``str_last`` between beats   the values of the last beat offered, or the reset values of
+                                               section 2 of the interface (zero) until the first beat. The
+                                               interface holds an offered beat and gives these two outputs
+                                               reset values, and the bench reads them as registers that load
+                                               only with a beat. ``str_data`` is not checked between beats.
 =============================================  ==============================================================
 
 7. Results
@@ -319,7 +337,7 @@ a ``TBL_WORD3`` write cut by a short reset     either response, and the entry mu
 
 The runs were made with the sign-off command's build options (``-O1``,
 unique X initial values) on the RTL as this plan was last updated. The
-following table gives the outcome. The ten runs take about 8 s together, most
+following table gives the outcome. The eleven runs take about 8 s together, most
 of it the table load of each run. The outcome is the same with
 ``+verilator+seed+1`` to ``+5``.
 
@@ -336,6 +354,7 @@ Run               Result    Figures and notes
 ``extremes``      pass      4,828 values in 1,314 rows
 ``window``        pass      at most 135 values in flight
 ``bounds``        pass      every record as the model gives it
+``tokens``        pass      4,055 values in 506 rows, 39 stalls, at most 132 values in flight
 ================  ========  ================================================================
 
 The ``latency`` run first failed against a bound of 43 cycles, the sum of
@@ -371,7 +390,11 @@ lie in lines that narrow mode changed: the narrow term of the step enable
 stuck at 1, which only steps registers that the next load or step
 overwrites, and the first upper-carry select stuck at 1, which moves the
 parse's upper bound by at most 16 at its low end, under 75 or more bits
-of ones.
+of ones. Section 10 gives how each of these survivors was then answered.
+With those tests the mutant checks on the narrow-mode RTL catch 27 of 30
+and 19 of 20 in the lane, 29 of 30 and 20 of 20 in the packer, and 27 of 30
+and 18 of 20 at the top, and coverage stays at 100% of lines and branches
+in both partitions and 99.8% and 99.9% at the top.
 
 The sign-off command's gate simulation was run on the synthesized netlists
 of the three levels for the ``workload``, ``core_reset`` and ``hclk_reset``
@@ -501,6 +524,10 @@ reset                                       ``res_valid``, ``res_last``, ``res_e
                                             at which ``core_rst_n`` is first sampled low
 credits                                     no ``in_credit`` pulse with nothing outstanding, and
                                             all 8 credits back once every result has left
+text rate                                   null texts sent back to back leave no more than 8
+                                            cycles apart on average, the scanner's rate for a
+                                            text (specification, section 5.1), timed from the
+                                            fourth result of the group to the last
 watchdogs                                   3,000 cycles with ``res_hold`` low, values in flight
                                             and no result, or 200 us of simulated time
                                             (``+limit_ns=``), fail the run
@@ -521,7 +548,8 @@ The following table lists the runs, each selected by ``+test=NAME``, with
      - Aimed at
    * - ``values``
      - Every value of the main group in file order at the full rate, with
-       ``res_hold`` low. Then the table sequence: entries 672 and 690 are
+       ``res_hold`` low. Then the text rate group and the parse pair group,
+       each in file order at the full rate. Then the table sequence: entries 672 and 690 are
        rewritten with the data of 674 and 692 and their rescale values give
        the results of 10\ :sup:`5` and 10\ :sup:`-5`. Bursts that must not
        commit follow (three words, a last word with another index, a gap, words
@@ -529,7 +557,8 @@ The following table lists the runs, each selected by ``+test=NAME``, with
        still give the swapped results. A broken burst of other data followed at
        once by a complete burst of the right data restores the entries, and the
        values then give their own results.
-     - every conversion path, table writes and bursts
+     - every conversion path, text rate, a parse queued behind another,
+       table writes and bursts
    * - ``stress``
      - Random values of the main group in four segments of 200 to 400, with
        15% gaps between beats, ``res_hold`` high in 20% of cycles and for 20 to
@@ -586,13 +615,24 @@ Type           Values
 tokens         a null of every type, reserved types 5 to 7, nulls with a scale out of range
 =============  ==================================================================================
 
-Three small groups follow: the rescale values of the table sequence with
-their swapped results, the same with their own results, and the flag group
-(a fallback, an error, a null, ``1.7976931348623157E308``, the smallest
-``I64`` and a parse, each ending a row).
+Five small groups follow: the rescale values of the table sequence with
+their swapped results, the same with their own results, the flag group (a
+fallback, an error, a null, ``1.7976931348623157E308``, the smallest ``I64``
+and a parse, each ending a row), the text rate group and the parse pair
+group. The text rate group holds 24 null texts of 1 to 19 digits. A null
+text bypasses the arithmetic, so the scanner alone sets its rate. The parse
+pair group holds 16 pairs of texts. The first of a pair is an exact halfway
+point (2\ *m* + 1) 2\ :sup:`e-1` with *m* even, *e* from 1 to 10 and *q* = 0,
+which gives the double *m* 2\ :sup:`e` only if its upper bound gets no carry
+of its own. The second has 20 digits with a nonzero last digit and *q* from
+41 to 280, the only kind of text whose upper bound takes a first carry
+(interface, section 4.3). A parse holds the lane's arithmetic for longer than
+the scanner takes for a text, so the second text of a pair waits right
+behind the first. These two groups are drawn after the others, which are the
+same as without them.
 
 A case file holds one value a line, as 86 hex digits. Line 0 holds 0x4C414E45
-in bits [31:0] and the number of groups in [63:32], and lines 1 to 4 hold each
+in bits [31:0] and the number of groups in [63:32], and lines 1 to 6 hold each
 group's first line in [31:0] and its size in [63:32]. The following table
 gives the layout of a value line.
 
@@ -661,9 +701,10 @@ Of the survivors that the top-level run leaves in the lane, the lost reset
 of ``res_fallback`` is caught by the flag sequence of ``stress``. The null
 test of the text scanner shows at no port, because a null gives the null
 token whatever the error flag. A cleared bit 40 of the lower operand of a
-parse moves a bound by 2\ :sup:`40` on a scale of 2\ :sup:`187` and changes a
-result about once in 2\ :sup:`95` texts. The window mask of the divisibility
-test, inverted at one bit position, is not caught (section 9.5).
+parse moves a bound by 2\ :sup:`40` on a scale of 2\ :sup:`187`, and no text
+brings that bound close enough to a rounding boundary (section 10). The
+window mask of the divisibility test, inverted at bit 118, shows at no port
+either (section 10).
 
 Before the mutants, copies of the lane RTL with one fault each were run
 through the bench. The following table gives the faults and the runs that
@@ -701,3 +742,102 @@ divisibility test of the lower or upper bound off   all
   ``res_count`` is given on every beat, and bits 63 to 32 of an ``F32`` value
   are ignored.
 - Scan ports are held low. The runs are two-state.
+
+10. Survivors of the narrow-mode draw
+=====================================
+
+The sign-off mutant checks on the narrow-mode RTL left six survivors in the
+lane, three in the packer and six at the top. Each was either answered by a
+test, or shown to change nothing at the ports of its level under any legal
+input. The following table gives the outcome of each, by level and number
+in the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - lane 4
+     - ``lane_scanner``, the ``F32`` arm of the binary error chosen for
+       every later type
+     - No port. The error differs only for reserved types and rescale
+       scales out of range, which ``lane_params`` decides again from the
+       type and from the scale it carries as the exponent.
+   * - lane 10
+     - ``lane_emitter``, first add-3 step of the exponent's ones digit
+       never taken
+     - No port. That step acts only on magnitudes of 640 or more. A printed
+       exponent lies between -324 and 308, and every other layout gives 19
+       or less.
+   * - lane 31
+     - ``lane_mod10``, first three terms of residue 1 in the last sum lost
+     - No port. Residue 1 becomes no residue and the digit 9, and the digit
+       is only tested for 0 or 5.
+   * - lane 100
+     - ``lane_core``, narrow term of the bounds' step enable stuck at 1
+     - No port. The extra steps come after the finish cycle has taken the
+       stores, and the next load sets the carries and operand chunks before
+       its first step.
+   * - lane 104
+     - ``lane_core``, first upper carry loaded in every cycle
+     - Caught by ``values`` through the parse pair group: the halfway texts
+       take the carry of the text behind them and fall back.
+   * - lane 106
+     - ``lane_input``, head register reloaded only when empty
+     - Caught by ``values`` through the text rate check: null texts leave
+       every 12 cycles instead of 8.
+   * - packer 13
+     - ``packer_scoreboard``, slots cleared in every cycle
+     - No port. The extra clears reach only the head's row and the next,
+       which the window copy already holds, and the array is read only for
+       the row two ahead of the head.
+   * - packer 17
+     - ``packer_output``, ``str_count`` loaded with no beat
+     - Caught by every top-level run through the check between beats
+       (section 3.1), which rests on a reading of the interface (section 6).
+   * - packer 106
+     - ``packer_reader``, odd SRAM's write priority moved only in cycles
+       without a write
+     - Caught by the packer bench's ``contention`` phase. Writes to one
+       SRAM are granted round robin (Marshal-CVT packer, section 5), so three
+       lanes that wait for the odd SRAM are served in turn. With the fault,
+       the lane that was passed over falls behind the others by more than
+       four records.
+   * - top 0
+     - ``lane_mod10`` of lane 0, first three terms of residue 1 of the sum
+       of nibbles 8 and 9 lost
+     - No port. A lost term turns a residue into none and the digit into 9,
+       so a multiple of 5 is tested for a trailing-zero bound instead of for
+       an exact *vr*. A
+       binary64 with *e2* of 0 or more is an integer, so its shortest string
+       is never exactly halfway between two candidates, and *vr*'s flag
+       cannot change its rounding. At *q* = 0 the bound of the other test
+       is 2 to 16 from a multiple of 10 and is never printed.
+   * - top 3
+     - ``lane_bounds`` of lane 2, bit 40 of the lower parse operand cleared
+     - No port. It raises the lower bound of a parse with *q* below 0 by
+       2\ :sup:`40`. For every *q* from -1 to -342, every normalization and
+       every *w* below 10\ :sup:`19`, a search of the congruence of *w* times
+       the entry found no lower bound within 2\ :sup:`40` below a rounding
+       boundary, nor below half the smallest subnormal.
+   * - top 12
+     - ``lane_finish`` of lane 1, window mask at bit 118 inverted
+     - No port. For *q* of 19 to 21 the bit lies below the window, and a
+       divisible product is below 2\ :sup:`56` there. For *q* of 18 or less
+       the bit lies in the window, and a product that is not divisible has a
+       set bit at 124 or above in it, since the remainder is at least one
+       part in 5\ :sup:`q`.
+   * - top 13
+     - ``packer_scoreboard``, lane 2's kind bit 1 lost at slot 73
+     - Caught by ``tokens``: a null or error token of lane 2 for slot 73
+       that arrives three rows ahead of the head is sent as a fallback.
+   * - top 107
+     - lane 0's ``res_fallback`` not reset
+     - No port of the top. The flag keeps its value only while ``res_valid``
+       is low, and the packer and the top's counters read it only with
+       ``res_valid``. The lane bench's ``stress`` runs catch it at the lane.
+   * - top 110
+     - ``lane_scanner`` of lane 2, error of a null text not masked
+     - No port. A null gives the null token whatever its error flag.
