@@ -72,6 +72,12 @@ module marshal_tb;
     // and skid registers, and a full output window of one-byte tokens
     localparam int FLIGHT_BOUND        = 128 + 8 + 64;
 
+    // Tokens run: values in flight that end a stall, its longest wait, and
+    // the cycles of output between two stalls
+    localparam int TOKEN_FILL          = 120;
+    localparam int TOKEN_WAIT          = 400;
+    localparam int TOKEN_DRAIN         = 24;
+
     localparam int STALL_LIMIT         = 4000;
     localparam int AHB_WAIT_LIMIT      = 4000;
     localparam int WORKLOAD_WARMUP     = 400;
@@ -549,6 +555,7 @@ module marshal_tb;
     bit          latency_enforced     = 1'b0;
     int          idle_edges           = 0;
     int          flight_max           = 0;
+    int          flight_now           = 0;
     int          values_at_reset      = 0;
 
     bit          skip_row             = 1'b0;
@@ -556,6 +563,8 @@ module marshal_tb;
     logic [511:0] hold_data           = '0;
     logic [6:0]  hold_count           = '0;
     logic        hold_last            = 1'b0;
+    logic [6:0]  idle_count           = '0;
+    logic        idle_last            = 1'b0;
 
     int          window_start_cycle   = -1;
     int          window_start_records = 0;
@@ -638,6 +647,18 @@ module marshal_tb;
         hold_data    <= str_data;
         hold_count   <= str_count;
         hold_last    <= str_last;
+
+        // Count and row end kept between beats
+        if (str_valid) begin
+            idle_count <= str_count;
+            idle_last  <= str_last;
+        end else if (reset_recent) begin
+            idle_count <= '0;
+            idle_last  <= 1'b0;
+        end else if (str_count !== idle_count || str_last !== idle_last) begin
+            report_error($sformatf("str_count %0d and str_last %b changed to %0d and %b with str_valid low",
+                                   idle_count, idle_last, str_count, str_last));
+        end
 
         // Beat contents
         if (transfer) begin
@@ -728,6 +749,7 @@ module marshal_tb;
 
         // Values in flight
         flight = values_accepted - values_at_reset - records_delivered;
+        flight_now = flight;
         if (flight > flight_max) begin
             flight_max = flight;
         end
@@ -1547,6 +1569,37 @@ module marshal_tb;
     endtask
 
     // ========================================================================
+    // Run: tokens
+    // ========================================================================
+
+    // The writer stalls until the tag window is nearly full and then takes
+    // everything, over and over, so that most tokens reach the packer rows
+    // ahead of its head.
+    task automatic run_tokens();
+        int waited;
+        int stalls;
+
+        boot(1'b1);
+        ready_percent = 100;
+        stalls        = 0;
+        start_segment(0);
+        while (drive_done_cycle < 0) begin
+            ready_force_low = 1'b1;
+            waited          = 0;
+            while (flight_now < TOKEN_FILL && waited < TOKEN_WAIT) begin
+                @(posedge core_clk);
+                waited++;
+            end
+            ready_force_low = 1'b0;
+            core_cycles(TOKEN_DRAIN);
+            stalls++;
+        end
+        wait_segment();
+        $display("tokens: %0d stalls, at most %0d values in flight", stalls, flight_max);
+        check_counters(0);
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
 
@@ -1572,6 +1625,7 @@ module marshal_tb;
             "extremes":   run_extremes();
             "window":     run_window();
             "bounds":     run_bounds();
+            "tokens":     run_tokens();
             default: begin
                 report_error({"unknown test ", test_name});
             end
