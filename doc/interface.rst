@@ -110,6 +110,9 @@ Port                   Dir    Description
 =====================  =====  ===========================================================
 
 Bytes above ``str_count`` are zero. A beat never holds bytes of two rows.
+While ``str_valid`` is low, ``str_count`` and ``str_last`` keep the values
+of the last beat offered, or their reset values after a core reset, since
+they are loaded only with a beat.
 The byte stream of a row is the record of each of its values in column order
 (section 5).
 

@@ -115,3 +115,34 @@ over 12 endpoints, a table SRAM's address (``tw_index[4]_reg`` to
 and LVS (7 of 7) pass, and IR drop and slew pass. The targets check
 (spare reach at most 24.62 um), the floorplan check and the scan shift
 simulation (4 chains of 1,623 flops) pass on the final database.
+
+3. Packer
+=========
+
+The packer's RTL is unchanged, but its build folder was lost with the
+lane's, and the top needs its views, so it was built again beside the
+lane at 6 threads with the fanout limit and a spare share of 2.6% of the
+placed cell area (run ``third_pass``). Its first start, with spare tiles
+of 33 um, placed 20 clusters, which left 2.24% after global placement
+and 1.91% after global route as the repairs added 17% of cell area; it
+was stopped in detailed route. The following table gives the second
+start against the second pass of the frozen RTL.
+
+=========================  ================  ================
+Figure                     Second pass       Third pass
+=========================  ================  ================
+Cells, routed              40,377            41,186
+Utilization, routed        51.7%             52.3%
+Spare area, routed         1.995%            2.31% (17 clusters)
+Setup WNS at SS, final     -67.8 ps          -25.0 ps (sign-off)
+Output setup at SS         -29.7 ps          -29.5 ps (sign-off)
+Hold WNS at FF, final      +3.9 ps           +2.3 ps
+Slew misses                114 to 157 pins   none
+Detailed route             114 minutes       59 minutes
+=========================  ================  ================
+
+Hold repair after the tree inserted 5,513 buffers (+4.8% of cell area).
+A trace from each buffer to the pin it serves found 3,459 of them ahead
+of a scan input (SI), 15 ahead of a data input and 2,039 ahead of SRAM
+pins or several loads. The tree, hold and route repairs take the placed
+47.9% to 52.3%, against the target of 48% within a point.

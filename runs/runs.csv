@@ -56,3 +56,7 @@ third_pass,marshal_lane,3_3_place,62042,8069.9,0.510,0.111,0.0223,-20.5,-311.6,-
 third_pass,marshal_lane,4_cts,65192,8419.5,0.524,0.129,0.0214,-23.6,-443.7,6.3,,
 third_pass,marshal_lane,5_1_grt,65858,8519.5,0.528,0.144,0.0212,-45.4,-3264.3,8.0,0,
 third_pass,marshal_lane,6_final,65858,8519.5,0.528,0.144,0.0212,-21.8,-545.2,-2.0,0,0
+third_pass,marshal_packer,3_3_place,33303,5031.4,0.479,0.160,0.0266,-37.0,-360.4,-1.9,,
+third_pass,marshal_packer,4_cts,40225,5690.0,0.517,0.162,0.0235,-47.2,-1552.3,4.4,,
+third_pass,marshal_packer,5_1_grt,41186,5779.2,0.523,0.163,0.0231,-48.8,-2779.7,2.1,0,
+third_pass,marshal_packer,6_final,41186,5779.2,0.523,0.163,0.0231,-32.8,-979.8,2.3,0,0
