@@ -51,6 +51,14 @@ proc read_constraints {} {
 # on its estimated wires and left it whole.
 proc repair_electrical {} {
     set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+    # A partition's abstract gives its input pins no slew limit, so a
+    # wire into one is held to the kit's 320 ps by the design's own limit.
+    # Without it the top's routed wire to a lane's scan input reached
+    # 2.1 ns of slew and 713 ps of delay.
+    if {$::env(PARTITIONS) ne ""} {
+        set_max_transition 320 [current_design]
+    }
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 }
 
