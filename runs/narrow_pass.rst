@@ -146,3 +146,47 @@ A trace from each buffer to the pin it serves found 3,459 of them ahead
 of a scan input (SI), 15 ahead of a data input and 2,039 ahead of SRAM
 pins or several loads. The tree, hold and route repairs take the placed
 47.9% to 52.3%, against the target of 48% within a point.
+
+4. Top on the narrow-mode lane
+==============================
+
+The top was built from its sources on the third pass's partition views
+at 12 threads (run ``third_pass``), and its final views were written from
+the routed database without the ECO stage (``make final-marshal_top
+marshal_top_ECO=``), so that a whole sign-off run could start early. The
+whole flow took 34 minutes, of which detailed route took 20 (0
+violations). CUGR left a wire overflow of 298.
+
+=========================  ============  ===========  ============  ============
+Figure                     Placed        Clock tree   Global route  Final
+=========================  ============  ===========  ============  ============
+Cells                      7,932         11,237       11,237        11,237
+Setup WNS at SS            +4.0 ps       -99.7 ps     -933.4 ps     -188.9 ps
+Hold WNS at FF             (ideal)       -22.9 ps     -122.4 ps     -104.9 ps
+=========================  ============  ===========  ============  ============
+
+The clock tree put the top's registers at 566.0 to 648.9 ps at SS (82.9 ps
+apart) and 366.1 to 478.2 ps at FF. The south region's sinks had a mean
+of 465.3 ps against 220.1 ps in the north, and the north root took 13
+delay stages to match: the port's wire to the south root crosses the
+lanes' band, where no row stands for a repeater. The packer's and the
+south partitions' clock pins then follow at 503 to 580 ps.
+
+The worst setup path on the routed top runs from ``scan_in[14]`` to
+``u_lane3/scan_in[2]`` over a routed wire of 81 fF, with 713 ps of delay
+and 2.13 ns of slew at the lane's pin. The abstracts give a partition's
+input pins no slew limit, so the electrical repair never saw the wire.
+The flow now sets the kit's 320 ps as the design's slew limit at a level
+with partitions.
+
+::
+
+       50.1  795.1 ^ place2672/Y (BUFx3_ASAP7_75t_L)
+     2132.7  713.0 1508.1 ^ u_lane3/scan_in[2] (marshal_lane)
+     -188.9   slack (VIOLATED)
+
+Hold misses by 104.9 ps at FF between spare flops of two clusters
+(``spare_13_6`` to ``spare_6_6``), whose clock arrivals at FF are 306.5
+and 465.3 ps; the worst hold after the tree stage's repair had been
+-22.9 ps on placement parasitics, and CUGR's routes feed no repair
+(RSZ-0074), so the routed clock wires open the gap again.

@@ -60,3 +60,7 @@ third_pass,marshal_packer,3_3_place,33303,5031.4,0.479,0.160,0.0266,-37.0,-360.4
 third_pass,marshal_packer,4_cts,40225,5690.0,0.517,0.162,0.0235,-47.2,-1552.3,4.4,,
 third_pass,marshal_packer,5_1_grt,41186,5779.2,0.523,0.163,0.0231,-48.8,-2779.7,2.1,0,
 third_pass,marshal_packer,6_final,41186,5779.2,0.523,0.163,0.0231,-32.8,-979.8,2.3,0,0
+third_pass,marshal_top,3_3_place,7932,1164.7,0.687,0.060,0.0450,4.0,0.0,-2.4,,
+third_pass,marshal_top,4_cts,11237,1583.2,0.690,0.119,0.0331,-99.7,-1191.6,-22.9,,
+third_pass,marshal_top,5_1_grt,11237,1583.2,0.690,0.119,0.0331,-933.4,-3539.3,-122.4,298,
+third_pass,marshal_top,6_final,11237,1583.2,0.690,0.119,0.0331,-188.9,-2532.8,-104.9,298,0

@@ -6,8 +6,8 @@
 # for each corner. Hold is repaired with the routed wires in
 # place: the global router starts from the guides kept in the database,
 # the new and resized cells are legalized with every other cell locked,
-# the wires of each net whose pins changed or moved are removed, and only
-# those nets are routed again, globally and then in detail.
+# and the nets whose pins changed or moved get new guides. Detailed route
+# then routes every signal net again on the guides.
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -124,7 +124,20 @@ dict for {name net} $touched {
 }
 utl::info FLW 127 "ECO: [llength $changed] cells new or resized, [dict size $touched] nets to route again, $removed wires removed."
 
-# Routing of the touched nets
+# Routing
+# The touched nets get new guides. Every other signal wire is removed too
+# and routed again on its kept guides, because with the old wires in place
+# detailed route on the top stopped at a pin without an access point
+# (DRT-1231, u_distributor.beat_data[17]_reg/SE) on a net not touched.
 global_route -end_incremental
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_connect
 route_in_detail 5_3_eco
