@@ -190,3 +190,108 @@ Hold misses by 104.9 ps at FF between spare flops of two clusters
 and 465.3 ps; the worst hold after the tree stage's repair had been
 -22.9 ps on placement parasitics, and CUGR's routes feed no repair
 (RSZ-0074), so the routed clock wires open the gap again.
+
+5. Top with the slew limit and the ECO stage
+============================================
+
+The top was built again from its floorplan with the slew limit at the
+partitions' pins (run ``third_pass_slew``, 12 threads, in a folder of its
+own). The wire into ``u_lane3/scan_in[2]`` is now buffered, and the worst
+setup path at global route went from -933.4 to -105.5 ps. Detailed route
+took 22 minutes (0 violations). The following table gives the stages.
+
+=========================  ============  ===========  ============  ============  ============
+Figure                     Placed        Clock tree   Global route  Routed        ECO
+=========================  ============  ===========  ============  ============  ============
+Cells                      8,237         11,361       11,361        11,361        12,008
+Setup WNS at SS            +3.7 ps       -99.5 ps     -105.5 ps     -110.9 ps     -110.7 ps
+Hold WNS at SS             (ideal)       (n/a)        -108.5 ps     -80.7 ps      -29.3 ps
+Hold WNS at FF             (ideal)       -21.4 ps     -124.4 ps     -93.8 ps      -69.5 ps
+Hold TNS at FF             (ideal)       (n/a)        -4,134 ps     -5,778 ps     -105.6 ps
+=========================  ============  ===========  ============  ============  ============
+
+The routed top's worst setup path runs from the distributor's lookahead
+register (``u_distributor.ahead[4]_reg``) into the enable of a copied
+clock gate (``u_distributor.u_skid_gate.u_icg_copy1``), whose clock pin is
+reached at 452.2 ps against the register's 643.1 ps. The next paths cross
+the lanes' band twice, from the head tag registers to ``idle_reg``, with
+about 210 ps of wire on each crossing.
+
+The ECO stage then ran on the routed database (run ``third_pass_eco``).
+Its first start stopped in detailed route at a pin without an access
+point (DRT-1231, ``u_distributor.beat_data[17]_reg/SE``), on a net that
+the repair had not touched, with the old wires in place. The stage now
+removes every signal wire after the repair and routes all nets again on
+their kept guides. The hold repair placed 645 buffers (counted in the
+database; the resizer's summary line reports 28), legalization moved 647
+cells by at most 2.2 um, and detailed route ended with no violation after
+14 iterations. The stage took 30 minutes at 12 threads beside two
+sign-off runs.
+
+The project's flat timing check on the routed top without the ECO
+(``make check-flat-slow``, ``check-flat-fast``, 315,993 cells and 14
+SRAMs) gave the following lines.
+
+::
+
+    check-flat-slow
+    FAIL setup                worst slack -110.9 ps, TNS -33263.4 ps (limit 0.0 ps)
+    FAIL hold                 worst slack -80.7 ps, TNS -552.1 ps (limit 0.0 ps)
+    FAIL core_clk_insertion   33478 sinks, min 466.3 mean 545.1 max 630.8 ps at in_data[233]_reg/CLK (limit 600 ps)
+    FAIL core_clk_skew        164.5 ps, earliest spare_42_6/CLK (limit 100 ps)
+    check-flat-fast
+    FAIL hold                 worst slack -93.8 ps, TNS -5580.8 ps (limit 0.0 ps)
+    PASS core_clk_insertion   33478 sinks, min 326.3 mean 370.5 max 433.5 ps at in_data[233]_reg/CLK (limit 600 ps)
+    FAIL core_clk_skew        107.2 ps, earliest u_packer/u_compactor.bypass_even[145]_reg/CLK (limit 100 ps)
+
+The targets check (SLVT 11.97%, spare area 3.18% in 58 clusters, reach
+at most 23.28 um), the floorplan check and the scan shift simulation pass
+on the routed top, and the four-state simulation passes on the RTL.
+
+A sign-off run of three checks on the ECO database (``--only
+slack,electrical,clocks``) found slew passing, since the rerouted wires
+took the two pins at 320.5 ps under the limit, setup at -110.7 ps, hold at
+-69.5 ps at FF at 4 endpoints (the scan path from ``spare_12_6`` to
+``spare_3_6``), and port skew at SS 48.9 ps against 47.2 ps.
+
+6. Whole sign-off runs of the top
+=================================
+
+Two whole sign-off runs were made of the top on the narrow-mode lane.
+The routed database without the ECO stage (run ``third_pass_slew``)
+ended as follows; its first start had listed no pending row for the
+clocks check, whose port skew failed, and was repeated with the row.
+
+::
+
+    SIGNOFF OPEN marshal_top (not signed off): 25 passed; open: slack,
+    clocks, electrical, levels
+
+The database after the ECO stage (run ``third_pass_eco``), which is what
+the committed flow builds, gave the run whose excerpt is in
+``signoff_marshal_top.txt`` and whose figures are in ``signoff.csv``.
+
+::
+
+    @ECOVERDICT@
+
+Both runs pass DRC (3 of 3, on 371 of the die's 1,855 windows that the
+command samples, about 55 minutes) and LVS (7 of 7, the partitions
+traced to their pins). IR drop is 0.97% on VDD and 0.84% on VSS, and
+power at TT is @ECOPOWER@ with the partitions. The levels check fails in
+both, since the partitions' own runs are open.
+
+7. Not done
+===========
+
+* Setup at the top. The copied clock gate's enable path needs the gate's
+  clock nearer the register's, and the paths that cross the lanes' band
+  twice need the head tag registers north of the band.
+* The clock insertion and skew limits at the top, which need a repeater
+  for the port's wire across the band or a port level with the band.
+* The last hold path at the top, between spare flops ``spare_12_6`` and
+  ``spare_3_6``.
+* Setup in both partitions: the lane's ripple increment in the parse
+  rounding, the packer's path into a reorder SRAM and its output pins.
+* The packer's routed utilization, where scan paths take 3,459 hold
+  buffers.

@@ -64,3 +64,8 @@ third_pass,marshal_top,3_3_place,7932,1164.7,0.687,0.060,0.0450,4.0,0.0,-2.4,,
 third_pass,marshal_top,4_cts,11237,1583.2,0.690,0.119,0.0331,-99.7,-1191.6,-22.9,,
 third_pass,marshal_top,5_1_grt,11237,1583.2,0.690,0.119,0.0331,-933.4,-3539.3,-122.4,298,
 third_pass,marshal_top,6_final,11237,1583.2,0.690,0.119,0.0331,-188.9,-2532.8,-104.9,298,0
+third_pass_slew,marshal_top,3_3_place,8237,1241.5,0.688,0.058,0.0422,3.7,0.0,-2.4,,
+third_pass_slew,marshal_top,4_cts,11361,1646.9,0.690,0.120,0.0318,-99.5,-992.7,-21.4,,
+third_pass_slew,marshal_top,5_1_grt,11361,1646.9,0.690,0.120,0.0318,-105.5,-6065.1,-124.4,256,
+third_pass_slew,marshal_top,6_final,11361,1646.9,0.690,0.120,0.0318,-110.9,-3527.4,-93.8,256,0
+third_pass_eco,marshal_top,5_3_eco,12008,1694.3,0.690,0.113,0.0309,-110.7,-3641.1,-69.5,,0

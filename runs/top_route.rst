@@ -285,7 +285,9 @@ run to their end, so these figures are the flow's own.
 7. Not done
 ===========
 
-* The top on the narrow-mode lane (``narrow_pass.rst``).
 * Setup repair on the routed database, which stops the tool.
 * The insertion limit: the latest sink reads 610.5 ps at SS in flat
   timing, a lane's table SRAM, and the spread is 168.6 ps.
+
+The top on the narrow-mode lane, with the ECO stage run to its end, is
+recorded in ``narrow_pass.rst``.
