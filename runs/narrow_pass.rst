@@ -273,12 +273,13 @@ the committed flow builds, gave the run whose excerpt is in
 
 ::
 
-    @ECOVERDICT@
+    SIGNOFF OPEN marshal_top (not signed off): 26 passed; open: slack,
+    clocks, levels
 
 Both runs pass DRC (3 of 3, on 371 of the die's 1,855 windows that the
 command samples, about 55 minutes) and LVS (7 of 7, the partitions
 traced to their pins). IR drop is 0.97% on VDD and 0.84% on VSS, and
-power at TT is @ECOPOWER@ with the partitions. The levels check fails in
+power at TT is 157.2 mW with the partitions. The levels check fails in
 both, since the partitions' own runs are open.
 
 7. Not done

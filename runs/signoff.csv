@@ -32,16 +32,16 @@ marshal_packer,wire_length_um,352398
 marshal_top,bench_cycles,24610
 marshal_top,bench_latency_max_cycles,115
 marshal_top,bench_values_per_kcycle,798
-marshal_top,cell_area_um2,1646.93
+marshal_top,cell_area_um2,1694.3
 marshal_top,core_area_um2,178413
 marshal_top,die_area_um2,182154
 marshal_top,excepted_endpoints,504
 marshal_top,exceptions,8
-marshal_top,hold_slack_ns,-0.093762
+marshal_top,hold_slack_ns,-0.069536
 marshal_top,max_delays_ns,0.943
 marshal_top,period_ns,0.943
-marshal_top,power_mw,157.205
-marshal_top,setup_slack_ns,-0.110947
+marshal_top,power_mw,157.209
+marshal_top,setup_slack_ns,-0.110693
 marshal_top,synth_cells,5618
 marshal_top,timed_endpoints,8648
-marshal_top,wire_length_um,256773
+marshal_top,wire_length_um,257345

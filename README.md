@@ -15,54 +15,56 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The design is **not signed off**. Every level is routed to GDS with no
-routing violation, and every level has had a whole sign-off run that ends
-in SIGNOFF OPEN: every failure is on `signoff/pending` with its figure.
-Both partitions miss setup and hold slack and slew, and the lane its IR
-drop share. The top (`runs/top_route.rst`, section 5) passes 25 checks,
-DRC and LVS among them, and misses setup by 66 ps and hold by 78 ps,
-slew at 22 to 44 pins and clock slew at 105 register clock pins; in flat
-timing through every level its clock sinks lie 169 ps apart at SS and
-the latest is reached at 611 ps. Figures below name the run that made
-them. The layouts are of the RTL frozen at commit `19f25d8` (section RTL
-freeze), with the flow of commit `5fa4f22`; the top's GDS was streamed
-again with `flow/common/gds.py` of commit `396785c`. The RTL on this
-branch has the lane multiplier's narrow mode (merged at `9e4cf9e`), whose
-lane is being laid out again; the top has not yet been built on it.
+The design is **not signed off**. Every level is laid out on the RTL of
+this branch, with the lane multiplier's narrow mode (third pass, run
+record `runs/narrow_pass.rst`), routed to GDS with no routing violation,
+and has had a whole sign-off run whose every failure is on
+`signoff/pending` with its figure. Both partitions end in SIGNOFF OPEN with
+slack alone open: the lane misses setup by 21.8 ps and hold by 2.0 ps,
+the packer setup by 25.0 ps and output setup by 29.5 ps. The top
+(routed with the ECO stage, `runs/narrow_pass.rst`, section 6) ends in
+SIGNOFF OPEN with 26 checks passed, DRC and LVS among them, and slack,
+clocks and levels open: setup misses by 110.7 ps at SS, hold by 69.5 ps
+at FF at 4 endpoints, and port skew by 1.7 ps at SS. In flat timing
+through every level the core clock's sinks lie 163.6 ps apart at SS and
+the latest is reached at 629.9 ps.
+Figures below name the run that made them. The partitions are laid out
+with the flow of commit `fa44db3` and the top with that of commit
+`cc046bd`; the second routed pass of the frozen RTL is kept in
+`runs/partition_route.rst` and `runs/top_route.rst`.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Partition figures come from the whole sign-off runs of the second routed
-pass (`runs/signoff.csv`, `runs/partition_route.rst`, section 8), and the
-top's from its routed database and whole sign-off run
-(`runs/top_route.rst`, section 5).
+Figures come from the whole sign-off runs of the third pass
+(`runs/signoff.csv`, `runs/narrow_pass.rst`) unless the row names
+another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
-| Setup WNS at SS, lane | 0 at sign-off | -46.4 ps routed, 62 endpoints (digit emitter) | `signoff run`, `runs/partition_route.rst` |
-| Setup WNS at SS, packer | 0 at sign-off | -67.8 ps routed, 332 endpoints (compactor to output skid) | `signoff run`, `runs/partition_route.rst` |
-| Hold WNS at FF | 0 at sign-off | lane -3.5 ps (table SRAM write data), packer +3.9 ps, top -77.8 ps | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -66.1 ps at sign-off, -89.5 ps flat; placed +18.8 ps, -88.2 ps after the clock tree | `runs/top_route.rst` |
-| Lane cells | 26,000 (estimate) | 54,582 synthesized, 62,750 routed | `signoff run` |
-| Packer cells | 19,000 (estimate) | 29,716 synthesized, 40,377 routed | `runs/partition_route.rst` |
-| Top own cells | 9,000 (estimate) | 5,619 synthesized, 7,645 placed, 10,722 routed with the clock tree's delay stages | `runs/top_route.rst` |
-| Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um, 51.3% routed | `runs/partition_route.rst` |
-| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 51.7% routed (open) | `runs/partition_route.rst` |
+| Setup WNS at SS, lane | 0 at sign-off | -21.8 ps routed, 63 endpoints (parse rounding's ripple increment) | `signoff run`, `runs/narrow_pass.rst` |
+| Setup WNS at SS, packer | 0 at sign-off | -25.0 ps routed, 49 endpoints (queue read pointer into a reorder SRAM); output setup -29.5 ps | `signoff run`, `runs/narrow_pass.rst` |
+| Hold WNS at FF | 0 at sign-off | lane -2.0 ps (table SRAM address), packer +3.1 ps, top -69.5 ps at 4 endpoints after the ECO stage (spare flops' scan path; -93.8 ps at 193 before it) | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -110.7 ps at sign-off (a copied clock gate's enable); placed +3.7 ps, -99.5 ps after the clock tree; -110.7 ps flat after the ECO stage | `runs/narrow_pass.rst` |
+| Lane cells | 26,000 (estimate) | 55,419 synthesized, 65,858 routed | `signoff run` |
+| Packer cells | 19,000 (estimate) | 29,716 synthesized, 41,186 routed | `signoff run` |
+| Top own cells | 9,000 (estimate) | 5,623 synthesized, 8,237 placed, 11,361 routed with the clock tree's delay stages, 12,008 after the ECO stage's hold buffers | `runs/narrow_pass.rst` |
+| Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um, 52.8% routed | `runs/narrow_pass.rst` |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 52.3% routed (open) | `runs/narrow_pass.rst` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `runs/top_route.rst` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 272 ps and 49 ps, packer 316 ps and 65 ps, at SS routed; flat through all levels 442 to 611 ps at SS, 169 ps apart (113 ps at FF), on routed views (`make check-flat-slow`, `-fast`) | `runs/partition_route.rst`, `runs/top_route.rst` |
-| SLVT share | at most 35% at each level | 18.7% lane, 16.3% packer, 11.8% top routed | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.21% lane, 1.995% packer (open), 3.49% top routed; reach at most 24.74 um in the partitions, 23.28 um at the top | `runs/partition_route.rst`, `flow/checks/targets.tcl` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.508% (open), packer 0.26%, top 0.97% VDD and 0.84% VSS | `signoff run` |
-| Power at TT, workload activity | none | lane 32.5 mW, packer 17.4 mW, top 154.3 mW with the partitions | `signoff run` |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level (the top's DRC on 371 of 1,855 windows) | `signoff run` |
-| Slew | at most 320 ps | lane 34 to 56 pins over, packer 114 to 157, top 22 to 44 (open) | `signoff run` |
-| Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 with narrow mode; each survivor changes no port (`doc/verification.rst`, section 10) | `signoff run --only mutants` |
-| Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 with narrow mode; the survivor changes no port | `signoff run --only mutants` |
-| Mutants, lane | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 with narrow mode; each survivor changes no port | `signoff run --only mutants` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | lane 220.0 to 261.9 ps (41.9 ps), packer 252.2 to 316.3 ps (64.1 ps), top's own registers 466.3 to 630.8 ps (164.5 ps), at SS routed; flat through all levels 466.2 to 629.9 ps at SS, 163.6 ps apart (106.4 ps at FF), on routed views after the ECO stage (`make check-flat-slow`, `-fast`) | `runs/narrow_pass.rst` |
+| SLVT share | at most 35% at each level | 14.4% lane, 16.3% packer, 11.3% top routed | `flow/checks/targets.tcl` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.12% lane, 2.31% packer, 3.09% top routed; reach at most 24.62 um in the lane, 23.36 um in the packer, 23.28 um at the top | `flow/checks/targets.tcl` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.45% VDD and 0.43% VSS, packer 0.25% and 0.26%, top 0.97% VDD and 0.84% VSS | `signoff run` |
+| Power at TT, workload activity | none | lane 33.0 mW, packer 17.4 mW, top 157.2 mW with the partitions | `signoff run` |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level (the top's DRC on 371 of its 1,855 windows, as the command samples them) | `signoff run` |
+| Slew | at most 320 ps | pass at every level (the top's routed database had 2 pins at 320.5 ps before the ECO stage) | `signoff run` |
+| Mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20; each survivor is argued, not proved, to change no port (`doc/verification.rst`, section 10) | `signoff run --only mutants` |
+| Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor is argued to change no port | `signoff run --only mutants` |
+| Mutants, lane | 85% of 30, 70% of 20 | 27 of 30, 19 of 20; each survivor is argued to change no port | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
 
@@ -105,40 +107,42 @@ Closed:
   global and detailed route on M2 to M6 (M7 at the top), final views,
   GDS with the partitions' layouts in the top's, and abstracts written
   one corner a session from the routed partitions.
-- Whole sign-off runs of both partitions, in which bench, coverage,
-  mutants, gate simulation, equivalence, structure, crossings, placement,
-  macros, grid, routing, power, DRC, LVS, corners, parasitics, clocks, SDC
-  and exceptions pass. The project's scan shift simulation passes on both
-  final partition netlists and the four-state simulation on the RTL.
+- Whole sign-off runs of every level on the narrow-mode RTL (third
+  pass). Both partitions end in SIGNOFF OPEN with 26 checks passed and
+  slack open; DRC, LVS, IR drop and slew pass in both. The project's scan
+  shift simulation, targets and floorplan checks pass on both final
+  partition databases, except the packer's routed utilization. The top
+  ends in SIGNOFF OPEN with 26 checks passed and slack, clocks and
+  levels open (`runs/signoff_marshal_top.txt`); its targets, floorplan
+  and scan shift checks pass, and the four-state simulation passes on
+  the RTL.
   `make signoff` runs every level and the project's checks.
-- Whole sign-off run of the routed top, ending in SIGNOFF OPEN with 25
-  checks passed, DRC and LVS among them, and slack, electrical, clocks
-  and levels open, each on the pending list (`runs/top_route.rst`,
-  section 5; `runs/signoff_marshal_top.txt`).
+- ECO stage on the routed database (`flow/common/eco.tcl`), which repairs
+  hold and routes every signal net again on its kept guides.
 - RTL freeze (section RTL freeze).
 
 Open:
 
-- The top's setup (-66.1 ps at sign-off, -89.5 ps flat) and hold
-  (-77.8 ps at FF): the resizer cannot repair on CUGR's routes (RSZ-0074),
-  and no ECO stage on the routed database exists yet. The core clock's
-  sinks lie 169 ps apart at SS in flat timing against 100 ps, and the
-  latest is reached at 611 ps against 600 ps.
-- Setup slack in both partitions (lane -46.4 ps, packer -67.8 ps), hold
-  at the lane's table SRAM inputs (-3.5 ps), slew at 34 to 157 pins, the
-  lane's IR drop (0.508%), the packer's spare area (1.995%) and its routed
-  utilization (51.7% against 48%). The lane's slew misses are the loads
-  of one 122-pin net. A scripted ECO stage on the routed database was
-  tried in the first pass and left 1.4 million router violations after an
-  incremental reroute (`runs/partition_route.rst`, section 7), and is not
-  part of the flow.
-- The clock tree's insertion limit of 600 ps (611 ps flat at SS): the
-  top's latest registers, a gated group in the south-west corner behind the wire across
-  the lanes' band, set the level that every other group is raised to
-  (`runs/top_clock.rst`).
-- The lane's digit emitter path, the enables of wide clock gates and the
-  packer's output pin registers miss setup by up to 68 ps. The RTL is
-  frozen without changes for them (section RTL freeze).
+- The top's setup (-110.7 ps at SS): a copied clock gate in the
+  distributor is clocked 191 ps before the register that drives its
+  enable, and the next paths cross the lanes' band twice. The resizer
+  cannot repair on CUGR's routes (RSZ-0074), and setup repair on the
+  routed database stopped the tool on the second pass. Hold after the ECO
+  stage misses by 69.5 ps at FF at 4 endpoints, one scan path between
+  spare flops whose clocks lie far apart; the port skew at SS is 48.9 ps
+  against 47.2 ps at 9 port registers.
+- The clock tree's insertion limit of 600 ps and skew limit of 100 ps. The
+  south region's sinks are reached 245 ps after the north region's,
+  since the port's wire crosses the lanes' band, where no row stands for a
+  repeater, and the north region is delayed to match
+  (`runs/narrow_pass.rst`, section 4). A repeater row in the channel under
+  the port, or the port moved level with the band, is the next step.
+- Setup in both partitions: the lane's parse rounding has a ripple
+  increment of 20 OR gates (-21.8 ps), and the packer misses by 25.0 ps
+  into a reorder SRAM and by 29.5 ps at its output pins. Hold at the
+  lane's table SRAM address (-2.0 ps at FF).
+- The packer's routed utilization (52.3% against 48% within a point):
+  5,513 hold buffers after the tree, 3,459 of them on scan paths.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
@@ -157,14 +161,11 @@ here with it.
 |---|---|---|
 | Narrow mode of the lane multiplier: a binary32 splits the array into two operand halves and takes 3 passes instead of 4 at a slice width of 32 | `9e4cf9e` | the requirements ask for one wide multiplier serving one wide operand or several narrow ones, and the frozen RTL had wide mode only (design review, C8) |
 
-The layouts and sign-off runs above are of the frozen RTL, so narrow mode
-has no layout yet. On the narrow-mode RTL the lane and top benches pass,
-the lane core's unit bench passes at slice widths of 32, 43 and 48, and the
-mutant and coverage checks give the figures in the table of targets. The
-accumulator loop is unchanged. The lane on the narrow-mode RTL synthesizes
-to 55,421 cells (54,582 before) and places at -4.6 ps of setup at SS (run
-`narrow_place` in `runs/runs.csv`, at 4 threads in a folder of its own),
-against -8.2 ps for the frozen RTL.
+The second routed pass (`runs/partition_route.rst`, `runs/top_route.rst`)
+is of the frozen RTL; the third pass (`runs/narrow_pass.rst`) and every
+figure in the table of targets are of the narrow-mode RTL. On it the lane
+and top benches pass, the lane core's unit bench passes at slice widths
+of 32, 43 and 48, and the accumulator loop is unchanged.
 
 ## Layout of the repository
 
