@@ -44,7 +44,7 @@ level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(call
             SPARE_ANCHOR="$($(1)_SPARE_ANCHOR)" SPARE_TILE=$($(1)_SPARE_TILE) \
             SPARE_FLOP_REACH=$(or $($(1)_SPARE_FLOP_REACH),0) PDN_M5_PITCH=$(or $($(1)_PDN_M5_PITCH),5.4) \
             SPARE_SHARE=$(or $($(1)_SPARE_SHARE),2.2) PIN_REGISTERS="$($(1)_PIN_REGISTERS)" \
-            GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
+            GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) BAND_BUFFER="$($(1)_BAND_BUFFER)" \
             SLEW_MARGIN=$(or $($(1)_SLEW_MARGIN),10) MAX_FANOUT=$(or $($(1)_MAX_FANOUT),32) \
             BUILD=$(BUILD)
 
@@ -154,7 +154,8 @@ $(BUILD)/%/3_1_gplace.odb: $(BUILD)/%/2_floorplan.odb flow/common/global_place.t
 $(BUILD)/%/3_2_repair.odb: $(BUILD)/%/3_1_gplace.odb flow/common/repair.tcl
 	$(call run_stage,$*,repair,3_2_repair)
 
-$(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_2_repair.odb flow/common/detail_place.tcl
+$(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_2_repair.odb flow/common/detail_place.tcl \
+                          $$(if $$($$*_BAND_BUFFER),flow/common/band_repeaters.tcl)
 	$(call run_stage,$*,detail_place,3_3_place)
 
 # Each corner's timing view comes from a session of its own, since with
@@ -265,7 +266,8 @@ $(addprefix route-,$(LEVELS)):  route-%:  $(BUILD)/%/5_2_route.odb
 $(addprefix final-,$(LEVELS)):  final-%:  $(BUILD)/%/6_final.gds
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_3_place.odb flow/common/cts.tcl flow/common/route_procs.tcl \
-                      flow/common/clock_tree.tcl $$(if $$(filter 1,$$($$*_SCAN_RESTITCH)),flow/scan/restitch.tcl)
+                      flow/common/clock_tree.tcl $$(if $$(filter 1,$$($$*_SCAN_RESTITCH)),flow/scan/restitch.tcl) \
+                      $$(if $$($$*_BAND_BUFFER),flow/common/band_repeaters.tcl)
 	$(call run_stage,$*,cts,4_cts,$(route_env) CLOCK_GATE_FANOUT=$($*_CLOCK_GATE_FANOUT) \
 	    SCAN_RESTITCH=$(or $($*_SCAN_RESTITCH),0) LEAF_BALANCE="$($*_LEAF_BALANCE)" \
 	    LEAF_REACH="$($*_LEAF_REACH)" SKEW_LAUNCH="$($*_SKEW_LAUNCH)")
@@ -279,13 +281,20 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/common/detail_route.tcl
 
 # A level with <level>_ECO set repairs timing on its routed database
 # (eco.tcl) before the final views.
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/common/eco.tcl
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/common/eco.tcl flow/common/vt_swap.tcl \
+                        $$(if $$($$*_PARTITIONS),flow/common/partition_balance.tcl flow/common/clock_tree.tcl)
 	$(call run_stage,$*,eco,5_3_eco,$(route_env) ECO_ELECTRICAL=$(or $($*_ECO_ELECTRICAL),1) \
+	    ECO_SETUP_MARGIN=$(or $($*_ECO_SETUP_MARGIN),5) ECO_PARTITION_BALANCE=$(or $($*_ECO_PARTITION_BALANCE),0) \
 	    CRITICAL_NETS=$($*_CRITICAL_NETS))
 
-final_source = $(if $($(1)_ECO),5_3_eco,5_2_route)
-$(BUILD)/%/6_final.odb: $(BUILD)/%/$$(call final_source,$$*).odb flow/common/final.tcl
-	$(call run_stage,$*,final,6_final,$(route_env) FINAL_SOURCE=$(call final_source,$*))
+# Every level then swaps threshold voltages on its final wires (vt_final.tcl).
+vt_source = $(if $($(1)_ECO),5_3_eco,5_2_route)
+$(BUILD)/%/5_4_vt.odb: $(BUILD)/%/$$(call vt_source,$$*).odb flow/common/vt_final.tcl flow/common/vt_swap.tcl
+	$(call run_stage,$*,vt_final,5_4_vt,$(route_env) VT_SOURCE=$(call vt_source,$*) \
+	    ECO_SETUP_MARGIN=$(or $($*_ECO_SETUP_MARGIN),5))
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_4_vt.odb flow/common/final.tcl
+	$(call run_stage,$*,final,6_final,$(route_env) FINAL_SOURCE=5_4_vt)
 
 # Stream-out from the DEF, with the kit's cell GDS merged in
 # A top takes its partitions' own GDS in place of their abstracts.

@@ -265,13 +265,16 @@ runs are named as in Marshal-CVT verification, section 2.
 2. Changes after the freeze
 ===========================
 
-Three later changes got the same review, by reviewers who had no part in
+Four later changes got the same review, by reviewers who had no part in
 them and had only the requirements and the changed part of the
 specification: the top's clock trunk (K1 to K7, on sections 3.5 and 12.2 of
-Marshal-CVT implementation), the lane's prefix increment (P1 to P9) and
-the clock steps after the tree of the fifth pass (L1 to L8, on section
-12.2: distant leaf groups at the top, leaf balance and early launch
-registers in the partitions). The table below gives each case in the same
+Marshal-CVT implementation), the lane's prefix increment (P1 to P9), the
+clock steps after the tree of the fifth pass (L1 to L8, on section 12.2:
+distant leaf groups at the top, leaf balance and early launch registers in
+the partitions) and the changes of the sixth pass (M1 to M8, on sections
+3.5, 6, 12.2 and 12.3: band repeater windows at the top, port registers and
+clock slew of the launch step, the scan chains' ends, the clock estimate
+and the threshold voltage swap on the routed database). The table below gives each case in the same
 form as above.
 
 .. list-table::
@@ -499,3 +502,80 @@ form as above.
        registers, repair. The trunk and the roots drive no register, so
        no move reaches them.
      - the clock tree stage's log
+   * - M1
+     - The top's chains are reordered after the tree, after the band
+       repeaters were placed, so new scan hops can cross the band with
+       231 um of M7 and no repeater, and nothing repairs them later.
+     - serious
+     - The clock tree stage runs the band repeater step again after the
+       reorder (``band_scan_repeater`` cells). A net that crosses to a
+       port still gets a warning only.
+     - the clock tree stage's ``FLW-0145`` and ``FLW-0146`` lines;
+       ``signoff run`` group ``electrical`` (slew) of the top
+   * - M2
+     - The text does not limit the routed-database stage, with its
+       threshold voltage swaps and buffers, to revision A0, and one swap
+       on A1 breaks the metal-only respin.
+     - serious
+     - The stage is part of A0's build only. Revision A1 starts from A0's
+       final database and changes spare connections and wiring from V1 up
+       (section 13.2), and its own ``[frozen]`` table and the comparison
+       through M1 hold it to that.
+     - ``make a1-all``; ``make check-m1-marshal_lane``; ``signoff run`` group
+       ``frozen`` of the A1 levels
+   * - M3
+     - A window's capacity was counted in sites, not repeaters, and nets
+       went to the nearest window with no limit, so one channel could
+       take more repeaters than fit.
+     - moderate
+     - Each window offers repeater sites (cell width and two free sites),
+       and nets go to windows cheapest detour first while a window has
+       room. The stage stops when the windows cannot take every net.
+     - the detailed placement stage's ``FLW-0145`` lines and
+       ``check_placement``
+   * - M4
+     - The reorder puts the latest leaf after ``scan_in`` and the earliest
+       before ``scan_out``, the two registers farthest from the mean from
+       which port skew counts.
+     - moderate
+     - None in this pass. The ends are held off moved registers only.
+       Open.
+     - ``signoff run`` group ``clocks`` (port skew) of the packer and the
+       top
+   * - M5
+     - The section gives no budget for the flat skew of 100 ps, and its
+       own tolerances add up to 107 ps after one launch round and 127 ps
+       after two.
+     - moderate
+     - None in the steps. The routed database's partition balance of the
+       top (section 12.3) removes the largest term measured, the gap
+       between partitions after routing. Open.
+     - ``make check-flat-slow``, ``check-flat-fast``
+   * - M6
+     - The OCV cost of 35 ps holds between the regions and for the packer,
+       but the lanes share only the port buffer with the top's registers,
+       so their unshared part is about 440 ps a side and costs about
+       45 ps.
+     - moderate
+     - The text now gives about 45 ps for the lanes. The port budgets
+       are not derived again.
+     - flat timing at SS (``make check-flat-slow``)
+   * - M7
+     - An M6 estimate of the top's clock makes its lower nets faster than
+       routed, and nothing measures the balance after routing.
+     - moderate
+     - The M6 estimate was tried and dropped (the top's setup at global
+       route fell from -16.7 to -53.4 ps, and the tree stage's mean moved
+       by 5 ps). The top's routed-database stage sets the partitions'
+       delay stages again on the extracted wires (``ECO_PARTITION_BALANCE``).
+     - the top's ``FLW-0148`` lines; flat timing
+   * - M8
+     - The text did not say that the routed-database stage removes the
+       fillers, gives new nets guides, fails on a routing violation and
+       writes its database before extraction.
+     - moderate
+     - The stage removes fillers, routes new and changed nets
+       incrementally for their guides and reroutes every signal net on
+       its guides, and then follows the route stage: fillers again, a
+       failure on any violation, the database written before extraction.
+     - the stage's log (``FLW-0114``, ``FLW-0127``)

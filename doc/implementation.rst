@@ -180,7 +180,8 @@ north edges.
 
 The west strip beside the lanes and the channels between them are plain
 routing channels, and no row stands level with the lanes, except the
-window of four rows for the clock trunk's repeaters (section 12.2). The
+window of four rows for the clock trunk's repeaters (section 12.2) and the
+band repeater windows below. The
 rows between the band and the packer stay. They hold the southern clock
 root, the packer's clock buffers and the repeaters of the nets between
 the lanes and the packer. A lane leaves no
@@ -194,6 +195,33 @@ AHB-Lite slave, the bridge, the register block and the reset logic to the
 south-west corner. Only registers keep their module's name once the netlist
 is flattened, so the regions name registers, and the gates between them
 follow their registers. Other cells may enter both regions.
+
+Nets between the distributor strip and the south of the core cross the
+band over a lane on M7. In the fifth pass 64 such nets ran 231 um of M7
+with no repeater, and 49 of their loads saw up to 571 ps of slew at SS
+against 320 ps, a ``BUFx16f`` driving 3.98 kOhm and 76 fF of extracted
+wire. The global route's estimate of the same nets gave no slew miss,
+because it counts 43 fF. The west strip and each of the three channels
+therefore hold a band repeater window of twelve rows, one row above the
+clock trunk window, 2 um clear of the lanes (the west strip's window
+starts at the core edge), under a hard blockage between its end caps.
+
+Once detailed placement has made the cells legal (``band_repeaters.tcl``,
+``BAND_BUFFER``), every signal net whose driver lies on one side of the
+band's middle and some of whose loads lie on the other, more than 80% of
+the band's height away, gets one ``BUFx16f_ASAP7_75t_R`` that drives those
+far loads. Pins on the lanes' edges count, since a net from the south to a
+lane's north pins crosses the band too. Global placement leaves cells over
+the lanes, so the crossing nets are known only after legalization. Each
+window offers free sites from its middle row outwards, with two free sites
+between neighbouring repeaters. The nets go to windows in order of their
+detour from the driver and the mean of the far loads through the window's
+centre, the cheapest first, while a window has room, and the stage stops
+if the windows cannot take every net. A repeater is fixed on its site and
+kept from the resizer (``set_dont_touch``), and the window's blockage is
+rebuilt over every free site. The clock tree stage runs the step again
+after the scan chains are reordered, for the scan hops that then cross the
+band. A net that crosses the band to a port gets no repeater and a warning.
 
 3.6 Outlines
 ------------
@@ -269,6 +297,15 @@ Level               Chains          Clock           Ports
 ==================  ==============  ==============  ========================================
 
 Chains 0 to 19 of the top pass through to the partitions' ports in the RTL.
+
+At a level with ``SCAN_RESTITCH`` set (the packer and the top) the chains
+are reordered after the clock tree (``restitch.tcl``), so that no scan hop
+spans two distant clock leaves. Between its fixed points (ports and the
+partitions' chains) a chain visits the leaves from the latest clock arrival
+to the earliest, and the flops of a leaf by nearest neighbour. The first
+flop after a ``scan_in`` port and the last before a ``scan_out`` port are
+port registers, so neither may be a register that the launch step clocked
+early (section 12.2), and the last may not be a synchronizer's first stage.
 
 7. Spares
 =========
@@ -453,8 +490,8 @@ The following were not run or are known to be incomplete.
 12.1 Stages
 -----------
 
-Every level goes on from ``3_3_place`` through four more stages of the
-same pattern, one OpenROAD session each. The following table lists them.
+Every level goes on from ``3_3_place`` through the following stages of
+the same pattern, one OpenROAD session each. The following table lists them.
 
 =====================  ======================  ================================================
 Target                 Result                  Work
@@ -466,6 +503,8 @@ Target                 Result                  Work
                                                incremental routes, antenna check, guides
 ``route-LEVEL``        ``5_2_route.odb``       detailed route, then filler and decap cells,
                                                timing on extracted wires
+(no target)            ``5_3_eco.odb``         repair on the routed database (section 12.3)
+(no target)            ``5_4_vt.odb``          threshold voltage swap on the final wires
 ``final-LEVEL``        ``6_final.gds``         ``6_final.odb``, ``.v``, ``.def``, ``.sdc`` and
                                                ``.spef``, extracted timing, GDS stream-out
 ``abstract-LEVEL``     abstract LEF, Liberty   one session a corner on the routed partition
@@ -551,8 +590,9 @@ matched to the southern one by delay stages alone.
 The two regions share the port buffer, the trunk wire and the window, about
 125 ps at SS, and differ from the repeaters down. With 5% OCV the unshared
 part, about 350 ps on each side, costs up to 35 ps of setup between the
-regions and between the top and a partition. The lanes share only the port
-buffer with the top's registers.
+regions and between the top and the packer. The lanes share only the port
+buffer with the top's registers, so their unshared part is about 440 ps a
+side and costs about 45 ps.
 
 At the top, spare flops stand only in clusters within 40 um of a register
 (``SPARE_FLOP_REACH``), and the other clusters hold gates alone. The flops
@@ -612,10 +652,22 @@ steps follow its tree (``LEAF_BALANCE``, ``SKEW_LAUNCH``):
 2. A register whose outputs miss setup by more than 10 ps, and whose input
    keeps 30 ps after the move, is taken from its leaf onto the net ahead of
    the leaf buffer, in up to two rounds. The leaf's driver must be a
-   buffer, so a gated register never leaves its gate's tree. A register on
-   a path from an input port or to an output port keeps its leaf. In the
-   lane this moves the emitter's ``lower_valid_reg``, which launches the
-   BCD update and had 364 ps to spare at its input.
+   buffer, so a gated register never leaves its gate's tree. A port
+   register keeps its leaf: a register in the fan-out of an input or the
+   fan-in of an output, the scan and test ports aside, since the scan
+   enable and test mode are held in each mode. In the lane this moves the
+   emitter's ``lower_valid_reg``, which launches the BCD update and had
+   364 ps to spare at its input. Where the moved clock pin would see more
+   than 50 ps of slew at SS on placement wires, the register is hung one
+   level further up behind a clock buffer of its own beside it, which
+   gives it the same number of stages as the move and a short wire. The
+   fifth pass hung ``u_reader.queue_entry0[6]_reg`` of the packer on a
+   net of the tree's fourth level, 77.2 ps at SS on placement wires and
+   78.6 ps at TT routed, against the limit of 60 ps at TT. The scan chains
+   neither start nor end on a moved register (section 6): the fifth
+   pass's reorder made the moved ``u_reader.capture[23]_reg`` the last
+   flop before ``scan_out[2]``, a port register 60.1 ps before the mean
+   against 47.15 ps.
 
 The steps run in this order: the tree, distant leaf groups, the SDC read
 again with propagated clocks, the balance of regions, leaves and
@@ -653,15 +705,42 @@ that, a table data wire of 232 um ran up the west strip on M3 and took
 repair run on the routed wires, and each repair is legalized and its nets
 routed again incrementally.
 
-A level with ``ECO`` set repairs its routed database (``5_3_eco``). Its
-extracted wires are read for both corners, ``repair_design`` and then hold
-repair run, the new and resized cells are legalized with every other cell
-locked, and every signal net is routed again on its kept guides. The top
-repairs hold alone (``ECO_ELECTRICAL``), and routes the touched nets
-resistance-aware. Its electrical repair put weak repeaters on the table
-data wires across the west strip, where no row stands, and the routed top
-fell from -40.9 to -353.8 ps of setup. Setup repair on the routed top
-stopped the tool (signal 11), so setup is left to the earlier stages.
+Every level repairs its routed database (``ECO``, stage ``5_3_eco``). Its
+extracted wires are read for both corners and ``repair_design`` runs. Each
+cell on a path within 5 ps of a setup miss at SS (``ECO_SETUP_MARGIN``)
+then takes its SLVT twin (``vt_swap.tcl``), which has the same outline,
+pins and metal, in up to four rounds; a swap that brings the hold slack
+through the cell's outputs below the hold margin, and below what it was,
+is taken back. Hold repair follows, the new and resized cells are
+legalized with every other cell locked, and every signal net is routed
+again on its kept guides. The stage then ends as the route stage does:
+fillers go back, any violation fails it, and the database is written
+before extraction. It is part of revision A0's build only (section 13.2).
+On the fifth pass's routed lane the swap of 58
+cells took setup at SS from -10.2 to +1.9 ps, with hold unchanged. The
+top skips ``repair_design`` (``ECO_ELECTRICAL``), and routes the touched
+nets resistance-aware. Its electrical repair put weak repeaters on the
+table data wires across the west strip, where no row stands, and the
+routed top fell from -40.9 to -353.8 ps of setup. Setup repair by
+``repair_timing`` on the routed top stopped the tool (signal 11), which
+the swap, done through ``replace_cell`` alone, does not use.
+
+The swap runs again in a stage of its own on the final extracted wires
+(``5_4_vt``, ``vt_final.tcl``), at every level, since it changes no wire.
+The lane's ECO stage met setup by 6.7 ps after its swap, on estimated wires
+for its new buffers, and missed by 24.9 ps once they were routed: the
+electrical repair had split a net of 32 loads behind a ``BUFx2``.
+
+At the top the stage first sets each partition's chain of delay stages
+again on the extracted wires (``partition_balance.tcl``,
+``ECO_PARTITION_BALANCE``). Routed, the top's own tree came out 79 ps
+faster than at the tree stage, and the partitions' delay stages did not,
+so the fifth pass's inner lanes ended about 60 ps after the top's
+registers and the packer 25 ps before them. A partition whose mean
+arrival lies more than half a stage after the top's mean loses stages at
+the source end of its chain, down to one, and an early one gets stages
+ahead of its chain, in the number that the gap and the measured stage
+delay give.
 
 The kit's technology LEF has no antenna rules and its libraries have no
 diode, so antenna repair has nothing to do. ``check_antennas`` runs after

@@ -342,7 +342,8 @@ proc split_clock_regions {clock buffer} {
     set window {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
+        if {[$box yMin] >= $band_low && [$box yMax] <= $band_high
+            && ![string match band_row_* [$row getName]]} {
             lappend window $box
         }
     }
@@ -826,14 +827,68 @@ proc pin_slack {inst names} {
     return $worst
 }
 
+# Worst slow-corner slew at a pin, in ps
+proc pin_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 # Launch registers clocked one stage earlier
 # A register whose outputs miss setup while its input has room is taken
 # from its leaf onto the net ahead of the leaf buffer. The lane's emitter
 # launches its BCD update from lower_valid_reg, whose input had 364 ps to
 # spare. Registers on a port path keep their leaf, because the port
-# budgets count from the clock tree's mean.
-proc advance_launch_registers {threshold margin rounds} {
+# budgets count from the clock tree's mean: a register in the fan-out of
+# an input or the fan-in of an output, scan and test ports aside (the scan
+# enable and test mode are held in each mode, and the chains' ends are
+# kept off the moved registers). A move whose clock pin would see
+# more than the slew limit (ps, slow corner, placement wires) takes a
+# clock buffer of its own beside the register, fed from one level
+# further up: the packer's fifth pass hung u_reader.queue_entry0[6]_reg
+# on a net of the tree's fourth level, whose wire gave 77.2 ps of slew at
+# its pin on placement wires and 78.6 ps at TT routed, against 60 ps. The moved registers are kept in ::launch_moved,
+# so that the scan chains neither start nor end on one: a chain's end is
+# a port register, and the fifth pass's restitch made the moved
+# u_reader.capture[23]_reg the last flop before scan_out[2] (port skew
+# 60.1 ps against 47.15 ps).
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set names {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan|test)_} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![regexp {^scan_} [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {![get_property $pin is_port]} {
+            dict set names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+        }
+    }
+    utl::info FLW 147 "[dict size $names] port registers keep their leaves."
+    return $names
+}
+
+proc advance_launch_registers {threshold margin rounds {slew_limit 1e9}} {
     set total 0
+    set ports [port_registers]
+    if {![info exists ::launch_moved]} {
+        set ::launch_moved {}
+        set ::launch_stages 0
+    }
     for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -placement
         set registers [register_clock_iterms]
@@ -851,9 +906,7 @@ proc advance_launch_registers {threshold margin rounds} {
             if {$capture < -$launch + $margin} {
                 continue
             }
-            set cell [get_cells [$inst getName]]
-            if {[llength [find_timing_paths -from $cell -to [all_outputs]]] > 0
-                || [llength [find_timing_paths -from [all_inputs] -to [get_pins [$inst getName]/D]]] > 0} {
+            if {[dict exists $ports [$inst getName]]} {
                 continue
             }
             set driver ""
@@ -865,18 +918,57 @@ proc advance_launch_registers {threshold margin rounds} {
             if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
                 continue
             }
-            lappend moves $iterm [[$driver findITerm A] getNet]
-            utl::info FLW 138 [format "%s: launch slack %.1f ps, input slack %.1f ps, clocked from %s" \
-                [$inst getName] $launch $capture [[[$driver findITerm A] getNet] getName]]
+            lappend moves $iterm [$iterm getNet] [[$driver findITerm A] getNet] $launch $capture
         }
         if {[llength $moves] == 0} {
             break
         }
-        foreach {iterm net} $moves {
+        foreach {iterm old new launch capture} $moves {
             $iterm disconnect
-            $iterm connect $net
+            $iterm connect $new
         }
-        incr total [expr {[llength $moves] / 2}]
+        estimate_parasitics -placement
+        set kept 0
+        foreach {iterm old new launch capture} $moves {
+            set inst [$iterm getInst]
+            set pin  [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slew [pin_slew $pin]
+            set from [$new getName]
+            if {$slew > $slew_limit} {
+                # A clock buffer of its own beside the register, fed from
+                # the net one level further up, gives the same number of
+                # stages as the move and a short wire to the pin.
+                set upper ""
+                foreach member [$new getITerms] {
+                    if {[$member isOutputSignal] && [regexp {^BUF} [[[$member getInst] getMaster] getName]]} {
+                        set upper [[[$member getInst] findITerm A] getNet]
+                    }
+                }
+                $iterm disconnect
+                if {$upper eq "" || $upper eq "NULL"} {
+                    $iterm connect $old
+                    utl::info FLW 142 [format "%s: launch slack %.1f ps, clock slew %.1f ps on %s over %.1f ps, left on its leaf" \
+                        [$inst getName] $launch $slew $from $slew_limit]
+                    continue
+                }
+                $iterm connect $upper
+                estimate_parasitics -placement
+                lassign [$iterm getAvgXY] found x y
+                set stage [add_delay_stage $::env(CTS_BUFFER) launch_stage_[incr ::launch_stages] $upper \
+                    [list $iterm] [list [microns $x] [microns $y]]]
+                estimate_parasitics -placement
+                set from "[$stage getName] on [$upper getName], since $from gave $slew ps of slew"
+                set slew [pin_slew $pin]
+            }
+            incr kept
+            dict set ::launch_moved [$inst getName] 1
+            utl::info FLW 138 [format "%s: launch slack %.1f ps, input slack %.1f ps, clocked from %s, clock slew %.1f ps" \
+                [$inst getName] $launch $capture $from $slew]
+        }
+        incr total $kept
+        if {$kept == 0} {
+            break
+        }
     }
     utl::info FLW 139 "$total register clock pins moved one stage up the tree."
 }

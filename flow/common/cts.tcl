@@ -112,8 +112,8 @@ if {[llength $partition_clocks] == 0 && $::env(LEAF_BALANCE) ne ""} {
     estimate_parasitics -placement
 }
 if {[info exists ::env(SKEW_LAUNCH)] && $::env(SKEW_LAUNCH) ne ""} {
-    lassign $::env(SKEW_LAUNCH) threshold margin rounds
-    advance_launch_registers $threshold $margin $rounds
+    lassign $::env(SKEW_LAUNCH) threshold margin rounds slew_limit
+    advance_launch_registers $threshold $margin $rounds [expr {$slew_limit eq "" ? 1e9 : $slew_limit}]
     estimate_parasitics -placement
 }
 report_clock_tree 4_1_tree
@@ -127,11 +127,25 @@ if {$::env(SCAN_RESTITCH)} {
     estimate_parasitics -placement
 }
 
+# Repeaters of the scan hops across the lane band
+# The reordered chains cross the band on new nets, which the repeater
+# step of detailed placement never saw.
+if {$::env(BAND_BUFFER) ne ""} {
+    source $flow_dir/common/band_repeaters.tcl
+    insert_band_repeaters $::env(BAND_BUFFER) band_scan_repeater
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Band repeaters stay where they stand: setup repair may size them but
+# not remove them, since the resizer stops (RSZ-3006) at a dont_touch load.
+set ::band_keep [expr {$::env(BAND_BUFFER) ne "" ? "-skip_buffer_removal" : ""}]
+
 # Setup and hold at both corners
 # Hold is repaired with a margin, because flat timing at the top read hold
 # inside a block 4 to 6 ps worse than the block alone.
 repair_electrical
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 {*}$::band_keep
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
 
 # Legalization of the repair

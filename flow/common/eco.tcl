@@ -12,6 +12,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/route_procs.tcl
+source $flow_dir/common/vt_swap.tcl
 load_stage 5_2_route
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach corner {slow fast} {
@@ -56,6 +57,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Partitions against the top's registers on the extracted wires
+if {[llength $::env(PARTITIONS)] > 0 && $::env(ECO_PARTITION_BALANCE)} {
+    source $flow_dir/common/partition_balance.tcl
+    balance_partitions_routed core_clk $::env(CTS_BUFFER)
+    report_timing_stage 5_3_eco_balance
+}
+
 # Repairs
 # Slew and capacitance on the extracted wires, then hold with the margin of
 # the tree stage; each repair times its own new wires on estimates. The
@@ -63,11 +71,17 @@ foreach inst [$block getInsts] {
 # table data wires, which cross the west strip where no row stands, were
 # routed on M3 and took 481 ps in one stage (setup -353.8 ps). Setup repair
 # stopped the tool on the routed top (signal 11), with buffering and
-# without it, so setup is left to the stages before routing.
+# without it, so setup is repaired by threshold voltage alone.
 if {$::env(ECO_ELECTRICAL)} {
     repair_electrical
     report_timing_stage 5_3_eco_electrical
 }
+# Setup by threshold voltage on the extracted wires (vt_swap.tcl): cells
+# on paths within the margin of a setup miss take their SLVT twins, which
+# keep outline and pins. On the fifth pass's routed lane, 58 swaps took
+# setup at SS from -10.2 ps to +1.9 ps with hold unchanged.
+swap_vt_by_slack $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) 4
+report_timing_stage 5_3_eco_vt
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 75 -max_buffer_percent 10
 
 # Legalization of the new and changed cells only

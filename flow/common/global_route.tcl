@@ -43,6 +43,8 @@ estimate_parasitics -global_routing
 report_timing_stage 5_0_grt
 
 # Repair on routed wires
+# Band repeaters may be sized but not removed.
+set ::band_keep [expr {$::env(BAND_BUFFER) ne "" ? "-skip_buffer_removal" : ""}]
 # Each repair is legalized and its nets routed again incrementally. The
 # resizer cannot build its trees from CUGR's routes (RSZ-0074), so a level
 # routed with CUGR keeps the repairs of its clock tree stage.
@@ -54,7 +56,7 @@ if {$router eq ""} {
     global_route -end_incremental {*}$aware -congestion_report_file $congestion_report
 
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 {*}$::band_keep
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
     global_route -start_incremental
     detailed_placement

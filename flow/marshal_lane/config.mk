@@ -32,8 +32,9 @@ marshal_lane_CLOCK_GATE_FANOUT = 0
 marshal_lane_LEAF_BALANCE      = 25.0 20.0
 # A register whose outputs miss setup by more than 10 ps, with 30 ps to
 # spare at its input after the move, is clocked one stage up the tree,
-# in up to 2 rounds.
-marshal_lane_SKEW_LAUNCH       = 10.0 30.0 2
+# in up to 2 rounds; where its clock pin would see more than 50 ps of
+# slew at SS, from a buffer of its own.
+marshal_lane_SKEW_LAUNCH       = 10.0 30.0 2 50.0
 # Chains stay in placed order, since the lane's routed hold miss is an
 # SRAM address and not a scan input.
 marshal_lane_SCAN_RESTITCH     = 0
@@ -45,7 +46,7 @@ marshal_lane_GLOBAL_ROUTER = fastroute
 # unset): the lane's second pass had 34 to 56 pins over the slew limit on extracted wires at a 10% margin, on the loads of one 122-pin net.
 marshal_lane_SLEW_MARGIN = 30
 
-# Hold repair on the routed database (eco.tcl): after routing the table
+# Hold and setup repair on the routed database (eco.tcl): after routing the table
 # SRAM address from tw_index missed hold at FF by 2.0 ps, a miss that the
 # repair after global route, on estimated wires, did not see.
 marshal_lane_ECO = 1

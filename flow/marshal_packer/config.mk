@@ -42,8 +42,14 @@ marshal_packer_SCAN_RESTITCH     = 1
 marshal_packer_LEAF_BALANCE      = 25.0 20.0 mean
 # A register whose outputs miss setup by more than 10 ps, with 30 ps to
 # spare at its input after the move, is clocked one stage up the tree,
-# in up to 2 rounds.
-marshal_packer_SKEW_LAUNCH       = 10.0 30.0 2
+# in up to 2 rounds; where its clock pin would see more than 50 ps of
+# slew at SS, from a buffer of its own.
+marshal_packer_SKEW_LAUNCH       = 10.0 30.0 2 50.0
 
 # Routing
 marshal_packer_GLOBAL_ROUTER = fastroute
+
+# Timing repair on the routed database (eco.tcl): the fifth pass's routed
+# packer missed hold at FF by 5.3 ps at two input and scan input pins, and
+# setup at SS by 10.6 ps.
+marshal_packer_ECO = 1

@@ -26,6 +26,10 @@ marshal_top_SPARE_ANCHOR  = u_registers.*
 # of the southern region and set the latest arrival of the top's tree.
 marshal_top_SPARE_FLOP_REACH = 40
 
+# Repeaters of the nets across the lane band, one each in the floorplan's
+# windows (band_repeaters.tcl)
+marshal_top_BAND_BUFFER = BUFx16f_ASAP7_75t_R
+
 # Clock tree
 # A clock gate that drives more registers is copied next to each group.
 marshal_top_CLOCK_GATE_FANOUT = 24
@@ -54,6 +58,10 @@ marshal_top_SLEW_MARGIN = 30
 # Hold repair on the routed database: the top's second pass ended at
 # -77.8 ps of hold on its extracted wires.
 marshal_top_ECO = 1
+# The partitions' delay stages set again on the extracted wires: routed,
+# the fifth pass's inner lanes came 48 ps after the top's registers and
+# the packer 30 ps before them (partition_balance.tcl).
+marshal_top_ECO_PARTITION_BALANCE = 1
 # The ECO stage repairs hold alone at the top: its electrical repair put
 # weak buffers on the table data wires across the west strip, and the
 # routed top missed setup by 353.8 ps.

@@ -178,6 +178,40 @@ odb::dbBlockage_create $block [dbu [expr {$window_x0 + $end_cap}]] [dbu $window_
     [dbu [expr {$window_x1 - $end_cap}]] [dbu $window_y1]
 utl::info FLW 126 [format "Clock trunk window %.3f %.3f %.3f %.3f um" {*}$window_box]
 
+# Band repeater windows
+# Nets between the distributor strip and the south of the core cross the
+# band over a lane on M7, and in the fifth pass 49 loads of such nets saw
+# up to 571 ps of slew at SS against 320 ps. The west strip and each
+# channel hold a window of rows just above the clock trunk window, 2 um
+# clear of the lanes, under a hard blockage between their end caps, for
+# the repeaters of band_repeaters.tcl.
+set band_rows  12
+set band_row0  [expr {$middle_row + $window_rows + 1}]
+set band_gaps  [list $core_llx [microns [[[lindex $lanes 0] getBBox] xMin]]]
+for {set index 1} {$index < [llength $lanes]} {incr index} {
+    lappend band_gaps [microns [[[lindex $lanes [expr {$index - 1}]] getBBox] xMax]] \
+        [microns [[[lindex $lanes $index] getBBox] xMin]]
+}
+set window_index 0
+foreach {gap_x0 gap_x1} $band_gaps {
+    set clear [expr {$gap_x0 == $core_llx ? 0.0 : 2.0}]
+    set left  [expr {$core_llx + [snap_up [expr {$gap_x0 + $clear - $core_llx}] $site_width]}]
+    set sites [expr {int(($gap_x1 - 2.0 - $left) / $site_width)}]
+    for {set index 0} {$index < $band_rows} {incr index} {
+        set row    [expr {$band_row0 + $index}]
+        set orient [expr {$row % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block band_row_${window_index}_$index $site [dbu $left] \
+            [dbu [expr {$core_lly + $row * $row_height}]] $orient HORIZONTAL $sites [$site getWidth]
+    }
+    set box [list $left [expr {$core_lly + $band_row0 * $row_height}] \
+                 [expr {$left + $sites * $site_width}] \
+                 [expr {$core_lly + ($band_row0 + $band_rows) * $row_height}]]
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block [dbu [expr {$x0 + $end_cap}]] [dbu $y0] [dbu [expr {$x1 - $end_cap}]] [dbu $y1]
+    utl::info FLW 143 [format "Band repeater window %d %.3f %.3f %.3f %.3f um" $window_index {*}$box]
+    incr window_index
+}
+
 # Head tag registers
 # The packer's head tag feeds the distributor's idle and window logic
 # above the band. Its capture registers are placed above the channel under

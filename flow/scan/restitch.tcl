@@ -283,6 +283,31 @@ proc chain_summary {elements} {
     return [list $fixed [lsort $flops] $changes]
 }
 
+# A register that the launch step clocked one stage early
+proc launch_moved {name} {
+    return [expr {[info exists ::launch_moved] && [dict exists $::launch_moved $name]}]
+}
+
+# A net that an input port drives, directly or through repeaters
+proc driven_by_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return 0
+        }
+        set net $next
+    }
+    return 0
+}
+
 # Every chain of the level reordered after the clock tree
 # A chain keeps its ports, flops and partitions' chains and the order of
 # its partitions. Only the level's own flops between two of those fixed
@@ -333,20 +358,36 @@ proc restitch_scan_chains {report} {
             lassign $segment source flops exit_object exit_net exit_kind
             set order [leaf_order $flops [driver_location $source] $arrivals]
 
-            # A chain must not end on a synchronizer's first stage
+            # A chain must not end on a synchronizer's first stage, nor
+            # start or end on a register that the launch step clocked early,
+            # since the flops at a chain's ports are port registers.
             if {$exit_kind eq "port"} {
                 set last [expr {[llength $order] - 1}]
                 for {set index $last} {$index >= 0} {incr index -1} {
-                    if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $order $index] getName]]} {
+                    set name [[lindex $order $index] getName]
+                    if {![string match $::env(SCAN_SYNC_FIRST) $name] && ![launch_moved $name]} {
                         break
                     }
                 }
                 if {$index < 0} {
-                    error "Chain $chain ends in synchronizer first stages only."
+                    error "Chain $chain ends in synchronizer first stages or moved launch registers only."
                 }
                 set swap  [lindex $order $index]
                 set order [lreplace $order $index $index [lindex $order $last]]
                 set order [lreplace $order $last $last $swap]
+            }
+            if {[driven_by_port $source]} {
+                for {set index 0} {$index < [llength $order]} {incr index} {
+                    if {![launch_moved [[lindex $order $index] getName]]} {
+                        break
+                    }
+                }
+                if {$index == [llength $order]} {
+                    error "Chain $chain starts in moved launch registers only."
+                }
+                set swap  [lindex $order $index]
+                set order [lreplace $order $index $index [lindex $order 0]]
+                set order [lreplace $order 0 0 $swap]
             }
 
             set old_nets {}
