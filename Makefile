@@ -285,6 +285,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/common/eco.tcl flow/common
                         $$(if $$($$*_PARTITIONS),flow/common/partition_balance.tcl flow/common/clock_tree.tcl)
 	$(call run_stage,$*,eco,5_3_eco,$(route_env) ECO_ELECTRICAL=$(or $($*_ECO_ELECTRICAL),1) \
 	    ECO_SETUP_MARGIN=$(or $($*_ECO_SETUP_MARGIN),5) ECO_PARTITION_BALANCE=$(or $($*_ECO_PARTITION_BALANCE),0) \
+	    ECO_LATE_CAPTURE="$($*_ECO_LATE_CAPTURE)" \
 	    CRITICAL_NETS=$($*_CRITICAL_NETS))
 
 # Every level then swaps threshold voltages on its final wires (vt_final.tcl).

@@ -549,7 +549,8 @@ form as above.
      - moderate
      - None in the steps. The routed database's partition balance of the
        top (section 12.3) removes the largest term measured, the gap
-       between partitions after routing. Open.
+       between partitions after routing: the flat skew at SS fell from
+       168.3 to 100.6 ps, still 0.6 ps over. Open.
      - ``make check-flat-slow``, ``check-flat-fast``
    * - M6
      - The OCV cost of 35 ps holds between the regions and for the packer,

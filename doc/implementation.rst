@@ -707,7 +707,9 @@ routed again incrementally.
 
 Every level repairs its routed database (``ECO``, stage ``5_3_eco``). Its
 extracted wires are read for both corners and ``repair_design`` runs. Each
-cell on a path within 5 ps of a setup miss at SS (``ECO_SETUP_MARGIN``)
+cell on a path within 5 ps of a setup miss at SS (``ECO_SETUP_MARGIN``, 12 ps
+in the packer, whose ``str_`` outputs met by 5.0 ps in the flow and missed
+by 1.2 ps at sign-off)
 then takes its SLVT twin (``vt_swap.tcl``), which has the same outline,
 pins and metal, in up to four rounds; a swap that brings the hold slack
 through the cell's outputs below the hold margin, and below what it was,
@@ -719,7 +721,9 @@ before extraction. It is part of revision A0's build only (section 13.2).
 On the fifth pass's routed lane the swap of 58
 cells took setup at SS from -10.2 to +1.9 ps, with hold unchanged. The
 top skips ``repair_design`` (``ECO_ELECTRICAL``), and routes the touched
-nets resistance-aware. Its electrical repair put weak repeaters on the
+nets resistance-aware. The lane skips it too, since on the sixth pass's
+routed lane, with no miss at the limits, it split a net of 32 loads behind
+a ``BUFx2`` and cost 22 ps of setup. The top's electrical repair put weak repeaters on the
 table data wires across the west strip, where no row stands, and the
 routed top fell from -40.9 to -353.8 ps of setup. Setup repair by
 ``repair_timing`` on the routed top stopped the tool (signal 11), which
@@ -731,7 +735,16 @@ The lane's ECO stage met setup by 6.7 ps after its swap, on estimated wires
 for its new buffers, and missed by 24.9 ps once they were routed: the
 electrical repair had split a net of 32 loads behind a ``BUFx2``.
 
-At the top the stage first sets each partition's chain of delay stages
+At the top the ECO stage first clocks later the registers whose input misses
+setup by more than 20 ps (``ECO_LATE_CAPTURE``), with delay stages of about
+20 ps ahead of the clock pin, as long as 30 ps stay at their outputs and
+the register stays within 40 ps after the mean arrival from which the port
+budgets count, inside the port skew limit of 47 ps. The sixth pass's routed
+top missed setup only from ``col_type[1]`` into three ``reserve_tag``
+registers, by up to 96 ps, on an input cone of 527 ps against its budget
+of 563 ps.
+
+The stage then sets each partition's chain of delay stages
 again on the extracted wires (``partition_balance.tcl``,
 ``ECO_PARTITION_BALANCE``). Routed, the top's own tree came out 79 ps
 faster than at the tree stage, and the partitions' delay stages did not,

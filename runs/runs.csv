@@ -101,3 +101,28 @@ fifth_top,marshal_top,5_1_grt,9552,1415.7,0.689,0.080,0.0299,-16.7,-16.7,8.1,0,
 fifth_top,marshal_top,5_2_route,9552,1415.7,0.689,0.080,0.0299,-40.9,-248.9,-20.0,,0
 fifth_top_eco_electrical,marshal_top,6_final,10008,1449.4,0.689,0.078,0.0293,-353.8,-7697.0,1.4,,0
 fifth_top,marshal_top,6_final,9870,1438.9,0.689,0.077,0.0295,-31.0,-206.8,1.2,,0
+sixth_lane,marshal_lane,4_cts,62764,8264.9,0.518,0.100,0.0218,3.4,0.0,6.6,0,
+sixth_packer,marshal_packer,4_cts,37624,5481.9,0.505,0.175,0.0244,-9.2,-693.6,0.6,0,
+sixth_lane,marshal_lane,5_1_grt,63368,8358.5,0.521,0.109,0.0216,-5.9,-50.1,8.0,0,
+sixth_packer,marshal_packer,5_1_grt,38181,5541.4,0.509,0.181,0.0241,-6.5,-55.9,-1.6,0,
+sixth_lane,marshal_lane,5_2_route,63368,8358.5,0.521,0.109,0.0216,-2.7,-2.7,2.2,0,
+sixth_packer,marshal_packer,5_2_route,38181,5541.4,0.509,0.181,0.0241,-17.4,-139.8,-17.8,0,
+sixth_lane_eco_electrical,marshal_lane,5_3_eco,63485,8367.3,0.522,0.111,0.0215,-24.9,-162.9,4.8,0,
+sixth_lane_eco_electrical,marshal_lane,5_4_vt,63485,8367.3,0.522,0.111,0.0215,-20.0,-123.5,4.8,0,
+sixth_packer_margin5,marshal_packer,5_4_vt,38231,5545.3,0.509,0.188,0.0241,5.0,0.0,3.8,0,
+sixth_top_m6_trial,marshal_top,5_1_grt,9821,1453.0,0.689,0.087,0.0289,-53.4,-130.8,8.0,0,
+sixth_top_band_trial,marshal_top,5_1_grt,9757,1443.4,0.689,0.088,0.0300,-74.3,-217.2,8.0,0,
+sixth_top_window25_trial,marshal_top,5_1_grt,9875,1466.6,0.689,0.096,0.0295,-74.2,-202.7,8.0,0,
+sixth_top,marshal_top,4_cts,9496,1376.4,0.689,0.073,0.0317,-235.9,-1398.0,7.3,0,
+sixth_top,marshal_top,5_1_grt,9634,1404.1,0.689,0.073,0.0311,-77.1,-200.7,8.1,0,
+sixth_top,marshal_top,5_2_route,9634,1404.1,0.689,0.073,0.0311,-103.3,-609.3,-0.5,0,
+sixth_top_eco_first,marshal_top,5_3_eco,9653,1404.6,0.689,0.091,0.0311,-96.0,-239.4,7.5,0,
+sixth_lane,marshal_lane,5_3_eco,63476,8366.4,0.522,0.110,0.0216,1.9,0.0,4.4,0,
+sixth_packer,marshal_packer,5_3_eco,38231,5545.3,0.509,0.187,0.0241,3.7,0.0,3.8,0,
+sixth_top,marshal_top,5_3_eco,9661,1406.3,0.689,0.091,0.0310,-79.5,-203.0,6.5,0,
+sixth_lane,marshal_lane,5_4_vt,63476,8366.4,0.522,0.110,0.0216,7.4,0.0,4.4,0,
+sixth_packer,marshal_packer,5_4_vt,38231,5545.3,0.509,0.196,0.0241,10.4,0.0,3.8,0,
+sixth_top,marshal_top,5_4_vt,9661,1406.3,0.689,0.091,0.0310,-79.5,-203.0,6.5,0,
+sixth_lane,marshal_lane,6_final,63476,8366.4,0.522,0.110,0.0216,7.4,0.0,4.4,0,
+sixth_packer,marshal_packer,6_final,38231,5545.3,0.509,0.196,0.0241,10.4,0.0,3.8,0,
+sixth_top,marshal_top,6_final,9661,1406.3,0.689,0.091,0.0310,-79.5,-203.0,6.5,0,

@@ -2,18 +2,18 @@ name,figure,value
 marshal_lane,bench_cycles,24610
 marshal_lane,bench_latency_max_cycles,115
 marshal_lane,bench_values_per_kcycle,798
-marshal_lane,cell_area_um2,8358.89
+marshal_lane,cell_area_um2,8366.38
 marshal_lane,core_area_um2,24268.1
 marshal_lane,die_area_um2,25719.1
 marshal_lane,excepted_endpoints,0
 marshal_lane,exceptions,2
-marshal_lane,hold_slack_ns,0.006836
+marshal_lane,hold_slack_ns,0.004395
 marshal_lane,period_ns,0.943
-marshal_lane,power_mw,33.1081
-marshal_lane,setup_slack_ns,-0.009096
+marshal_lane,power_mw,33.3317
+marshal_lane,setup_slack_ns,0.007892
 marshal_lane,synth_cells,56724
 marshal_lane,timed_endpoints,26905
-marshal_lane,wire_length_um,360376
+marshal_lane,wire_length_um,360588
 marshal_lane_a1,bench_cycles,24610
 marshal_lane_a1,bench_latency_max_cycles,115
 marshal_lane_a1,bench_values_per_kcycle,798
@@ -32,18 +32,18 @@ marshal_lane_a1,wire_length_um,360384
 marshal_packer,bench_cycles,24610
 marshal_packer,bench_latency_max_cycles,115
 marshal_packer,bench_values_per_kcycle,798
-marshal_packer,cell_area_um2,5508.11
+marshal_packer,cell_area_um2,5545.33
 marshal_packer,core_area_um2,17098.3
 marshal_packer,die_area_um2,18477.3
 marshal_packer,excepted_endpoints,0
 marshal_packer,exceptions,2
-marshal_packer,hold_slack_ns,-0.005305
+marshal_packer,hold_slack_ns,0.003459
 marshal_packer,period_ns,0.943
-marshal_packer,power_mw,17.3507
-marshal_packer,setup_slack_ns,-0.010571
+marshal_packer,power_mw,17.5472
+marshal_packer,setup_slack_ns,0.004362
 marshal_packer,synth_cells,29716
 marshal_packer,timed_endpoints,27088
-marshal_packer,wire_length_um,346288
+marshal_packer,wire_length_um,349625
 marshal_top,bench_cycles,24610
 marshal_top,bench_latency_max_cycles,115
 marshal_top,bench_values_per_kcycle,798

@@ -60,6 +60,10 @@ foreach inst [$block getInsts] {
 # Partitions against the top's registers on the extracted wires
 if {[llength $::env(PARTITIONS)] > 0 && $::env(ECO_PARTITION_BALANCE)} {
     source $flow_dir/common/partition_balance.tcl
+    if {$::env(ECO_LATE_CAPTURE) ne ""} {
+        lassign $::env(ECO_LATE_CAPTURE) threshold margin window
+        delay_capture_registers core_clk $threshold $margin $window $::env(CTS_BUFFER)
+    }
     balance_partitions_routed core_clk $::env(CTS_BUFFER)
     report_timing_stage 5_3_eco_balance
 }

@@ -128,3 +128,46 @@ proc balance_partitions_routed {clock buffer} {
             $group [expr {$top + $gap}] $top $count [llength $chain] $step [expr {$gap > 0 ? "removed" : "added"}]]
     }
 }
+
+# Registers clocked later where an input path misses setup
+# A register whose input misses setup by more than the threshold, and
+# whose outputs keep the margin after the move, gets delay stages ahead of
+# its clock pin, each about one buffer's delay, up to the window after the
+# mean arrival from which the port budgets count. The sixth pass's routed
+# top missed setup only from col_type[1] into three reserve_tag registers,
+# by up to 96 ps, on an input cone of 527 ps against a budget of 563 ps.
+proc delay_capture_registers {clock threshold margin window buffer} {
+    set latencies [dict get [::clock_arrival::latencies $::env(PARTITIONS)] $clock]
+    set sum 0.0
+    dict for {pin corners} $latencies {
+        set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    set mean [expr {$sum / [dict size $latencies] * 1e12}]
+    set moves {}
+    dict for {pin corners} $latencies {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst  [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set capture [pin_slack $inst {D}]
+        if {$capture >= -$threshold} {
+            continue
+        }
+        set launch  [pin_slack $inst {QN Q}]
+        set arrival [expr {[dict get $corners slow] * 1e12}]
+        set shift   [expr {min(-$capture + 5.0, $mean + $window - $arrival, $launch - $margin)}]
+        lappend moves $iterm $shift $capture $launch $arrival
+    }
+    foreach {iterm shift capture launch arrival} $moves {
+        set inst  [$iterm getInst]
+        set count [expr {int(floor($shift / 20.0))}]
+        lassign [$iterm getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            add_delay_stage $buffer ${clock}_capture_delay_${index} [$iterm getNet] [list $iterm] \
+                [list [microns $x] [microns $y]]
+        }
+        utl::info FLW 149 [format "%s: input slack %.1f ps, output slack %.1f ps, clock %.1f ps against a mean of %.1f ps, %d stages" \
+            [$inst getName] $capture $launch $arrival $mean $count]
+    }
+}

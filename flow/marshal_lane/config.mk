@@ -50,4 +50,8 @@ marshal_lane_SLEW_MARGIN = 30
 # SRAM address from tw_index missed hold at FF by 2.0 ps, a miss that the
 # repair after global route, on estimated wires, did not see.
 marshal_lane_ECO = 1
+# The lane's ECO stage repairs no slew or capacitance: on the sixth pass's
+# routed lane, which had no miss at the limits, that repair split a net of
+# 32 loads behind a BUFx2 and took setup at SS from -2.7 to -24.9 ps.
+marshal_lane_ECO_ELECTRICAL = 0
 

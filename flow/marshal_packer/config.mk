@@ -53,3 +53,7 @@ marshal_packer_GLOBAL_ROUTER = fastroute
 # packer missed hold at FF by 5.3 ps at two input and scan input pins, and
 # setup at SS by 10.6 ps.
 marshal_packer_ECO = 1
+# Cells on paths within 12 ps of a setup miss take their SLVT twins: the
+# flow's final wires met the str_ outputs by 5.0 ps, and sign-off missed
+# them by 1.2 ps.
+marshal_packer_ECO_SETUP_MARGIN = 12

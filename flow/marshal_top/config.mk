@@ -62,6 +62,10 @@ marshal_top_ECO = 1
 # the fifth pass's inner lanes came 48 ps after the top's registers and
 # the packer 30 ps before them (partition_balance.tcl).
 marshal_top_ECO_PARTITION_BALANCE = 1
+# Registers whose input misses setup by more than 20 ps, with 30 ps kept at
+# their outputs, are clocked later by delay stages, up to 40 ps after the
+# mean arrival (partition_balance.tcl).
+marshal_top_ECO_LATE_CAPTURE = 20 30 40
 # The ECO stage repairs hold alone at the top: its electrical repair put
 # weak buffers on the table data wires across the west strip, and the
 # routed top missed setup by 353.8 ps.

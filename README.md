@@ -15,65 +15,65 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The design is **not signed off**. Every level was laid out again in the
-fifth pass (run record `runs/fifth_pass.rst`), with the flow of commit
-`fe307e0`, on the RTL of the freeze with the lane's prefix increment
-(section RTL freeze), routed to GDS with no routing violation in the flow,
-and has had a sign-off run whose misses are listed on `signoff/pending`
-with their figures. The pass added clock steps after the tree (leaf
-balance and early launch registers in the partitions, distant leaf groups
-at the top), resistance-aware global route of the top's critical nets,
-and denser M5 straps in the lane.
+The design is **not signed off** as a whole. Every level was laid out
+again in the sixth pass (run record `runs/sixth_pass.rst`), with the flow
+of commit `a625ce7` and the configuration changes of the commit that
+lands this README, on the RTL of the freeze with the lane's prefix
+increment (section RTL freeze), routed to GDS with no routing violation in
+the flow. The pass added band repeater windows at the top, a threshold
+voltage swap on the routed wires of every level, the packer's ECO stage,
+port registers taken from the ports' cones in the partitions' launch step
+with a clock slew limit, and the partitions' delay stages set again on the
+top's extracted wires.
 
-The lane ends in SIGNOFF FAIL with 26 checks passed. Its setup misses by
-9.1 ps at the `res_data` outputs and 4.1 ps at two multiplier endpoints
-(-54.8 ps in the fourth pass), and its static drop passes at 0.17% (0.52%);
-the failed checks are the drop's stale pending row and the record of the
-fourth pass, both since updated. The packer ends in SIGNOFF OPEN with 27
-checks passed: setup misses by 10.6 ps and output setup by 6.7 ps, hold by
-5.3 ps at FF at two input pins (the packer had no ECO stage in this pass),
-and the early launch step left one port register 60.1 ps before the mean
-and three clock pins over the clock slew limit. The top, signed off in
-every group but DRC, misses setup by 31.0 ps at SS (-138.4 ps), slew at
-49 pins up to 571 ps (up to 1.108 ns), and one M4 spacing error that the
-router did not report; its clock slew, hold, IR drop and LVS pass. Flat
-timing through every level gives insertion within 600 ps at both corners,
-skew of 168.3 ps at SS and 101.6 ps at FF against 100 ps, setup -60.7 ps
-at SS and hold -6.1 ps at FF. Figures below name the run that made them;
-the fourth pass is kept in `runs/fourth_pass.rst`.
+Both partitions are signed off. The lane ends in **SIGNOFF PASS** with 29
+checks passed (setup +7.9 ps at SS, hold +4.4 ps at FF; -9.1 and -4.1 ps in
+the fifth pass), and so does the packer (setup +4.4 ps, hold +3.5 ps; its
+port skew and clock slew now pass). The top, signed off in every group but DRC and the record,
+misses setup at SS by 68.9 ps over 3 endpoints: the input cone from
+`col_type[1]` into three `reserve_tag` registers takes 527 ps of logic
+against its input budget of 563 ps. Its slew misses at 3 pins, up to 404 ps at SS (49 pins up to 571 ps in
+the fifth pass), and its clock slew at TT by 2.6 ps at 18 pins behind one
+clock gate copy. Its LVS, routing check, hold, port skew and IR drop
+pass, and so does its levels check on the two signed-off partitions
+(`runs/signoff_marshal_top.txt`). Flat timing through every
+level gives insertion of 391.4 to 492.0 ps at SS and 272.7 to 352.0 ps at
+FF, skew of 100.6 ps at SS (limit 100 ps) and 79.3 ps at FF, setup
+-67.9 ps at SS over 4 endpoints and hold +2.7 ps at FF. Figures below name
+the run that made them; the fifth pass is kept in `runs/fifth_pass.rst`.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the sign-off runs of the fifth pass
-(`runs/signoff.csv`, `runs/fifth_pass.rst`, flow of commit `fe307e0`)
-unless the row names another run.
+Figures come from the sign-off runs of the sixth pass (`runs/signoff.csv`,
+`runs/sixth_pass.rst`, flow of commit `a625ce7` with the configuration of
+the commit that lands this README) unless the row names another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
-| Setup WNS at SS, lane | 0 at sign-off | output setup -9.1 ps over 27 of 88 outputs (`res_data` registers 28 ps after the mean arrival), setup -4.1 ps over 2 endpoints; the emitter's BCD update (-54.8 ps in the fourth pass) no longer fails | `signoff run` |
-| Setup WNS at SS, packer | 0 at sign-off | -10.6 ps over 12 endpoints (the compactor's fill count into the output skid registers), output setup -6.7 ps over 5 `head_tag` outputs | `signoff run` |
-| Hold WNS at FF | 0 at sign-off | lane +6.8 ps, packer -5.3 ps at 2 input and scan input pins (no ECO stage), top +1.2 ps after the ECO stage | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -31.0 ps over 19 endpoints (the top's registers early against the partitions once routed); -16.7 ps after global route and its repair | `signoff run --only` (every group but DRC), `runs/fifth_pass.rst` |
-| Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,403 routed | `signoff run` |
-| Packer cells | 19,000 (estimate) | 29,716 synthesized, 37,717 routed | `signoff run` |
-| Top own cells | 9,000 (estimate) | 5,618 synthesized, 9,314 after the clock tree, 9,870 after the ECO stage | `signoff run --only` |
-| Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um as frozen, 52.1% routed | flow's final report |
-| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.7% routed (open) | flow's final report |
+| Setup WNS at SS, lane | 0 at sign-off | +7.9 ps, every output included | `signoff run` |
+| Setup WNS at SS, packer | 0 at sign-off | +4.4 ps (-1.2 ps at the `str_` outputs before the swap margin went from 5 to 12 ps) | `signoff run` |
+| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +3.5 ps, top passes (+6.5 ps in the flow) | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -68.9 ps over 3 endpoints, `col_type[1]` into `u_distributor.reserve_tag[5..7]_reg` (open); -47.5 ps placed, -77.1 ps after global route | `signoff run --only` (every group but DRC and record), `runs/sixth_pass.rst` |
+| Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,476 routed | `signoff run` |
+| Packer cells | 19,000 (estimate) | 29,716 synthesized, 38,231 routed | `signoff run` |
+| Top own cells | 9,000 (estimate) | 5,618 synthesized, 9,496 after the clock tree, 9,661 routed | flow's final report |
+| Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um as frozen, 52.2% routed | flow's final report |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.9% routed (open) | `signoff run` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `flow/checks/floorplan_check.tcl` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 367.2 to 535.5 ps at SS, 168.3 ps apart (open; the earliest sinks are registers that the partitions' launch step clocked early on purpose), 260.5 to 362.1 ps and 101.6 ps at FF (open), the same in shift mode; lane view 170.0 to 260.0 ps, packer view 205.4 to 293.5 ps (slow); the top's clock slew and port skew pass | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast`; `signoff run --only` |
-| SLVT share | at most 35% at each level | 8.6% lane, 15.8% packer, 5.6% top routed | `flow/checks/targets.tcl` (`make check-targets-LEVEL`) |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.28% lane, 2.67% packer, 3.56% top routed; reach at most 24.71 um in the lane, 23.37 um in the packer and 23.28 um at the top | `flow/checks/targets.tcl` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17% (0.52% in the fourth pass), packer 0.42%, top 0.96% | `signoff run` |
-| Power at TT, workload activity | none | lane 33.1 mW, top 154.3 mW with the partitions | `signoff run` |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass in both partitions; the top's LVS passes, its routing check finds one M4 spacing error (open), and its DRC was not run in this pass | `signoff run` |
-| Slew | at most 320 ps | both partitions pass; the top has 49 pins over, up to 571 ps, on repeaters of long routed wires (open) | `signoff run` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 391.4 to 492.0 ps at SS, 100.6 ps apart (open by 0.6 ps; the earliest sink is the packer's `u_compactor.fill[0]_reg`, clocked early by the launch step), 272.7 to 352.0 ps and 79.3 ps at FF, the same in shift mode | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
+| Flat setup and hold | 0 | setup -67.9 ps at SS over 4 endpoints (the top's `reserve_tag` cone), hold +2.7 ps at FF and +20.4 ps at SS, in both modes | `make check-flat-*` |
+| SLVT share | at most 35% at each level | 11.0% lane, 19.6% packer, 9.1% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.41% packer, 3.10% top; reach 24.72 um in the lane and 23.36 um in the packer; at the top 118.16 um at the band repeater windows' rows (open) | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.41%, top 0.97% | `signoff run` |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass in both partitions; the top's LVS and routing checks pass (the fifth pass's M4 spacing error is gone), and its DRC was not run in this pass | `signoff run` |
+| Slew | at most 320 ps | both partitions pass; the top has 3 pins over, up to 404 ps at SS, at the far ends of nets across the band that the repairs after the band repeater step made (open) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run --only mutants`, `make prove-mutants` |
-| Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor proved to change no port | `signoff run --only mutants`, `make prove-mutants` |
-| Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run --only mutants`, `make prove-mutants` |
+| Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor proved to change no port | `signoff run`, `make prove-mutants` |
+| Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run`, `make prove-mutants` |
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
 
@@ -141,38 +141,41 @@ Closed:
 - ECO stage on the routed database (`flow/common/eco.tcl`), which repairs
   slew and capacitance (in the partitions) and hold, and routes every
   signal net again on its kept guides.
+- Sixth pass of every level to GDS (`runs/sixth_pass.rst`): band
+  repeater windows at the top with a repeater on each net across the lane
+  band, port registers from the ports' cones and a clock slew limit in the
+  partitions' launch step (the packer's port skew and clock slew pass),
+  scan chains that neither start nor end on a moved register, a threshold
+  voltage swap on the routed wires of every level (`5_4_vt`), the packer's
+  ECO stage, the lane's ECO stage without its electrical repair, and at
+  the top the partitions' delay stages set again on the extracted wires
+  (flat skew from 168.3 to 100.6 ps at SS); reviewed independently
+  (design review, M1 to M8). The packer is signed off.
 - RTL freeze (section RTL freeze).
 
 Open:
 
-- The lane's setup: output setup -9.1 ps at the `res_data` outputs, whose
-  registers lie 28 ps after the mean arrival once the leaf balance has
-  raised the gated groups, and -4.1 ps at two multiplier endpoints. A
-  step that clocked the late output registers one stage earlier on the
-  routed lane overloaded the net ahead of their leaf and was taken out
-  (`runs/fifth_pass.rst`, section 1).
-- The packer's setup (-10.6 ps), output setup (-6.7 ps), hold at two input
-  pins (-5.3 ps at FF, no ECO stage in this pass, because its route beside
-  the lane's ran the machine out of memory), port skew at one register
-  (60.1 ps) and clock slew at three pins (78.6 ps at TT), the last two
-  caused by the early launch step (design review, L6 and L7), and routed
-  utilization (50.7% against 48% within a point).
-- The top's setup (-31.0 ps at SS, its registers early against the
-  partitions because its own tree is 79 ps faster routed than estimated),
-  slew at 49 pins on repeaters of long routed wires, one M4 spacing error
-  in the distributor strip that the router did not report, and its levels
-  check while the partitions are open. The top's DRC was not run.
-- Flat timing: skew 168.3 ps at SS and 101.6 ps at FF against 100 ps,
-  setup -60.7 ps at SS over 232 endpoints (192 in the packer), hold -6.1 ps
-  at FF over 10 endpoints.
-- Revision A1: the lane's ECO keeps its A0 wiring where it still joins
-  the pins and routes the rest in a window; made again on the fifth
-  pass's lane, its M1 is identical to A0's, and its sign-off run passes
-  27 checks and shares A0's open setup (`runs/a1_lane_eco.rst`,
-  `runs/signoff_marshal_lane_a1.txt`). The top's patch is written in spare cells
-  (9 gates and a flop against 10 and one) and goes onto the routed top, but
-  its window route does not converge at one spare's pins, so the top's A1
-  is not built (`runs/a1_top_patch.rst`).
+- The top's setup: -68.9 ps at SS over 3 endpoints, the input cone from
+  `col_type[1]` into `u_distributor.reserve_tag[5..7]_reg`, 527 ps of logic
+  against an input budget of 563 ps, with its registers already 11 ps after
+  the mean arrival; the late capture step of the ECO stage can add only one
+  stage within the port skew limit. A shorter cone is an RTL change after
+  the freeze. Its slew at 3 pins (up to 404 ps) and its clock slew at TT at 18 pins
+  (62.6 ps against 60 ps) behind one clock gate copy are open too. The top's DRC was not run, and the top was
+  placed and routed on the lane's views from before its last ECO stage,
+  whose abstract LEF may differ in an obstruction edge; its sign-off read
+  the final views.
+- The top's spare reach: 118.16 um at the rows of the band repeater
+  windows, which hold repeaters only under a hard blockage
+  (`make check-targets-marshal_top CHECK_STAGE=6_final`).
+- Flat timing: skew 100.6 ps at SS against 100 ps (the packer's launch
+  step), setup -67.9 ps at SS at the top's `reserve_tag` cone.
+- The packer's routed utilization, 50.9% against 48% within a point.
+- Revision A1: the lane's ECO is made again on the sixth pass's lane (M1
+  identical to A0's, `make check-m1-marshal_lane`). The top's patch went
+  onto the fifth pass's top but its window route did not converge at one
+  spare's pins, and the A1 top was not made on the sixth pass's top
+  (`runs/a1_top_patch.rst`).
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
