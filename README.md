@@ -29,8 +29,8 @@ top's extracted wires.
 Both partitions are signed off. The lane ends in **SIGNOFF PASS** with 29
 checks passed (setup +7.9 ps at SS, hold +4.4 ps at FF; -9.1 and -4.1 ps in
 the fifth pass), and so does the packer (setup +4.4 ps, hold +3.5 ps; its
-port skew and clock slew now pass). The top, signed off in every group but DRC and the record,
-misses setup at SS by 68.9 ps over 3 endpoints: the input cone from
+port skew and clock slew now pass). The top ends in SIGNOFF FAIL with 24 checks passed in every group but DRC
+and the record, and misses setup at SS by 68.9 ps over 3 endpoints: the input cone from
 `col_type[1]` into three `reserve_tag` registers takes 527 ps of logic
 against its input budget of 563 ps. Its slew misses at 3 pins, up to 404 ps at SS (49 pins up to 571 ps in
 the fifth pass), and its clock slew at TT by 2.6 ps at 18 pins behind one
