@@ -298,28 +298,26 @@ and is an estimate.
 ================
 
 The following table lists every known miss of A0, with its figure and the
-run that made it. Sign-off figures are from the whole sign-off runs of the
-third pass (SIGNOFF OPEN at every level).
+run that made it. Sign-off figures are from the sign-off runs of the
+sixth pass, in which the lane and the packer end in SIGNOFF PASS and the
+top in SIGNOFF FAIL with every group but DRC and the record run.
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
-top setup at SS                    -110.7 ps over 116 endpoints, into a copied         whole sign-off run of the top, after
-                                   clock gate's enable in the distributor              the ECO stage
-top hold at FF                     -69.5 ps at 4 endpoints, a scan path between two    whole sign-off run of the top
-                                   spare flops
-top port skew at SS                48.9 ps against 47.2 ps, 9 of 560 port registers    whole sign-off run of the top
-flat insertion delay at SS         466.2 to 629.9 ps against 600 ps                    ``make check-flat-slow``
-flat skew                          163.6 ps at SS, 106.4 ps at FF, against 100 ps      ``make check-flat-slow``, ``-fast``
-lane setup at SS                   -21.8 ps over 63 endpoints, the parse rounding's    whole sign-off run of the lane
-                                   ripple increment
-lane hold at FF                    -2.0 ps over 12 endpoints, a table SRAM's address   whole sign-off run of the lane
-packer setup at SS                 -25.0 ps over 49 endpoints, into a reorder SRAM;    whole sign-off run of the packer
-                                   output setup -29.5 ps over 58 endpoints
-packer routed utilization          52.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``       
-top levels check                   open while the partitions' runs are open            whole sign-off run of the top
-flat timing in shift mode          not run: OpenSTA passes no rising edge through the  none
-                                   kit's clock gate with ``scan_en`` held high
+top setup at SS                    -68.9 ps over 3 endpoints, ``col_type[1]`` into     sign-off run of the top
+                                   ``u_distributor.reserve_tag[5..7]_reg``
+top slew at SS                     404.4 ps at worst against 320 ps, 3 pins on nets    sign-off run of the top
+                                   across the lane band
+top clock slew at TT               62.6 ps against 60 ps at 18 pins behind one clock   sign-off run of the top
+                                   gate copy in the distributor
+top DRC                            not run in the sixth pass                           none
+top spare reach                    118.16 um against 25 um at the band repeater        ``make check-targets-marshal_top``
+                                   windows' rows
+flat skew at SS                    100.6 ps against 100 ps                             ``make check-flat-slow``
+flat setup at SS                   -67.9 ps over 4 endpoints, the same cone as the     ``make check-flat-slow``
+                                   top's setup miss
+packer routed utilization          50.9% against 48% within one point                  sign-off run of the packer
 =================================  ==================================================  ==========================================
 
 A column of values such as 1.0, whose shortest strings drop many digits,
