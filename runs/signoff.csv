@@ -17,18 +17,18 @@ marshal_lane,wire_length_um,360588
 marshal_lane_a1,bench_cycles,24610
 marshal_lane_a1,bench_latency_max_cycles,115
 marshal_lane_a1,bench_values_per_kcycle,798
-marshal_lane_a1,cell_area_um2,8358.89
+marshal_lane_a1,cell_area_um2,8366.38
 marshal_lane_a1,core_area_um2,24268.1
 marshal_lane_a1,die_area_um2,25719.1
 marshal_lane_a1,excepted_endpoints,0
 marshal_lane_a1,exceptions,2
-marshal_lane_a1,hold_slack_ns,0.006836
+marshal_lane_a1,hold_slack_ns,0.004395
 marshal_lane_a1,period_ns,0.943
-marshal_lane_a1,power_mw,33.1082
-marshal_lane_a1,setup_slack_ns,-0.009096
+marshal_lane_a1,power_mw,33.3317
+marshal_lane_a1,setup_slack_ns,0.007892
 marshal_lane_a1,synth_cells,56724
 marshal_lane_a1,timed_endpoints,26905
-marshal_lane_a1,wire_length_um,360384
+marshal_lane_a1,wire_length_um,360595
 marshal_packer,bench_cycles,24610
 marshal_packer,bench_latency_max_cycles,115
 marshal_packer,bench_values_per_kcycle,798

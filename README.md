@@ -150,7 +150,8 @@ Closed:
   ECO stage, the lane's ECO stage without its electrical repair, and at
   the top the partitions' delay stages set again on the extracted wires
   (flat skew from 168.3 to 100.6 ps at SS); reviewed independently
-  (design review, M1 to M8). The packer is signed off.
+  (design review, M1 to M8). The lane, the packer and the lane's revision
+  A1 are signed off.
 - RTL freeze (section RTL freeze).
 
 Open:
@@ -171,8 +172,10 @@ Open:
 - Flat timing: skew 100.6 ps at SS against 100 ps (the packer's launch
   step), setup -67.9 ps at SS at the top's `reserve_tag` cone.
 - The packer's routed utilization, 50.9% against 48% within a point.
-- Revision A1: the lane's ECO is made again on the sixth pass's lane (M1
-  identical to A0's, `make check-m1-marshal_lane`). The top's patch went
+- Revision A1 of the top: the lane's A1 is made again on the sixth pass's
+  lane and ends in **SIGNOFF PASS** with 30 checks passed, its frozen table
+  against A0 included, and its M1 is identical to A0's
+  (`runs/signoff_marshal_lane_a1.txt`, `make check-m1-marshal_lane`). The top's patch went
   onto the fifth pass's top but its window route did not converge at one
   spare's pins, and the A1 top was not made on the sixth pass's top
   (`runs/a1_top_patch.rst`).
