@@ -172,7 +172,7 @@ Open:
 - Flat timing: skew 100.6 ps at SS against 100 ps (the packer's launch
   step), setup -67.9 ps at SS at the top's `reserve_tag` cone.
 - The packer's routed utilization, 50.9% against 48% within a point.
-- Revision A1 of the top: the lane's A1 is made again on the sixth pass's
+- Revision A1: the lane's A1 is made again on the sixth pass's
   lane and ends in **SIGNOFF PASS** with 30 checks passed, its frozen table
   against A0 included, and its M1 is identical to A0's
   (`runs/signoff_marshal_lane_a1.txt`, `make check-m1-marshal_lane`). The top's patch went
