@@ -114,6 +114,9 @@ the packer's ``head_tag``, and a beat leaving the skid register needs no
 second test. The five possible results of the window test (0 to 4 values
 transferred) are formed from flops, and the column inputs only select one,
 which keeps the path from ``col_valid``, ``col_type`` and ``col_count`` short.
+The next ``reserve_tag`` is formed the same way: the four sums
+``reserve_tag`` + 1 to + 4 come from flops, and the transfer, ``col_type``
+and ``col_count`` select one of them or the unchanged value.
 
 3.2 Lane choice
 ---------------

@@ -49,6 +49,11 @@ tests/equiv/lane_prefix.sh $out/equiv > $out/equiv.log 2>&1
 record equiv_lane_prefix $?
 tail -n 1 $out/equiv.log
 
+# Tag reservation of the distributor against the frozen adder
+tests/equiv/top_reserve.sh $out/equiv > $out/equiv_reserve.log 2>&1
+record equiv_top_reserve $?
+tail -n 1 $out/equiv_reserve.log
+
 # Revision A1 patches apply to the sources and keep their budgets
 make a1-gates BUILD=$out > $out/a1_gates.log 2>&1
 record a1_gates $?

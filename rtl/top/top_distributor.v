@@ -95,6 +95,11 @@ module top_distributor (
     wire        accept;
     wire        incoming_parse;
     wire [2:0]  incoming_values;
+    wire [7:0]  reserve_plus1;
+    wire [7:0]  reserve_plus2;
+    wire [7:0]  reserve_plus3;
+    wire [7:0]  reserve_plus4;
+    wire [4:0]  reserve_pick;
     wire [7:0]  reserve_next;
     wire [7:0]  window_base;
     wire [4:0]  window_fit;
@@ -138,7 +143,27 @@ module top_distributor (
     assign accept          = col_valid & col_ready;
     assign incoming_parse  = (col_type == TYPE_PARSE);
     assign incoming_values = incoming_parse ? 3'd1 : {1'b0, col_count} + 3'd1;
-    assign reserve_next    = accept ? reserve_tag + {5'd0, incoming_values} : reserve_tag;
+
+    // Next reservation
+    // The four possible sums are formed from flops alone, and the late
+    // column inputs only select one of five ready results, as for the
+    // window below. The selection is an AND-OR of one-hot terms rather
+    // than a case, so that synthesis does not share the adders behind a
+    // multiplexer and put the column inputs back ahead of a carry chain.
+    assign reserve_plus1 = reserve_tag + 8'd1;
+    assign reserve_plus2 = reserve_tag + 8'd2;
+    assign reserve_plus3 = reserve_tag + 8'd3;
+    assign reserve_plus4 = reserve_tag + 8'd4;
+    assign reserve_pick  = {accept & ~incoming_parse & (col_count == 2'd3),
+                            accept & ~incoming_parse & (col_count == 2'd2),
+                            accept & ~incoming_parse & (col_count == 2'd1),
+                            accept & (incoming_parse | (col_count == 2'd0)),
+                            ~accept};
+    assign reserve_next  = ({8{reserve_pick[0]}} & reserve_tag)
+                         | ({8{reserve_pick[1]}} & reserve_plus1)
+                         | ({8{reserve_pick[2]}} & reserve_plus2)
+                         | ({8{reserve_pick[3]}} & reserve_plus3)
+                         | ({8{reserve_pick[4]}} & reserve_plus4);
 
     // Window for the beat after this one
     // The fit for each possible increment is formed from flops alone, so the
