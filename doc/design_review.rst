@@ -271,10 +271,15 @@ specification: the top's clock trunk (K1 to K7, on sections 3.5 and 12.2 of
 Marshal-CVT implementation), the lane's prefix increment (P1 to P9), the
 clock steps after the tree of the fifth pass (L1 to L8, on section 12.2:
 distant leaf groups at the top, leaf balance and early launch registers in
-the partitions) and the changes of the sixth pass (M1 to M8, on sections
+the partitions), the changes of the sixth pass (M1 to M8, on sections
 3.5, 6, 12.2 and 12.3: band repeater windows at the top, port registers and
 clock slew of the launch step, the scan chains' ends, the clock estimate
-and the threshold voltage swap on the routed database). The table below gives each case in the same
+and the threshold voltage swap on the routed database) and those of the
+seventh pass (N1 to N6, on section 3.1 of Marshal-CVT top and sections
+3.5, 7, 12.2 and 12.3 of Marshal-CVT implementation: the distributor's tag
+reservation from four sums of flops, band repeaters after the repairs at
+global route, spare clusters in the band windows and clock gate copies
+from 16 registers). The table below gives each case in the same
 form as above.
 
 .. list-table::
@@ -580,3 +585,57 @@ form as above.
        its guides, and then follows the route stage: fillers again, a
        failure on any violation, the database written before extraction.
      - the stage's log (``FLW-0114``, ``FLW-0127``)
+   * - N1
+     - The text gave the column inputs' budget as 380 ps in one place and
+       563 ps in another, so a reader cannot tell whether the 527 ps cone
+       fits.
+     - serious
+     - The 380 ps is the time outside the top, and 535 ps is left inside
+       it after the setup uncertainty (constraints, section 4.2). The text
+       now says so, and the cone is compared with 535 ps.
+     - top sign-off ``slack`` at SS
+   * - N2
+     - A spare flop in a band window would hang 115 um from its scan
+       neighbours and its clock leaf, and miss slew and clock slew.
+     - serious
+     - The window clusters hold no flop, since no register lies within
+       40 um of a window (``SPARE_FLOP_REACH``). The text now says so.
+     - global placement log (``FLW-0133``); top sign-off ``electrical``
+       and ``clocks``
+   * - N3
+     - Repeaters added after the repairs at global route get no guide and
+       no later repair, and the leg from a wire buffer to its window can
+       still miss the slew limit.
+     - moderate
+     - The step runs before the stage's last incremental global route,
+       which routes the new nets, and the top's ECO stage adds no
+       electrical repair. The remaining leg is judged by sign-off.
+     - nets across the band without a repeater in the routed top; top
+       sign-off ``electrical`` at SS
+   * - N4
+     - The limit of 16 registers a gate copy rested on one miss, did not
+       say at which corner the limit binds, and bounded count, not spread.
+     - moderate
+     - The text gives the bound for every group, the corner of the check
+       (TT), and how halving the box bounds the spread with the count.
+     - top sign-off ``clocks``
+   * - N5
+     - A tile centre level with the lanes could be moved in more than one
+       way, and the order of that move and the move off a macro was not
+       given.
+     - minor
+     - The centre moves at the same x to the middle of the nearest row
+       outside the band, then off any macro, and redundant sites are then
+       dropped as before.
+     - global placement log (``FLW-0110``); ``make check-targets-marshal_top``
+       (``spare_reach``)
+   * - N6
+     - A mutant that drops the ``PARSE`` term from the one-hot select
+       survives if ``col_count`` is always 0 on a ``PARSE`` beat, and the
+       wrap from 255 to 0 had no directed case.
+     - minor
+     - ``col_count`` must be zero on a ``PARSE`` beat (Marshal-CVT
+       interface, section 3.1), so that mutant changes no legal behaviour.
+       The new reservation is proven equal to the frozen adder over every
+       state, the wrap included, and a broken copy fails the proof.
+     - ``tests/equiv/top_reserve.sh``; top sign-off ``mutants``

@@ -170,8 +170,9 @@ centre of the clock tree. The column handshake and its per-beat fields
 (``col_valid``, ``col_ready``, ``col_type``, ``col_count``, ``col_scale``,
 ``col_end``, ``col_null``) stand beside the clock, next to the
 distributor's tag logic, and the data bits on both sides. At the east
-end, ``col_type[1]`` reached the tag registers over 250 um and missed its
-380 ps input budget by 156 ps in a trial placement. The ``str_`` pins are spread under the packer.
+end, ``col_type[1]`` reached the tag registers over 250 um and missed setup
+by 156 ps in a trial placement, against the 535 ps that its 380 ps outside
+the top leaves inside (constraints, section 4.2). The ``str_`` pins are spread under the packer.
 On the west edge the AHB-Lite, ``hclk`` and ``hresetn`` pins face the
 south-west corner. The scan outputs stand just above them, level with the
 lanes' scan outputs on their south edges, and the scan inputs and
@@ -217,11 +218,19 @@ window offers free sites from its middle row outwards, with two free sites
 between neighbouring repeaters. The nets go to windows in order of their
 detour from the driver and the mean of the far loads through the window's
 centre, the cheapest first, while a window has room, and the stage stops
-if the windows cannot take every net. A repeater is fixed on its site and
-kept from the resizer (``set_dont_touch``), and the window's blockage is
-rebuilt over every free site. The clock tree stage runs the step again
-after the scan chains are reordered, for the scan hops that then cross the
-band. A net that crosses the band to a port gets no repeater and a warning.
+if the windows cannot take every net. A repeater is fixed on its site, and
+the window's blockage is rebuilt over every free site. Repeaters are not
+marked do-not-touch, because ``repair_design`` stops (RSZ-3006) where it
+would buffer a net ahead of such a load, and the later setup repairs skip
+buffer removal instead. A tie cell's net carries a constant and gets no
+repeater. The clock tree stage runs the step again after the scan chains
+are reordered, for the scan hops that then cross the band, and the global
+route stage runs it after its repairs. The wire buffers of
+``repair_design`` cannot stand over a lane, so a long wire that it splits
+still crosses the band from the lane's edge. On the sixth pass, three such
+nets reached 404 ps of slew at SS (wire5079 at (28.2, 325.9) um to
+wire3508 at (90.9, 94.5) um). A net that crosses the band to a port gets no
+repeater and a warning.
 
 3.6 Outlines
 ------------
@@ -337,6 +346,22 @@ The stage then samples every fourth row every 2 um and stops if a sample
 lies more than 25 um from the nearest cluster. At the top, one further
 cluster stands at the centre of the register block's flops, so that a spare
 ``core_clk`` flop is beside the status register for the respin.
+
+The top has no row level with its lanes except the repeater windows, so
+a tile centre at that height first moves, at the same x, to the middle of
+the nearest row outside the band. The move off a macro and the drop of
+redundant sites then follow as above. A cluster left in the band would be legalized in
+parts above and below it, 170 um apart. The repeater windows' rows are
+placeable once their blockages make way for fillers (section 12.4), and
+they lie about 115 um from the rows beside the band, so each window holds
+a cluster of its own. It stands in the window's top row, centred, fixed
+on its sites two apart, and the window's blockage is rebuilt around it.
+It holds no flop, since no register lies within 40 um of a window
+(``SPARE_FLOP_REACH``). The clock
+trunk window lies just below the channel's band window and is within
+reach of that cluster. The sixth pass's top, without them, had its worst
+point 118.2 um from a cluster, at (2.2, 213.9) um in the west strip's
+window.
 
 8. Timing in the flow
 =====================
@@ -536,9 +561,13 @@ The search walks down from the SRAM's own clock net through buffers and
 inverters only, so an SRAM never ends up behind a clock gate.
 
 At the top, every clock gate is an ``ICGx4`` and drives its registers with
-no buffer between. A gate that drives more than 24 registers is copied
-(``CLOCK_GATE_FANOUT``), and each copy drives one group of registers from
-the group's centre. The gated nets are not given to the tree builder, so
+no buffer between. A gate that drives more than 16 registers is copied
+(``CLOCK_GATE_FANOUT``), and each copy drives one group of at most 16
+registers from the group's centre. The groups come from halving the
+registers' box along its longer side, so a smaller group also spans less
+wire. At 24, one copy in the sixth pass drove 21 ``in_data`` registers of
+lane 3, and 18 of their clock pins missed the clock slew limit at TT, the
+corner at which sign-off checks it (62.6 ps against 60 ps). The gated nets are not given to the tree builder, so
 each gate stands at the leaf level of its group and its clock pin is
 reached at nearly the arrival of its registers. A gate of 280 registers
 above a tree of its own lost 191 ps of that tree's delay from its enable
@@ -703,7 +732,9 @@ of least resistance (``-resistance_aware``, ``CRITICAL_NETS``). Without
 that, a table data wire of 232 um ran up the west strip on M3 and took
 380 ps. After the first global route, ``repair_design`` and setup and hold
 repair run on the routed wires, and each repair is legalized and its nets
-routed again incrementally.
+routed again incrementally. At the top, the band repeater step then runs
+once more for the nets that the repairs made across the band (section
+3.5).
 
 Every level repairs its routed database (``ECO``, stage ``5_3_eco``). Its
 extracted wires are read for both corners and ``repair_design`` runs. Each
@@ -741,8 +772,9 @@ setup by more than 20 ps (``ECO_LATE_CAPTURE``), with delay stages of about
 the register stays within 40 ps after the mean arrival from which the port
 budgets count, inside the port skew limit of 47 ps. The sixth pass's routed
 top missed setup only from ``col_type[1]`` into three ``reserve_tag``
-registers, by up to 96 ps, on an input cone of 527 ps against its budget
-of 563 ps.
+registers, by up to 96 ps, on an input cone of 527 ps of logic against the
+535 ps left inside the top. The distributor now forms the four possible
+sums from flops (Marshal-CVT top, section 3.1), a change after the freeze.
 
 The stage then sets each partition's chain of delay stages
 again on the extracted wires (``partition_balance.tcl``,

@@ -87,21 +87,44 @@ proc row_free_spans {row} {
     return $spans
 }
 
-proc insert_band_repeaters {buffer {prefix band_repeater}} {
+# A window's hard blockage rebuilt over the free spans of its rows,
+# between their end caps, around the cells that stand there
+proc rebuild_window_blockage {index box rows} {
+    set block [ord::get_db_block]
+    lassign $box wx0 wy0 wx1 wy1
+    set removed 0
+    foreach blockage [$block getBlockages] {
+        set bbox [$blockage getBBox]
+        if {[$bbox xMin] >= $wx0 && [$bbox xMax] <= $wx1 && [$bbox yMin] >= $wy0 && [$bbox yMax] <= $wy1} {
+            odb::dbBlockage_destroy $blockage
+            incr removed
+        }
+    }
+    if {$removed == 0} {
+        error "No blockage covers band window $index."
+    }
+    set end_cap [[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth]
+    foreach row $rows {
+        set rbox [$row getBBox]
+        set x0 [expr {[$rbox xMin] + $end_cap}]
+        set x1 [expr {[$rbox xMax] - $end_cap}]
+        foreach span [row_free_spans $row] {
+            lassign $span f0 f1
+            set f0 [expr {max($f0, $x0)}]
+            set f1 [expr {min($f1, $x1)}]
+            if {$f1 > $f0} {
+                odb::dbBlockage_create $block $f0 [$rbox yMin] $f1 [$rbox yMax]
+            }
+        }
+    }
+}
+
+# Nets across the band with no repeater, as {net driver_x far_x far_loads}
+proc band_crossings {} {
     set block   [ord::get_db_block]
     lassign [band_extent] band_low band_high
     set middle  [expr {($band_low + $band_high) / 2}]
     set reach   [expr {0.8 * ($band_high - $band_low)}]
-    set windows [band_windows]
-    if {[llength $windows] == 0} {
-        error "The floorplan has no band repeater window."
-    }
-    set master  [[ord::get_db] findMaster $buffer]
-    if {$master eq "NULL"} {
-        error "No master $buffer."
-    }
-
-    # Crossing nets and their far loads
     set plans {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -130,6 +153,10 @@ proc insert_band_repeaters {buffer {prefix band_repeater}} {
         if {$driver eq "" || [llength $loads] == 0 || $clock} {
             continue
         }
+        # Constants need no repeater
+        if {[string match *dbITerm* $driver] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
         lassign [pin_xy $driver] driver_x driver_y
         set above [expr {$driver_y > $middle}]
         set far   {}
@@ -152,6 +179,22 @@ proc insert_band_repeaters {buffer {prefix band_repeater}} {
         set far_x [expr {$far_x / [llength $far]}]
         lappend plans [list $net $driver_x $far_x $far]
     }
+
+    return $plans
+}
+
+proc insert_band_repeaters {buffer {prefix band_repeater}} {
+    set block   [ord::get_db_block]
+    set windows [band_windows]
+    if {[llength $windows] == 0} {
+        error "The floorplan has no band repeater window."
+    }
+    set master  [[ord::get_db] findMaster $buffer]
+    if {$master eq "NULL"} {
+        error "No master $buffer."
+    }
+
+    set plans [band_crossings]
 
     # Free sites of each window, from its middle row outwards, two sites
     # apart
@@ -245,32 +288,7 @@ proc insert_band_repeaters {buffer {prefix band_repeater}} {
         }
 
         # The window's blockage again, around the repeaters
-        lassign $box wx0 wy0 wx1 wy1
-        set removed 0
-        foreach blockage [$block getBlockages] {
-            set bbox [$blockage getBBox]
-            if {[$bbox xMin] >= $wx0 && [$bbox xMax] <= $wx1 && [$bbox yMin] >= $wy0 && [$bbox yMax] <= $wy1} {
-                odb::dbBlockage_destroy $blockage
-                incr removed
-            }
-        }
-        if {$removed == 0} {
-            error "No blockage covers band window $index."
-        }
-        set end_cap [[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth]
-        foreach row $rows {
-            set rbox [$row getBBox]
-            set x0 [expr {[$rbox xMin] + $end_cap}]
-            set x1 [expr {[$rbox xMax] - $end_cap}]
-            foreach span [row_free_spans $row] {
-                lassign $span f0 f1
-                set f0 [expr {max($f0, $x0)}]
-                set f1 [expr {min($f1, $x1)}]
-                if {$f1 > $f0} {
-                    odb::dbBlockage_create $block $f0 [$rbox yMin] $f1 [$rbox yMax]
-                }
-            }
-        }
+        rebuild_window_blockage $index $box $rows
     }
     global_connect
     utl::info FLW 146 "$count nets across the band got a repeater."

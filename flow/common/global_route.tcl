@@ -58,6 +58,15 @@ if {$router eq ""} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 {*}$::band_keep
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
+
+    # Repeaters of the nets that the repairs made across the lane band
+    # The wire buffers of the electrical repair cannot stand over the
+    # partitions, so a split long wire still crosses the band from its
+    # edge (3 nets at the top's sixth pass, up to 404 ps of slew).
+    if {$::env(BAND_BUFFER) ne ""} {
+        source $flow_dir/common/band_repeaters.tcl
+        insert_band_repeaters $::env(BAND_BUFFER) band_route_repeater
+    }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental {*}$aware -congestion_report_file $congestion_report

@@ -32,7 +32,9 @@ marshal_top_BAND_BUFFER = BUFx16f_ASAP7_75t_R
 
 # Clock tree
 # A clock gate that drives more registers is copied next to each group.
-marshal_top_CLOCK_GATE_FANOUT = 24
+# At 24, a copy drove 21 in_data registers of lane 3 directly and missed
+# the clock slew limit at TT (62.6 ps against 60 ps at 18 pins).
+marshal_top_CLOCK_GATE_FANOUT = 16
 # Register groups farther than 40 um from their leaf's driver get their
 # own buffers, one each 100 um (the register block's lane taps in the
 # channel under the lanes missed the clock slew limit at 80 to 145 um).

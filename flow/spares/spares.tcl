@@ -35,9 +35,37 @@ proc blocked_by {x y boxes} {
     return {}
 }
 
+# Heights that hold rows of logic
+# The top has no row level with its lanes but the repeater windows', so a
+# cluster there would be legalized in parts above and below the band.
+set row_spans {}
+foreach row [$block getRows] {
+    if {[regexp {^(band_row|clock_trunk_row)_} [$row getName]]} {
+        continue
+    }
+    set box [$row getBBox]
+    lappend row_spans [list [microns [$box yMin]] [microns [$box yMax]]]
+}
+
+proc row_height_of {y spans} {
+    set best {}
+    foreach span $spans {
+        lassign $span low high
+        if {$y >= $low && $y <= $high} {
+            return $y
+        }
+        set middle [expr {($low + $high) / 2}]
+        if {$best eq {} || abs($middle - $y) < abs($best - $y)} {
+            set best $middle
+        }
+    }
+    return $best
+}
+
 # A site that falls on a macro moves to the nearest free point beside it
 proc free_site {x y boxes core} {
     lassign $core core_llx core_lly core_urx core_ury
+    set y   [row_height_of $y $::row_spans]
     set box [blocked_by $x $y $boxes]
     if {$box eq {}} {
         return [list $x $y]
@@ -165,6 +193,24 @@ if {$::env(SPARE_ANCHOR) ne ""} {
     lappend sites [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# The top's band windows hold a cluster each
+# The rows of the repeater windows in the strip and the channels of the
+# lanes' band are placeable, but stand about 115 um from the rows above
+# and below the band, so that each window takes a cluster of its own on
+# its top row, fixed there, and the window's blockage opens around it.
+# The clock trunk window lies just below the channel's band window.
+set window_sites {}
+if {[llength [lsearch -all -regexp [lmap row [$block getRows] {$row getName}] {^band_row_}]] > 0} {
+    source $flow_dir/common/band_repeaters.tcl
+    foreach window [band_windows] {
+        lassign $window window_index box rows
+        set top_row [lindex $rows end]
+        set rbox    [$top_row getBBox]
+        lappend window_sites [list [microns [expr {([$rbox xMin] + [$rbox xMax]) / 2}]] \
+                                   [microns [$rbox yMin]] $top_row $window]
+    }
+}
+
 # Cluster content
 # A full cluster holds two scan flops and a set of gates, repeated until
 # the spares reach the level's share of the cell area (SPARE_SHARE, in
@@ -191,7 +237,8 @@ proc set_area {gates vt} {
 }
 
 set target    [expr {$::env(SPARE_SHARE) / 100.0 * [std_cell_area]}]
-set full_area [expr {[llength $sites] * (2 * [master_area $flop] + [set_area $full_set $vt])}]
+set clusters  [expr {[llength $sites] + [llength $window_sites]}]
+set full_area [expr {$clusters * (2 * [master_area $flop] + [set_area $full_set $vt])}]
 if {$full_area > $target} {
     set gate_set $small_set
     set flops    1
@@ -199,8 +246,8 @@ if {$full_area > $target} {
 } else {
     set gate_set $full_set
     set flops    2
-    set repeats  [expr {int(ceil(($target - [llength $sites] * 2 * [master_area $flop]) / \
-                                 ([llength $sites] * [set_area $full_set $vt])))}]
+    set repeats  [expr {int(ceil(($target - $clusters * 2 * [master_area $flop]) / \
+                                 ($clusters * [set_area $full_set $vt])))}]
 }
 
 # Register places of the level, for the flops' reach
@@ -241,8 +288,8 @@ set row_height  0.27
 set index       0
 set distant     0
 
-foreach site $sites {
-    lassign $site x y
+foreach site [concat $sites $window_sites] {
+    lassign $site x y window_row
     set prefix    spare_$index
     set tie_net   [odb::dbNet_create $block ${prefix}_tie_lo]
     set tie_inst  [odb::dbInst_create $block [$db findMaster $tie] ${prefix}_tie]
@@ -284,6 +331,31 @@ foreach site $sites {
         incr offset
     }
 
+    # A window's cluster stands in one row at the row's centre, on sites
+    # two apart for the placement padding
+    if {$window_row ne ""} {
+        set site_width [[$window_row getSite] getWidth]
+        set gap   [expr {2 * $site_width}]
+        set width [expr {-$gap}]
+        foreach inst $members {
+            incr width [expr {[[$inst getMaster] getWidth] + $gap}]
+        }
+        set rbox [$window_row getBBox]
+        set cx   [expr {([$rbox xMin] + [$rbox xMax] - $width) / 2}]
+        set cx   [expr {[$rbox xMin] + (($cx - [$rbox xMin]) / $site_width) * $site_width}]
+        if {$cx + $width > [$rbox xMax]} {
+            error "Band window row [$window_row getName] is too short for a spare cluster."
+        }
+        foreach inst $members {
+            $inst setOrient [$window_row getOrient]
+            $inst setLocation $cx [$rbox yMin]
+            $inst setPlacementStatus FIRM
+            incr cx [expr {[[$inst getMaster] getWidth] + $gap}]
+        }
+        incr index
+        continue
+    }
+
     # A compact block of rows around the site; detailed placement legalizes it
     set per_row [expr {int(ceil(sqrt([llength $members])))}]
     set slot 0
@@ -296,6 +368,13 @@ foreach site $sites {
     }
     incr index
 }
+
+# The windows' blockages again, around their clusters
+foreach site $window_sites {
+    lassign [lindex $site 3] window_index box rows
+    rebuild_window_blockage $window_index $box $rows
+}
+set sites [concat $sites [lmap site $window_sites {lrange $site 0 1}]]
 
 # Supplies first, since global_connect skips instances marked do-not-touch.
 # The flops stay free for the clock tree builder.

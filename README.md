@@ -195,6 +195,7 @@ here with it.
 |---|---|---|
 | Narrow mode of the lane multiplier: a binary32 splits the array into two operand halves and takes 3 passes instead of 4 at a slice width of 32 | `9e4cf9e` | the requirements ask for one wide multiplier serving one wide operand or several narrow ones, and the frozen RTL had wide mode only (design review, C8) |
 | Prefix increment in the lane's binary rounding (`lane_ones_prefix`): the carries of the round increment come from a parallel all-ones prefix of the kept bits, and the exponent field and overflow for each carry are formed before it arrives | `08560b6` | the third pass's lane missed setup by 21.8 ps at SS over 63 endpoints on the ripple carry of 20 gates from the parse rounding's kept bits (`runs/narrow_pass.rst`); the new module is proven equivalent to the frozen one by `tests/equiv/lane_prefix.sh` |
+| Tag reservation of the distributor: the next `reserve_tag` is one of four sums formed from flops, selected by the transfer, `col_type` and `col_count`, in place of an adder after them | `2ffecbd` | the sixth pass's routed top missed setup at SS by 68.9 ps from `col_type[1]` into `u_distributor.reserve_tag[5..7]_reg`, an input cone of 527 ps of logic against the 535 ps left inside the top (`runs/sixth_pass.rst`, section 5); proven equivalent to the frozen adder by `tests/equiv/top_reserve.sh`, reviewed as N1 to N6 (`doc/design_review.rst`) |
 
 The second routed pass (`runs/partition_route.rst`, `runs/top_route.rst`)
 is of the frozen RTL; the third pass (`runs/narrow_pass.rst`) is of the
