@@ -126,3 +126,10 @@ sixth_top,marshal_top,5_4_vt,9661,1406.3,0.689,0.091,0.0310,-79.5,-203.0,6.5,0,
 sixth_lane,marshal_lane,6_final,63476,8366.4,0.522,0.110,0.0216,7.4,0.0,4.4,0,
 sixth_packer,marshal_packer,6_final,38231,5545.3,0.509,0.196,0.0241,10.4,0.0,3.8,0,
 sixth_top,marshal_top,6_final,9661,1406.3,0.689,0.091,0.0310,-79.5,-203.0,6.5,0,
+seventh_top,marshal_top,3_3_place,8098,1217.9,0.688,0.077,0.0352,15.6,0.0,-2.5,0,
+seventh_top,marshal_top,4_cts,9381,1377.2,0.689,0.093,0.0312,-6.3,-10.0,7.2,0,
+seventh_top,marshal_top,5_1_grt,9484,1404.4,0.689,0.092,0.0306,1.0,0.0,8.1,0,
+seventh_top,marshal_top,5_2_route,9484,1404.4,0.689,0.092,0.0306,-18.7,-39.2,-4.8,0,
+seventh_top,marshal_top,5_3_eco,9505,1405.3,0.689,0.096,0.0305,9.3,0.0,5.1,0,
+seventh_top,marshal_top,5_4_vt,9505,1405.3,0.689,0.096,0.0305,9.3,0.0,-7.1,0,
+seventh_top,marshal_top,6_final,9505,1405.3,0.689,0.096,0.0305,9.3,0.0,-7.1,0,

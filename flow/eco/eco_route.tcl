@@ -29,6 +29,53 @@ foreach net [$block getNets] {
 # spacing to it, and joins it only through the pin that the plan names.
 # Nets with nothing to join are held with the rest.
 set plan [eco_read_plan $level_dir/6_eco_plan.txt]
+
+# Join pins of earlier rounds' rule markers
+# A net listed in 6_eco_rejoin.txt joins its kept wiring at the kept pin
+# nearest its other pins, among those not listed. The join pin is the
+# last of the plan's pins.
+set rejoin_file $level_dir/6_eco_rejoin.txt
+if {[file exists $rejoin_file]} {
+    set handle [open $rejoin_file]
+    set avoided [split [string trim [read $handle]] \n]
+    close $handle
+    dict for {name item} $plan {
+        lassign $item kept route
+        if {[llength $kept] == 0 || [llength $route] < 2} {
+            continue
+        }
+        set avoid {}
+        foreach line $avoided {
+            if {[lindex $line 0] eq $name} {
+                lappend avoid [lrange $line 1 2]
+            }
+        }
+        if {[lindex $route end] ni $avoid} {
+            continue
+        }
+        set net     [eco_net $name]
+        set missing {}
+        set kept_pins {}
+        foreach iterm [$net getITerms] {
+            set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            if {$pin in [lrange $route 0 end-1]} {
+                lappend missing $iterm
+            } elseif {$pin ni $avoid && $pin ne [lindex $route end]} {
+                lappend kept_pins $iterm
+            }
+        }
+        if {[llength $kept_pins] == 0} {
+            utl::warn FLW 160 "A1: $name has no other kept pin to join."
+            continue
+        }
+        set join [eco_nearest_iterm $kept_pins $missing]
+        set pin  [list [[$join getInst] getName] [[$join getMTerm] getName]]
+        dict set plan $name [list $kept [concat [lrange $route 0 end-1] [list $pin]]]
+        utl::info FLW 161 "A1: $name joins its kept wiring at [join $pin /]."
+    }
+    eco_write_plan $plan $level_dir/6_eco_plan.txt
+}
+
 dict for {name item} $plan {
     lassign $item kept route
     set net [eco_net $name]
@@ -99,10 +146,31 @@ detailed_route \
     -verbose 1
 set violations [detailed_route_num_drvs]
 utl::info FLW 142 "A1 detailed route ends with $violations violations."
-if {$violations > 0} {
+
+# Violations between a net and its own kept wiring
+# The kept wiring stands on a net of its own here, so the router reports
+# spacing between two parts of one net. Such a route goes on, and the rule
+# check of a1_final.tcl judges it with the parts joined.
+set report {}
+if {[file exists $reports/6_eco_route.drc.rpt]} {
     set handle [open $reports/6_eco_route.drc.rpt]
-    set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [read $handle]]
+    set report [read $handle]
     close $handle
+}
+set pairs [regexp -all -inline {srcs: ([^\n]*)} $report]
+set own_net 0
+foreach {match sources} $pairs {
+    if {[regexp {^net:(\S+) net:(\S+)$} [string trim $sources] -> first second]
+        && ("${first}_a0_kept" eq $second || "${second}_a0_kept" eq $first)} {
+        incr own_net
+    }
+}
+if {$violations > 0 && $own_net == $violations && [llength $pairs] / 2 == $violations} {
+    utl::warn FLW 158 "$violations violations lie between a net and its own kept wiring; the joined wiring is checked in a1_final.tcl."
+    set violations 0
+}
+if {$violations > 0} {
+    set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
     set handle [open $blocked_file a]
     foreach {match x0 y0 x1 y1 layer} $markers {
         puts $handle [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
