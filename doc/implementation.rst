@@ -952,7 +952,11 @@ therefore rebuilds the touched nets' wires (kept elements and new
 routes) and runs the router's rule check over the window with every net
 as it is. A marker that touches a new route, or one that the router
 leaves after 24 iterations, is blocked on its layer and the window is
-routed again, for up to four rounds. The script then writes
+routed again, for up to six rounds. The router also reports spacing
+between a net's new route and the wiring that the same net keeps, since
+the kept wiring stands on a net of its own in the scratch session. Such
+violations alone let the route go on, and the rule check of the joined
+wiring judges them. The script then writes
 the final views as the A0 flow does. The fillers stay in their A0 places.
 
 13.3 Comparison through M1

@@ -51,48 +51,20 @@ if {[llength $window] == 4} {
     set handle [open $reports/6_eco_check.rpt]
     set text [read $handle]
     close $handle
-    set markers [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
-    set total  0
-    set own    {}
-    set rejoin {}
-    foreach {match sources x0 y0 x1 y1 layer} $markers {
+    set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+    set total 0
+    set own   {}
+    foreach {match x0 y0 x1 y1 layer} $markers {
         incr total
         set box [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-        if {![eco_boxes_touch [list $box] $new_boxes]} {
-            continue
-        }
-
-        # A marker on a routed net that keeps A0 wiring moves the net's
-        # join pin in the next round; blocking such a marker beside the
-        # pin left the router only shorts with the held wiring.
-        set moved 0
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-            set name [string range $source 4 end]
-            if {![dict exists $plan $name]} {
-                continue
-            }
-            lassign [dict get $plan $name] chunks route
-            if {$name in $routed && [llength $chunks] > 0} {
-                lappend rejoin [list $name {*}[lindex $route end]]
-                set moved 1
-            }
-        }
-        if {!$moved} {
+        if {[eco_boxes_touch [list $box] $new_boxes]} {
             lappend own $box
         }
     }
-    utl::info FLW 153 "A1: $total rule markers in the window, [expr {[llength $own] + [llength $rejoin]}] of them on the new routes."
-    if {[llength $rejoin] > 0} {
-        set handle [open $level_dir/6_eco_rejoin.txt a]
-        puts $handle [join [lsort -unique $rejoin] \n]
-        close $handle
-        utl::warn FLW 159 "A1: [llength [lsort -unique $rejoin]] nets join their kept wiring at another pin in the next round."
-    }
-    if {[llength $own] + [llength $rejoin] > 0} {
+    utl::info FLW 153 "A1: $total rule markers in the window, [llength $own] of them on the new routes."
+    if {[llength $own] > 0} {
         set handle [open $level_dir/6_eco_blocked.txt a]
-        if {[llength $own] > 0} {
-            puts $handle [join $own \n]
-        }
+        puts $handle [join $own \n]
         close $handle
         utl::warn FLW 156 "A1: the new routes break rules ($reports/6_eco_check.rpt), blocked for the next round."
         exit

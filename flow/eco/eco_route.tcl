@@ -29,53 +29,6 @@ foreach net [$block getNets] {
 # spacing to it, and joins it only through the pin that the plan names.
 # Nets with nothing to join are held with the rest.
 set plan [eco_read_plan $level_dir/6_eco_plan.txt]
-
-# Join pins of earlier rounds' rule markers
-# A net listed in 6_eco_rejoin.txt joins its kept wiring at the kept pin
-# nearest its other pins, among those not listed. The join pin is the
-# last of the plan's pins.
-set rejoin_file $level_dir/6_eco_rejoin.txt
-if {[file exists $rejoin_file]} {
-    set handle [open $rejoin_file]
-    set avoided [split [string trim [read $handle]] \n]
-    close $handle
-    dict for {name item} $plan {
-        lassign $item kept route
-        if {[llength $kept] == 0 || [llength $route] < 2} {
-            continue
-        }
-        set avoid {}
-        foreach line $avoided {
-            if {[lindex $line 0] eq $name} {
-                lappend avoid [lrange $line 1 2]
-            }
-        }
-        if {[lindex $route end] ni $avoid} {
-            continue
-        }
-        set net     [eco_net $name]
-        set missing {}
-        set kept_pins {}
-        foreach iterm [$net getITerms] {
-            set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-            if {$pin in [lrange $route 0 end-1]} {
-                lappend missing $iterm
-            } elseif {$pin ni $avoid && $pin ne [lindex $route end]} {
-                lappend kept_pins $iterm
-            }
-        }
-        if {[llength $kept_pins] == 0} {
-            utl::warn FLW 160 "A1: $name has no other kept pin to join."
-            continue
-        }
-        set join [eco_nearest_iterm $kept_pins $missing]
-        set pin  [list [[$join getInst] getName] [[$join getMTerm] getName]]
-        dict set plan $name [list $kept [concat [lrange $route 0 end-1] [list $pin]]]
-        utl::info FLW 161 "A1: $name joins its kept wiring at [join $pin /]."
-    }
-    eco_write_plan $plan $level_dir/6_eco_plan.txt
-}
-
 dict for {name item} $plan {
     lassign $item kept route
     set net [eco_net $name]

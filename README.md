@@ -15,39 +15,36 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The design is **not signed off** as a whole. Every level was laid out
-again in the sixth pass (run record `runs/sixth_pass.rst`), with the flow
-of commit `a625ce7` and the configuration changes of the commit that
-lands this README, on the RTL of the freeze with the lane's prefix
-increment (section RTL freeze), routed to GDS with no routing violation in
-the flow. The pass added band repeater windows at the top, a threshold
-voltage swap on the routed wires of every level, the packer's ECO stage,
-port registers taken from the ports' cones in the partitions' launch step
-with a clock slew limit, and the partitions' delay stages set again on the
-top's extracted wires.
+The design is signed off at every level but not as a whole: flat skew
+through every level misses its limit at SS. The top was laid out again
+in the seventh pass (run record `runs/seventh_pass.rst`), from
+synthesis, on the RTL of the freeze with the lane's prefix increment and
+the distributor's new tag reservation (section RTL freeze), with the flow
+and configuration of the commit that lands this README. The partitions
+stand as laid out in the sixth pass (`runs/sixth_pass.rst`), routed to GDS
+with no routing violation in the flow.
 
-Both partitions are signed off. The lane ends in **SIGNOFF PASS** with 29
-checks passed (setup +7.9 ps at SS, hold +4.4 ps at FF; -9.1 and -4.1 ps in
-the fifth pass), and so does the packer (setup +4.4 ps, hold +3.5 ps; its
-port skew and clock slew now pass). The top ends in SIGNOFF FAIL with 24 checks passed in every group but DRC
-and the record, and misses setup at SS by 68.9 ps over 3 endpoints: the input cone from
-`col_type[1]` into three `reserve_tag` registers takes 527 ps of logic
-against its input budget of 563 ps. Its slew misses at 3 pins, up to 404 ps at SS (49 pins up to 571 ps in
-the fifth pass), and its clock slew at TT by 2.6 ps at 18 pins behind one
-clock gate copy. Its LVS, routing check, hold, port skew and IR drop
-pass, and so does its levels check on the two signed-off partitions
-(`runs/signoff_marshal_top.txt`). Flat timing through every
-level gives insertion of 391.4 to 492.0 ps at SS and 272.7 to 352.0 ps at
-FF, skew of 100.6 ps at SS (limit 100 ps) and 79.3 ps at FF, setup
--67.9 ps at SS over 4 endpoints and hold +2.7 ps at FF. Figures below name
-the run that made them; the fifth pass is kept in `runs/fifth_pass.rst`.
+Every level ends in **SIGNOFF PASS**. The lane passes 29 checks (setup
++7.9 ps at SS, hold +4.4 ps at FF), and so does the packer (setup +4.4 ps,
+hold +3.5 ps). The top passes 29 checks with its DRC and levels check
+(setup +9.3 ps at SS, hold +0.2 ps at FF, slew, clock slew 45.8 ps at TT,
+static drop 0.97%); in the sixth pass it missed setup by 68.9 ps at the
+`reserve_tag` cone, which the new reservation removed
+(`runs/signoff_marshal_top.txt`). Flat timing through every level gives
+insertion of 380.7 to 505.2 ps at SS and 268.1 to 343.2 ps at FF, setup
++7.9 ps at SS and hold +2.9 ps at FF, and skew of 75.1 ps at FF but
+124.5 ps at SS against 100 ps. The packer's own sinks span 100.6 ps at
+SS, from the registers that its launch step clocks early for setup, so the
+flat skew can only close in the packer. Figures below name the run that
+made them.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the sign-off runs of the sixth pass (`runs/signoff.csv`,
-`runs/sixth_pass.rst`, flow of commit `a625ce7` with the configuration of
-the commit that lands this README) unless the row names another run.
+Figures come from the sign-off runs of the partitions' sixth pass and the
+top's seventh pass (`runs/signoff.csv`, `runs/sixth_pass.rst`,
+`runs/seventh_pass.rst`, flow and configuration of the commit that lands
+this README) unless the row names another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
@@ -56,22 +53,22 @@ estimates.
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
 | Setup WNS at SS, lane | 0 at sign-off | +7.9 ps, every output included | `signoff run` |
 | Setup WNS at SS, packer | 0 at sign-off | +4.4 ps (-1.2 ps at the `str_` outputs before the swap margin went from 5 to 12 ps) | `signoff run` |
-| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +3.5 ps, top passes (+6.5 ps in the flow) | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | -68.9 ps over 3 endpoints, `col_type[1]` into `u_distributor.reserve_tag[5..7]_reg` (open); -47.5 ps placed, -77.1 ps after global route | `signoff run --only` (every group but DRC and record), `runs/sixth_pass.rst` |
+| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +3.5 ps, top +0.2 ps (-7.1 ps in the flow, at the `col_data` inputs into `skid_data`) | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +9.3 ps (-68.9 ps in the sixth pass); +15.6 ps placed, +1.0 ps after global route | `signoff run`, `runs/seventh_pass.rst` |
 | Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,476 routed | `signoff run` |
 | Packer cells | 19,000 (estimate) | 29,716 synthesized, 38,231 routed | `signoff run` |
-| Top own cells | 9,000 (estimate) | 5,618 synthesized, 9,496 after the clock tree, 9,661 routed | flow's final report |
+| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,381 after the clock tree, 9,505 routed | `signoff run`, flow's final report |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um as frozen, 52.2% routed | flow's final report |
 | Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.9% routed (open) | `signoff run` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `flow/checks/floorplan_check.tcl` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 391.4 to 492.0 ps at SS, 100.6 ps apart (open by 0.6 ps; the earliest sink is the packer's `u_compactor.fill[0]_reg`, clocked early by the launch step), 272.7 to 352.0 ps and 79.3 ps at FF, the same in shift mode | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
-| Flat setup and hold | 0 | setup -67.9 ps at SS over 4 endpoints (the top's `reserve_tag` cone), hold +2.7 ps at FF and +20.4 ps at SS, in both modes | `make check-flat-*` |
-| SLVT share | at most 35% at each level | 11.0% lane, 19.6% packer, 9.1% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.41% packer, 3.10% top; reach 24.72 um in the lane and 23.36 um in the packer; at the top 118.16 um at the band repeater windows' rows (open) | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 380.7 to 505.2 ps at SS, 124.5 ps apart (open; the packer's own sinks span 100.6 ps from the registers that its launch step clocks early, and each lane's 75 ps), 268.1 to 343.2 ps and 75.1 ps at FF, the same in shift mode | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
+| Flat setup and hold | 0 | setup +7.9 ps at SS, hold +2.9 ps at FF and +20.6 ps at SS, in both modes | `make check-flat-*` |
+| SLVT share | at most 35% at each level | 11.0% lane, 19.6% packer, 9.6% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.41% packer, 3.05% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top (118.16 um in the sixth pass, at the band windows) | `make check-targets-LEVEL CHECK_STAGE=6_final` |
 | IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.41%, top 0.97% | `signoff run` |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass in both partitions; the top's LVS and routing checks pass (the fifth pass's M4 spacing error is gone), and its DRC was not run in this pass | `signoff run` |
-| Slew | at most 320 ps | both partitions pass; the top has 3 pins over, up to 404 ps at SS, at the far ends of nets across the band that the repairs after the band repeater step made (open) | `signoff run` |
-| Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run --only mutants`, `make prove-mutants` |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level | `signoff run` |
+| Slew | at most 320 ps | every level passes (the top had 3 pins over in the sixth pass) | `signoff run` |
+| Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 on the new reservation; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run`, `make prove-mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor proved to change no port | `signoff run`, `make prove-mutants` |
 | Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run`, `make prove-mutants` |
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
@@ -152,33 +149,35 @@ Closed:
   (flat skew from 168.3 to 100.6 ps at SS); reviewed independently
   (design review, M1 to M8). The lane, the packer and the lane's revision
   A1 are signed off.
+- Seventh pass of the top to GDS (`runs/seventh_pass.rst`): the
+  distributor's next `reserve_tag` selected from four sums of flops
+  (proven equal to the frozen adder by `tests/equiv/top_reserve.sh`, in
+  CI), band repeaters again after the repairs at global route, spare
+  clusters in the band windows and none level with the lanes, and clock
+  gate copies from 16 registers; reviewed independently (design review,
+  N1 to N6). The top is signed off, with its DRC and levels check, and
+  its targets, floorplan, scan shift and four-state checks pass.
 - RTL freeze (section RTL freeze).
 
 Open:
 
-- The top's setup: -68.9 ps at SS over 3 endpoints, the input cone from
-  `col_type[1]` into `u_distributor.reserve_tag[5..7]_reg`, 527 ps of logic
-  against an input budget of 563 ps, with its registers already 11 ps after
-  the mean arrival; the late capture step of the ECO stage can add only one
-  stage within the port skew limit. A shorter cone is an RTL change after
-  the freeze. Its slew at 3 pins (up to 404 ps) and its clock slew at TT at 18 pins
-  (62.6 ps against 60 ps) behind one clock gate copy are open too. The top's DRC was not run, and the top was
-  placed and routed on the lane's views from before its last ECO stage,
-  whose abstract LEF may differ in an obstruction edge; its sign-off read
-  the final views.
-- The top's spare reach: 118.16 um at the rows of the band repeater
-  windows, which hold repeaters only under a hard blockage
-  (`make check-targets-marshal_top CHECK_STAGE=6_final`).
-- Flat timing: skew 100.6 ps at SS against 100 ps (the packer's launch
-  step), setup -67.9 ps at SS at the top's `reserve_tag` cone.
+- Flat skew at SS: 124.5 ps against 100 ps (75.1 ps at FF passes). The
+  packer's own sinks span 100.6 ps at SS, from the registers that its
+  launch step clocks early for setup to its latest leaves, and each
+  lane's 75 ps, so no balance at the top closes it. It needs a smaller
+  launch advance in the packer, against the packer's setup at SS. Three
+  passes missed it (168.3, 100.6 and 124.5 ps).
 - The packer's routed utilization, 50.9% against 48% within a point.
 - Revision A1: the lane's A1 is made again on the sixth pass's
   lane and ends in **SIGNOFF PASS** with 30 checks passed, its frozen table
   against A0 included, and its M1 is identical to A0's
-  (`runs/signoff_marshal_lane_a1.txt`, `make check-m1-marshal_lane`). The top's patch went
-  onto the fifth pass's top but its window route did not converge at one
-  spare's pins, and the A1 top was not made on the sixth pass's top
-  (`runs/a1_top_patch.rst`).
+  (`runs/signoff_marshal_lane_a1.txt`, `make check-m1-marshal_lane`). The top's patch goes
+  onto the seventh pass's top, but its window route does not converge:
+  each round leaves one M2 corner spacing marker between the new route of
+  `u_registers.read_select[4]` at its driver's pin and a held A0 wire
+  (`runs/seventh_pass.rst`, section 6; `runs/a1_top_patch.rst` for the
+  fifth pass). There is therefore no A1 top, no A1 hand-off and no
+  release 1.0.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
