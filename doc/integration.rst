@@ -297,28 +297,24 @@ and is an estimate.
 10. Known misses
 ================
 
-The following table lists every known miss of A0, with its figure and the
+The following table lists every known miss, with its figure and the
 run that made it. Sign-off figures are from the sign-off runs of the
-sixth pass, in which the lane and the packer end in SIGNOFF PASS and the
-top in SIGNOFF FAIL with every group but DRC and the record run.
+seventh pass, in which every level of A0 ends in SIGNOFF PASS.
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
-top setup at SS                    -68.9 ps over 3 endpoints, ``col_type[1]`` into     sign-off run of the top
-                                   ``u_distributor.reserve_tag[5..7]_reg``
-top slew at SS                     404.4 ps at worst against 320 ps, 3 pins on nets    sign-off run of the top
-                                   across the lane band
-top clock slew at TT               62.6 ps against 60 ps at 18 pins behind one clock   sign-off run of the top
-                                   gate copy in the distributor
-top DRC                            not run in the sixth pass                           none
-top spare reach                    118.16 um against 25 um at the band repeater        ``make check-targets-marshal_top``
-                                   windows' rows
-flat skew at SS                    100.6 ps against 100 ps                             ``make check-flat-slow``
-flat setup at SS                   -67.9 ps over 4 endpoints, the same cone as the     ``make check-flat-slow``
-                                   top's setup miss
+flat skew at SS                    124.5 ps against 100 ps, from the packer's          ``make check-flat-slow``
+                                   ``u_compactor.fill[0]_reg`` (380.7 ps) to lane
+                                   3's table SRAM (505.2 ps)
 packer routed utilization          50.9% against 48% within one point                  sign-off run of the packer
+top revision A1                    not made: the window route leaves one M2 corner     ``make a1-marshal_top``
+                                   spacing marker at ``u_registers.read_select[4]``
 =================================  ==================================================  ==========================================
+
+The top's hold at FF passes by 0.2 ps at sign-off, at the ``col_data``
+inputs into the distributor's ``skid_data`` registers, against their
+minimum input delay of 0 (section 2).
 
 A column of values such as 1.0, whose shortest strings drop many digits,
 runs at about 0.21 values a cycle (Marshal-CVT specification, section 5.4).

@@ -26,7 +26,7 @@ with no routing violation in the flow.
 
 Every level ends in **SIGNOFF PASS**. The lane passes 29 checks (setup
 +7.9 ps at SS, hold +4.4 ps at FF), and so does the packer (setup +4.4 ps,
-hold +3.5 ps). The top passes 29 checks with its DRC and levels check
+hold +3.5 ps). The top passes 30 checks, its DRC, record and levels check included
 (setup +9.3 ps at SS, hold +0.2 ps at FF, slew, clock slew 45.8 ps at TT,
 static drop 0.97%); in the sixth pass it missed setup by 68.9 ps at the
 `reserve_tag` cone, which the new reservation removed
