@@ -18,9 +18,10 @@ Clock gates are ``ICGx1`` cells and count as one cell each.
 
 ``make cell-count`` runs the three syntheses into ``build/units/`` and
 writes the tables of section 3 with ``flow/synth/unit_cells.tcl``. The
-figures below were made with the scripts of commit ``fdcf4ec``, on the RTL
-of commit ``51420cf`` (narrow mode of the lane multiplier), which is the RTL
-of every routed database of the third pass.
+figures below were made again in the seventh pass, on the RTL with the
+lane's prefix increment and the distributor's new tag reservation
+(README, section RTL freeze), which is the RTL of every routed database
+of the sixth and seventh passes.
 
 2. Totals
 =========
@@ -29,22 +30,23 @@ A module boundary stops the optimizations that run across it, such as
 constants and duplicate registers that ABC merges in the flat netlist, so
 a level kept in its hierarchy has more cells than the same level flat. The
 following table gives both counts with the plan's estimates. The flat
-counts are those of the flow's own synthesis in the third pass.
+counts are those of the flow's own synthesis, as the sign-off runs of the
+seventh pass report them.
 
 ==================  =========  ============  ============  ===============
 Level               Estimate   Flat          Hierarchical  Flat / estimate
 ==================  =========  ============  ============  ===============
-``marshal_lane``    26,000     55,419        62,280        2.13
+``marshal_lane``    26,000     56,724        62,982        2.18
 ``marshal_packer``  19,000     29,716        31,209        1.56
-``marshal_top``     9,000      5,618         6,010         0.62
+``marshal_top``     9,000      5,561         6,037         0.62
 ==================  =========  ============  ============  ===============
 
-The hierarchical count is 12.4% above the flat one in the lane, 5.0% in
-the packer and 7.0% at the top. The shares of section 3 are therefore
+The hierarchical count is 11.0% above the flat one in the lane, 5.0% in
+the packer and 8.6% at the top. The shares of section 3 are therefore
 close, but a unit's count is an upper bound on its cells in the flat
 netlist. Placement, the clock tree and repair add further cells (the
-routed lane has 65,858 cells, the packer 41,186 and the top 12,008, in
-the whole sign-off runs of the third pass).
+routed lane has 63,476 cells, the packer 38,231 and the top 9,505, in
+the whole sign-off runs of the seventh pass).
 
 3. Cells by unit
 ================
@@ -72,20 +74,20 @@ The following table gives the reason for the size of each large unit.
 ==========================  =======  ==============================================================
 Unit                        Cells    Reason
 ==========================  =======  ==============================================================
-``lane_emitter``            10,239   two binary-to-decimal arrays of eight steps (10 and 20
+``lane_emitter``            10,262   two binary-to-decimal arrays of eight steps (10 and 20
                                      digits), so that a value leaves every four cycles, against
                                      a planned 3,500 (Lane partition and text units, section 8)
-``lane_removal``            8,888    the four-stage removal loop, with an exact quotient by ten
+``lane_removal``            8,990    the four-stage removal loop, with an exact quotient by ten
                                      of three 64-bit values in carry-save form and its compares,
                                      its four-entry buffer and a digit unit (``lane_mod10``)
 ``lane_bounds``             7,955    the three stores of the interval bounds and the adders ahead
                                      of each step, which keep the bound step within the cycle
 ``lane_multiplier``         7,793    the 64 by 32 Booth array, its 3:2 tree, and the carry-save
                                      register, sized by the slice width
-``lane_params``             6,657    intake and four parameter stages (decimal exponent, powers
+``lane_params``             6,759    intake and four parameter stages (decimal exponent, powers
                                      of five, parse digits), and a second digit unit
-``lane_scanner``            4,896    text decode at four bytes a cycle and the digit converter
-``lane_parse_round``        3,765    two rounders of three stages, for the two bounds of a parse,
+``lane_scanner``            4,957    text decode at four bytes a cycle and the digit converter
+``lane_parse_round``        4,179    two rounders of three stages, for the two bounds of a parse,
                                      and their compare
 ``lane_input``              2,394    the eight-beat input buffer (851 flops)
 ``lane_finish``             2,313    window multiplexers and the divisibility test
@@ -128,7 +130,7 @@ measured unit by unit.
 ======
 
 The top's own logic is 0.62 times its estimate. The distributor holds
-4,146 cells, 954 of them flops, in its beat and skid registers of 256
+4,173 cells, 954 of them flops, in its beat and skid registers of 256
 bits and the four lane input registers. The register block holds 809
 cells, the AHB-Lite slave 609, the bridge 401 and the reset logic 38.
 The clock tree's delay stages and the hold buffers of the ECO stage take

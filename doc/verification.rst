@@ -437,7 +437,10 @@ and the crafted parse entries of ``table``, they catch 28 of 30 and 19 of
 20 at the top, and every survivor of control logic is proved to change no
 port (section 10). The crafted print entries then raise the top to 30 of
 30. Coverage is then 100% of lines and branches in both
-partitions and 99.8% and 99.9% at the top.
+partitions and 99.8% and 99.9% at the top. On the RTL with the
+distributor's new tag reservation, the top's checks catch 30 of 30 and 18
+of 20 with the same two survivors (``top_107``, ``top_110``), whose proofs
+were run again and hold, and the top's coverage is 99.8% and 99.9%.
 
 The sign-off command's gate simulation was run on the synthesized netlists
 of the three levels for the ``workload``, ``core_reset`` and ``hclk_reset``
