@@ -952,7 +952,17 @@ therefore rebuilds the touched nets' wires (kept elements and new
 routes) and runs the router's rule check over the window with every net
 as it is. A marker that touches a new route, or one that the router
 leaves after 24 iterations, is blocked on its layer and the window is
-routed again, for up to six rounds. The router also reports spacing
+routed again, for up to six rounds. A marker between a new route and a
+held signal net puts that net on a list (``6_eco_reroute.txt``), and the
+next round routes it again with the touched nets as an ordinary net, so
+that the router sees the corner rule between the two. Such a net loses
+its wiring from V1 up except the elements whose M1 enclosure reaches past
+one of its pins, which it keeps as M1 stays as in A0, and the router joins
+every one of its pins again. A net that the list holds already, a clock
+or supply net and a net with a port are blocked as before. On the seventh
+pass's top, blocking alone moved the marker between
+``u_registers.read_select[4]`` and a held net by a few nm in each of four
+rounds. The router also reports spacing
 between a net's new route and the wiring that the same net keeps, since
 the kept wiring stands on a net of its own in the scratch session. Such
 violations alone let the route go on, and the rule check of the joined

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 
 # Wires of the touched nets: what each keeps from A0 and its new routes
 set plan [eco_read_plan $level_dir/6_eco_plan.txt]
+set plan [eco_add_reroutes $plan $level_dir/6_eco_reroute.txt [file rootname $::env(A0_ODB)].def]
 set routed [dict keys [dict filter $plan script {name item} {expr {[llength [lindex $item 1]] >= 2}}]]
 set routes [eco_def_routes $level_dir/6_eco_route.def $routed]
 set kept 0
@@ -38,9 +39,11 @@ utl::info FLW 149 "A1: [dict size $plan] touched nets wired, [llength $routed] o
 # The window route holds the other nets as special wires, against which
 # the router checks spacing but not the corner rule of M2 and M3, so the
 # finished wiring is checked here with every net as it is. A marker counts
-# where it touches a new route; the others stand in A0 as well. Each one
-# that counts is blocked on its layer for another round of the window
-# route.
+# where it touches a new route; the others stand in A0 as well. A marker
+# that names a held signal net puts that net on the list to route again
+# in the next round (eco_add_reroutes); any other marker that counts, or
+# one whose held net was routed again already, is blocked on its layer
+# for another round of the window route.
 set reports $level_dir/reports
 file mkdir $reports
 set handle [open $level_dir/6_eco_window.txt]
@@ -51,22 +54,53 @@ if {[llength $window] == 4} {
     set handle [open $reports/6_eco_check.rpt]
     set text [read $handle]
     close $handle
-    set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
-    set total 0
-    set own   {}
-    foreach {match x0 y0 x1 y1 layer} $markers {
+    set markers  [eco_marker_nets $text]
+    set listed   [lmap name [concat [dict keys $plan] [eco_reroute_names $level_dir/6_eco_reroute.txt]] {string map {\\ {}} $name}]
+    set total    0
+    set own      {}
+    set reroute  {}
+    foreach marker $markers {
+        lassign $marker box names
         incr total
-        set box [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-        if {[eco_boxes_touch [list $box] $new_boxes]} {
+        if {![eco_boxes_touch [list $box] $new_boxes]} {
+            continue
+        }
+        set held {}
+        foreach name $names {
+            set plain [string map {\\ {}} $name]
+            if {$plain in $listed || [string match *_a0_kept $plain] || [string match *_a1_open $plain]} {
+                continue
+            }
+            set net [$block findNet $plain]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            lappend held [$net getName]
+        }
+        if {[llength $held] > 0} {
+            lappend reroute {*}$held
+        } else {
             lappend own $box
         }
     }
-    utl::info FLW 153 "A1: $total rule markers in the window, [llength $own] of them on the new routes."
+    set reroute [lsort -unique $reroute]
+    utl::info FLW 153 "A1: $total rule markers in the window, [expr {[llength $own] + [llength $reroute]}] of them on the new routes."
+    if {[llength $reroute] > 0} {
+        set handle [open $level_dir/6_eco_reroute.txt a]
+        puts $handle [join $reroute \n]
+        close $handle
+        utl::warn FLW 160 "A1: the new routes break rules beside held nets [join $reroute {, }] ($reports/6_eco_check.rpt), which the next round routes again."
+    }
     if {[llength $own] > 0} {
         set handle [open $level_dir/6_eco_blocked.txt a]
         puts $handle [join $own \n]
         close $handle
         utl::warn FLW 156 "A1: the new routes break rules ($reports/6_eco_check.rpt), blocked for the next round."
+    }
+    if {[llength $own] > 0 || [llength $reroute] > 0} {
         exit
     }
 }

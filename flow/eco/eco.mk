@@ -101,7 +101,8 @@ $(A1_DIR)/marshal_packer:
 # Patch, routing of the touched nets in a scratch session, final views
 # The window route runs again, up to six rounds, while it leaves a new V1
 # via off its pin or the rule check of a1_final.tcl finds a marker on a
-# new route, with each such site blocked.
+# new route, with each such site blocked, or with the held net that the
+# marker names routed again in the next round.
 a1_env = $(call level_env,$*) $(route_env) LEVEL_DIR=$(@D) BUILD=$(A1_DIR) THREADS=$(ECO_THREADS) \
          MACRO_LEFS="$(call a1_partition,$($*_MACRO_LEFS))" A0_ODB=$< PATCH_DIR=$(A1_DIR)/$*/patch \
          ECO_GATE_BUDGET=$($*_GATE_BUDGET) ECO_FLOP_BUDGET=$($*_FLOP_BUDGET)
@@ -111,7 +112,7 @@ $(A1_ODBS): $(A1_DIR)/%/6_final.odb: $(BUILD)/%/6_final.odb $(A1_DIR)/%/patch/pa
                          $$(call a1_partition,$$($$*_MACRO_LEFS)) | $(A1_DIR)/marshal_packer
 	mkdir -p $(@D)/logs
 	$(a1_env) $(TIMED) $(call OPENROAD_AT,$(ECO_THREADS)) flow/eco/a1.tcl 2>&1 | tee $(@D)/logs/6_eco_patch.log
-	rm -f $(@D)/6_eco_route.def $(@D)/6_eco_blocked.txt $(@D)/logs/6_eco_route.log $(@D)/logs/6_final.log
+	rm -f $(@D)/6_eco_route.def $(@D)/6_eco_blocked.txt $(@D)/6_eco_reroute.txt $(@D)/logs/6_eco_route.log $(@D)/logs/6_final.log
 	for round in 1 2 3 4 5 6; do \
 	    rm -f $(@D)/6_eco_route.def; \
 	    $(a1_env) $(TIMED) $(call OPENROAD_AT,$(ECO_THREADS)) flow/eco/eco_route.tcl 2>&1 \

@@ -1122,3 +1122,80 @@ proc eco_read_plan {path} {
     close $handle
     return $plan
 }
+
+# ----------------------------------------------------------------------------
+# Held nets routed again
+# ----------------------------------------------------------------------------
+
+# The window route holds every other net as special wires, against which
+# the router keeps spacing but not the corner rule of M2 and M3. Where the
+# rule check of a1_final.tcl finds a marker between a new route and a held
+# signal net, that net is listed in 6_eco_reroute.txt and routed again with
+# the touched nets in the next round, from V1 up, so that the router sees
+# both as ordinary nets. Of its A0 wiring it keeps the elements whose M1
+# enclosure reaches past a pin, so that M1 stays as in A0, and the router
+# joins every pin again. Returns the plan with these nets added, each
+# without its wire.
+proc eco_reroute_names {path} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set handle [open $path]
+    set names [lsort -unique [split [string trim [read $handle]] \n]]
+    close $handle
+    return [lsearch -all -inline -not -exact $names ""]
+}
+
+proc eco_add_reroutes {plan path def} {
+    set names [eco_reroute_names $path]
+    if {[llength $names] == 0} {
+        return $plan
+    }
+    set statements [eco_def_nets $def $names]
+    foreach name $names {
+        set net [eco_net $name]
+        set key [string map {\\ {}} $name]
+        if {![dict exists $statements $key]} {
+            error "ECO: $def holds no statement of $name, listed to route again"
+        }
+        set elements [eco_route_elements [dict get $statements $key]]
+        set kept {}
+        foreach element $elements {
+            foreach iterm [$net getITerms] {
+                set boxes [eco_pin_boxes $iterm]
+                if {[eco_lands_on [lindex $element 1] $boxes] && ![eco_inside_pin [lindex $element 1] $boxes]} {
+                    lappend kept [lindex $element 0]
+                    break
+                }
+            }
+        }
+        set route [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set plan $name [list $kept $route]
+        utl::info FLW 159 "A1: $name routed again, with [llength $kept] of its [llength $elements] A0 routing elements kept at its pins."
+    }
+    return $plan
+}
+
+# Held signal nets that a rule marker names beside a new route, from a
+# check report: a list of {marker box, net names}
+proc eco_marker_nets {text} {
+    set found {}
+    foreach block [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $block -> x0 y0 x1 y1 layer]} {
+            error "ECO: a rule marker without its box in the check report"
+        }
+        set nets {}
+        if {[regexp {srcs: ([^\n]*)} $block -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(\S+)$} $source -> name]} {
+                    lappend nets $name
+                }
+            }
+        }
+        lappend found [list [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] $nets]
+    }
+    return $found
+}

@@ -29,6 +29,7 @@ foreach net [$block getNets] {
 # spacing to it, and joins it only through the pin that the plan names.
 # Nets with nothing to join are held with the rest.
 set plan [eco_read_plan $level_dir/6_eco_plan.txt]
+set plan [eco_add_reroutes $plan $level_dir/6_eco_reroute.txt [file rootname $::env(A0_ODB)].def]
 dict for {name item} $plan {
     lassign $item kept route
     set net [eco_net $name]
