@@ -696,7 +696,11 @@ steps follow its tree (``LEAF_BALANCE``, ``SKEW_LAUNCH``):
    neither start nor end on a moved register (section 6): the fifth
    pass's reorder made the moved ``u_reader.capture[23]_reg`` the last
    flop before ``scan_out[2]``, a port register 60.1 ps before the mean
-   against 47.15 ps.
+   against 47.15 ps. Since the eighth pass only the lane takes this step:
+   in the packer it clocked the compactor's fill count registers 100 ps
+   before its latest sinks, the flat skew over every level missed its
+   100 ps, and on the same placed packer the stage without it met setup
+   better (-2.4 ps against -9.2 ps, ``runs/eighth_pass.rst``, section 1).
 
 The steps run in this order: the tree, distant leaf groups, the SDC read
 again with propagated clocks, the balance of regions, leaves and
@@ -758,7 +762,13 @@ a ``BUFx2`` and cost 22 ps of setup. The top's electrical repair put weak repeat
 table data wires across the west strip, where no row stands, and the
 routed top fell from -40.9 to -353.8 ps of setup. Setup repair by
 ``repair_timing`` on the routed top stopped the tool (signal 11), which
-the swap, done through ``replace_cell`` alone, does not use.
+the swap, done through ``replace_cell`` alone, does not use. Since the
+eighth pass, each buffer that ``repair_design`` adds in the stage with more
+than 4 loads takes the ``BUFx12f`` of its threshold voltage: on the eighth
+pass's routed packer the repair put 32 loads of the ``str_ready`` fan-out
+behind a ``BUFx2`` (176.9 ps of slew), and the stage ended at -59.1 ps of
+setup against -28.2 ps before it; with the two new buffers sized it ended
+at -13.3 ps (``runs/eighth_pass.rst``, section 2).
 
 The swap runs again in a stage of its own on the final extracted wires
 (``5_4_vt``, ``vt_final.tcl``), at every level, since it changes no wire.

@@ -88,11 +88,11 @@ synchronizer.
 
 The insertion delay of ``core_clk`` from the port to the block's flops and
 SRAMs is meant to match the reader's and writer's trees. Taken flat through
-every level of A0, it is 466.2 to 629.9 ps at SS, a spread of 163.6 ps
-(106.4 ps at FF), from ``make check-flat-slow`` and ``make check-flat-fast``
-on the routed databases after the top's ECO stage. The port registers lie
-within 48.9 ps of their mean at SS (whole sign-off run of the top, third
-pass), and the port budgets count from that mean.
+every level of A0, it is 401.9 to 489.5 ps at SS, a spread of 87.6 ps
+(268.5 to 341.6 ps and 73.1 ps at FF), from ``make check-flat-slow`` and
+``make check-flat-fast`` on the eighth pass's routed databases. The top's
+port registers lie within 30.4 ps of their mean at SS (sign-off run of the
+top, eighth pass), and the port budgets count from that mean.
 
 The bridge was checked at ``hclk`` periods of 2, 4, 5.7, 8 and 20 ns with
 ``core_clk`` at 0.943 ns. Its reset stretch covers ``hclk`` periods up to
@@ -299,22 +299,25 @@ and is an estimate.
 
 The following table lists every known miss, with its figure and the
 run that made it. Sign-off figures are from the sign-off runs of the
-seventh pass, in which every level of A0 ends in SIGNOFF PASS.
+eighth pass (``runs/eighth_pass.rst``).
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
-flat skew at SS                    124.5 ps against 100 ps, from the packer's          ``make check-flat-slow``
-                                   ``u_compactor.fill[0]_reg`` (380.7 ps) to lane
-                                   3's table SRAM (505.2 ps)
-packer routed utilization          50.9% against 48% within one point                  sign-off run of the packer
-top revision A1                    not made: the window route leaves one M2 corner     ``make a1-marshal_top``
-                                   spacing marker at ``u_registers.read_select[4]``
+packer setup at SS                 -1.6 ps at one endpoint, ``str_ready`` into         sign-off run of the packer
+                                   ``str_data[415]_reg`` against the packer's input
+                                   budget of 550 ps; +24.8 ps on the same path in
+                                   the flat run with the top's port path
+top levels check                   waits for the packer's setup above                  sign-off run of the top
+packer routed utilization          50.4% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
+top revision A1                    not made: the window route diverges, and three      ``make a1-marshal_top``
+                                   spare inputs would change M1 where they leave
+                                   their tie nets
 =================================  ==================================================  ==========================================
 
-The top's hold at FF passes by 0.2 ps at sign-off, at the ``col_data``
+The top's hold at FF passes by 7.0 ps at sign-off, at the ``col_data``
 inputs into the distributor's ``skid_data`` registers, against their
-minimum input delay of 0 (section 2).
+minimum input delay of 0 (section 2). Flat hold at FF passes by 0.1 ps.
 
 A column of values such as 1.0, whose shortest strings drop many digits,
 runs at about 0.21 values a cycle (Marshal-CVT specification, section 5.4).

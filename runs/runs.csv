@@ -133,3 +133,29 @@ seventh_top,marshal_top,5_2_route,9484,1404.4,0.689,0.092,0.0306,-18.7,-39.2,-4.
 seventh_top,marshal_top,5_3_eco,9505,1405.3,0.689,0.096,0.0305,9.3,0.0,5.1,0,
 seventh_top,marshal_top,5_4_vt,9505,1405.3,0.689,0.096,0.0305,9.3,0.0,-7.1,0,
 seventh_top,marshal_top,6_final,9505,1405.3,0.689,0.096,0.0305,9.3,0.0,-7.1,0,
+eighth_lane,marshal_lane,3_3_place,59622,7913.6,0.503,0.086,0.0228,2.8,0.0,-7.4,0,
+eighth_lane,marshal_lane,4_cts,62764,8264.9,0.518,0.100,0.0218,3.4,0.0,6.6,0,
+eighth_lane,marshal_lane,5_1_grt,63368,8358.5,0.521,0.109,0.0216,-5.9,-50.1,8.0,0,
+eighth_lane,marshal_lane,5_2_route,63368,8358.5,0.521,0.109,0.0216,-2.7,-2.7,2.2,0,
+eighth_lane,marshal_lane,5_3_eco,63476,8366.4,0.522,0.110,0.0216,1.9,0.0,4.4,0,
+eighth_lane,marshal_lane,5_4_vt,63476,8366.4,0.522,0.110,0.0216,7.4,0.0,4.4,0,
+eighth_lane,marshal_lane,6_final,63476,8366.4,0.522,0.110,0.0216,7.4,0.0,4.4,0,
+eighth_packer,marshal_packer,3_3_place,33211,5005.9,0.477,0.158,0.0267,4.7,0.0,-2.5,0,
+eighth_packer,marshal_packer,4_cts,36253,5379.9,0.499,0.181,0.0248,-2.4,-7.3,-20.9,0,
+eighth_packer,marshal_packer,5_1_grt,36996,5454.4,0.504,0.190,0.0245,-16.8,-428.4,-7.9,0,
+eighth_packer,marshal_packer,5_2_route,36996,5454.4,0.504,0.190,0.0245,-28.2,-728.6,-7.6,0,
+eighth_packer,marshal_packer,5_3_eco,37115,5463.4,0.504,0.217,0.0245,-13.3,-80.4,4.0,0,
+eighth_packer,marshal_packer,5_4_vt,37115,5463.4,0.504,0.219,0.0245,-13.2,-46.8,4.0,0,
+eighth_packer,marshal_packer,6_final,37115,5463.4,0.504,0.219,0.0245,-13.2,-46.8,4.0,0,
+eighth_top,marshal_top,3_3_place,8064,1212.3,0.688,0.076,0.0351,10.9,0.0,-7.8,0,
+eighth_top,marshal_top,4_cts,9386,1380.8,0.689,0.094,0.0308,-4.0,-12.4,6.1,0,
+eighth_top,marshal_top,5_1_grt,9533,1407.7,0.689,0.093,0.0302,3.8,0.0,8.3,0,
+eighth_top,marshal_top,5_2_route,9533,1407.7,0.689,0.093,0.0302,-50.2,-1023.1,-3.0,0,
+eighth_top,marshal_top,5_3_eco,9592,1415.5,0.689,0.107,0.0301,19.3,0.0,8.0,0,
+eighth_top,marshal_top,5_4_vt,9592,1415.5,0.689,0.107,0.0301,19.3,0.0,8.0,0,
+eighth_top,marshal_top,6_final,9592,1415.5,0.689,0.107,0.0301,19.3,0.0,8.0,0,
+eighth_packer_launch2_trial,marshal_packer,4_cts,37624,5481.9,0.505,0.175,0.0244,-9.2,-693.6,0.6,0,
+eighth_packer_launch1_trial,marshal_packer,4_cts,36596,5405.9,0.501,0.182,0.0247,-2.4,-8.5,-10.7,0,
+eighth_packer_no_electrical_trial,marshal_packer,5_3_eco,37107,5462.5,0.504,0.217,0.0245,-10.5,-32.0,2.7,0,
+eighth_packer_no_electrical_trial,marshal_packer,5_4_vt,37107,5462.5,0.504,0.218,0.0245,-10.5,-32.1,2.7,0,
+eighth_packer_unsized_eco,marshal_packer,5_3_eco,37115,5463.1,0.504,0.218,0.0245,-59.1,-1937.4,4.7,0,

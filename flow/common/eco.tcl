@@ -76,8 +76,31 @@ if {[llength $::env(PARTITIONS)] > 0 && $::env(ECO_PARTITION_BALANCE)} {
 # routed on M3 and took 481 ps in one stage (setup -353.8 ps). Setup repair
 # stopped the tool on the routed top (signal 11), with buffering and
 # without it, so setup is repaired by threshold voltage alone.
+# The electrical repair buffers a net over the fanout limit with the
+# smallest buffer, and nothing after it sizes buffers for setup: on the
+# eighth pass's routed packer a BUFx2 took 32 loads of the str_ready
+# fan-out (176.9 ps of slew, setup -59.1 ps after the stage against
+# -28.2 ps before it). Each buffer that the repair adds with more than 4
+# loads therefore takes the BUFx12f of its threshold voltage.
 if {$::env(ECO_ELECTRICAL)} {
     repair_electrical
+    set sized 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[dict exists $before [$inst getName]] || ![regexp {^BUFx[0-9a-z]+(_ASAP7_75t_\w+)$} $name -> suffix]} {
+            continue
+        }
+        set loads 0
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL"} {
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {$loads > 4 && $name ne "BUFx12f$suffix"} {
+            replace_cell [$inst getName] [lindex [get_lib_cells */BUFx12f$suffix] 0]
+            incr sized
+        }
+    }
+    utl::info FLW 161 "$sized buffers of the electrical repair with more than 4 loads sized to BUFx12f."
     report_timing_stage 5_3_eco_electrical
 }
 # Setup by threshold voltage on the extracted wires (vt_swap.tcl): cells

@@ -40,11 +40,16 @@ marshal_packer_SCAN_RESTITCH     = 1
 # register instead, the string registers at the pins came 44 ps after
 # the mean at global route and missed output setup by 34.6 ps.
 marshal_packer_LEAF_BALANCE      = 25.0 20.0 mean
-# A register whose outputs miss setup by more than 10 ps, with 30 ps to
-# spare at its input after the move, is clocked one stage up the tree,
-# in up to 2 rounds; where its clock pin would see more than 50 ps of
-# slew at SS, from a buffer of its own.
-marshal_packer_SKEW_LAUNCH       = 10.0 30.0 2 50.0
+# No register is clocked early for setup. Up to the seventh pass, a
+# register whose outputs missed setup by more than 10 ps was clocked one
+# stage up the tree, in up to 2 rounds (10.0 30.0 2 50.0), which put the
+# compactor's fill count registers 100 ps before the packer's latest
+# sinks at SS, and the flat skew over every level at 124.5 ps. On the
+# same placed packer the tree stage gave (runs/eighth_pass.rst):
+#   2 rounds: skew 95.7 ps at SS, setup -9.2 ps, TNS -693.6 ps, util 50.5%
+#   1 round:  skew 85.9 ps at SS, setup -2.4 ps, TNS   -8.5 ps, util 50.1%
+#   none:     skew 57.6 ps at SS, setup -2.4 ps, TNS   -7.3 ps, util 49.9%
+marshal_packer_SKEW_LAUNCH       =
 
 # Routing
 marshal_packer_GLOBAL_ROUTER = fastroute

@@ -15,35 +15,32 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The design is signed off at every level but not as a whole: flat skew
-through every level misses its limit at SS. The top was laid out again
-in the seventh pass (run record `runs/seventh_pass.rst`), from
-synthesis, on the RTL of the freeze with the lane's prefix increment and
-the distributor's new tag reservation (section RTL freeze), with the flow
-and configuration of the commit that lands this README. The partitions
-stand as laid out in the sixth pass (`runs/sixth_pass.rst`), routed to GDS
-with no routing violation in the flow.
+The design is not signed off. Every level was laid out again from
+synthesis in the eighth pass (run record `runs/eighth_pass.rst`), with the
+flow and configuration of the commit that lands this README; the lane and
+the top's flow repeat the sixth and seventh passes, and the packer no
+longer clocks registers early for setup. Flat timing through every level
+now passes in both modes at SS and FF: insertion 401.9 to 489.5 ps at SS
+and 268.5 to 341.6 ps at FF, skew 87.6 ps at SS (124.5 ps in the seventh
+pass) and 73.1 ps at FF, setup +7.9 ps at SS, hold +0.1 ps at FF.
 
-Every level ends in **SIGNOFF PASS**. The lane passes 29 checks (setup
-+7.9 ps at SS, hold +4.4 ps at FF), and so does the packer (setup +4.4 ps,
-hold +3.5 ps). The top passes 30 checks, its DRC, record and levels check included
-(setup +9.3 ps at SS, hold +0.2 ps at FF, slew, clock slew 45.8 ps at TT,
-static drop 0.97%); in the sixth pass it missed setup by 68.9 ps at the
-`reserve_tag` cone, which the new reservation removed
-(`runs/signoff_marshal_top.txt`). Flat timing through every level gives
-insertion of 380.7 to 505.2 ps at SS and 268.1 to 343.2 ps at FF, setup
-+7.9 ps at SS and hold +2.9 ps at FF, and skew of 75.1 ps at FF but
-124.5 ps at SS against 100 ps. The packer's own sinks span 100.6 ps at
-SS, from the registers that its launch step clocks early for setup, so the
-flat skew can only close in the packer. Figures below name the run that
-made them.
+The lane ends in **SIGNOFF PASS** with 29 checks (setup +7.9 ps at SS,
+hold +4.4 ps at FF), and so does its revision A1 with 30. The packer
+misses setup at SS by 1.6 ps at one endpoint, `str_ready` into
+`str_data[415]_reg` against its own input budget (the same path meets by
+24.8 ps in the flat run), and passes every other check; its run ends open
+on that pending row. The top passes every check but its levels check,
+which waits for the packer, and its record (setup +29.4 ps at SS, hold
++7.0 ps at FF, clock slew 42.3 ps at TT, port skew 30.4 ps, static drop
+0.96%, DRC and LVS; `runs/signoff_marshal_top.txt`). The top's revision A1
+does not route yet, so there is no release 1.0. Figures below name the run
+that made them.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the sign-off runs of the partitions' sixth pass and the
-top's seventh pass (`runs/signoff.csv`, `runs/sixth_pass.rst`,
-`runs/seventh_pass.rst`, flow and configuration of the commit that lands
+Figures come from the sign-off runs of the eighth pass (`runs/signoff.csv`,
+`runs/eighth_pass.rst`, flow and configuration of the commit that lands
 this README) unless the row names another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
@@ -52,22 +49,22 @@ estimates.
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
 | Setup WNS at SS, lane | 0 at sign-off | +7.9 ps, every output included | `signoff run` |
-| Setup WNS at SS, packer | 0 at sign-off | +4.4 ps (-1.2 ps at the `str_` outputs before the swap margin went from 5 to 12 ps) | `signoff run` |
-| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +3.5 ps, top +0.2 ps (-7.1 ps in the flow, at the `col_data` inputs into `skid_data`) | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +9.3 ps (-68.9 ps in the sixth pass); +15.6 ps placed, +1.0 ps after global route | `signoff run`, `runs/seventh_pass.rst` |
+| Setup WNS at SS, packer | 0 at sign-off | -1.6 ps at 1 endpoint, `str_ready` into `str_data[415]_reg` (open; -13.2 ps in the flow; +4.4 ps in the sixth pass, with the launch step that broke the flat skew) | `signoff run` |
+| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +1.5 ps, top +7.0 ps | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +29.4 ps; +10.9 ps placed, +3.8 ps after global route | `signoff run`, `runs/eighth_pass.rst` |
 | Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,476 routed | `signoff run` |
-| Packer cells | 19,000 (estimate) | 29,716 synthesized, 38,231 routed | `signoff run` |
-| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,381 after the clock tree, 9,505 routed | `signoff run`, flow's final report |
+| Packer cells | 19,000 (estimate) | 29,716 synthesized, 37,115 routed | `signoff run` |
+| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,386 after the clock tree, 9,592 routed | `signoff run`, flow's final report |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um as frozen, 52.2% routed | flow's final report |
-| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.9% routed (open) | `signoff run` |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.4% routed (open; 50.9% in the sixth pass) | `flow/checks/floorplan_check.tcl` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `flow/checks/floorplan_check.tcl` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 380.7 to 505.2 ps at SS, 124.5 ps apart (open; the packer's own sinks span 100.6 ps from the registers that its launch step clocks early, and each lane's 75 ps), 268.1 to 343.2 ps and 75.1 ps at FF, the same in shift mode | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
-| Flat setup and hold | 0 | setup +7.9 ps at SS, hold +2.9 ps at FF and +20.6 ps at SS, in both modes | `make check-flat-*` |
-| SLVT share | at most 35% at each level | 11.0% lane, 19.6% packer, 9.6% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.41% packer, 3.05% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top (118.16 um in the sixth pass, at the band windows) | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.41%, top 0.97% | `signoff run` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 401.9 to 489.5 ps at SS, 87.6 ps apart (124.5 ps in the seventh pass), 268.5 to 341.6 ps and 73.1 ps at FF, the same in shift mode; the packer's own sinks span 58.4 ps | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
+| Flat setup and hold | 0 | setup +7.9 ps at SS, hold +0.1 ps at FF and +21.1 ps at SS, in both modes | `make check-flat-*` |
+| SLVT share | at most 35% at each level | 11.0% lane, 21.9% packer, 10.7% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.45% packer, 3.01% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.41%, top 0.96% | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level | `signoff run` |
-| Slew | at most 320 ps | every level passes (the top had 3 pins over in the sixth pass) | `signoff run` |
+| Slew | at most 320 ps | every level passes (top worst 308.4 ps at SS) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 on the new reservation; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run`, `make prove-mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor proved to change no port | `signoff run`, `make prove-mutants` |
 | Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run`, `make prove-mutants` |
@@ -157,27 +154,37 @@ Closed:
   gate copies from 16 registers; reviewed independently (design review,
   N1 to N6). The top is signed off, with its DRC and levels check, and
   its targets, floorplan, scan shift and four-state checks pass.
+- Eighth pass of every level to GDS from an empty build folder
+  (`runs/eighth_pass.rst`): the lane and its revision A1 repeat their
+  figures and are signed off; the packer without its launch step (its
+  own skew at SS from 100.6 to 58 ps) and the ECO stage's buffers sized by
+  their loads; the top on the new packer. Flat timing passes in both
+  modes at both corners, its skew at SS included.
 - RTL freeze (section RTL freeze).
 
 Open:
 
-- Flat skew at SS: 124.5 ps against 100 ps (75.1 ps at FF passes). The
-  packer's own sinks span 100.6 ps at SS, from the registers that its
-  launch step clocks early for setup to its latest leaves, and each
-  lane's 75 ps, so no balance at the top closes it. It needs a smaller
-  launch advance in the packer, against the packer's setup at SS. Three
-  passes missed it (168.3, 100.6 and 124.5 ps).
-- The packer's routed utilization, 50.9% against 48% within a point.
-- Revision A1: the lane's A1 is made again on the sixth pass's
-  lane and ends in **SIGNOFF PASS** with 30 checks passed, its frozen table
-  against A0 included, and its M1 is identical to A0's
-  (`runs/signoff_marshal_lane_a1.txt`, `make check-m1-marshal_lane`). The top's patch goes
-  onto the seventh pass's top, but its window route does not converge:
-  each round leaves one M2 corner spacing marker between the new route of
-  `u_registers.read_select[4]` at its driver's pin and a held A0 wire
-  (`runs/seventh_pass.rst`, section 6; `runs/a1_top_patch.rst` for the
-  fifth pass). There is therefore no A1 top, no A1 hand-off and no
-  release 1.0.
+- Packer setup at SS: -1.6 ps at one endpoint at sign-off (-13.2 ps in
+  the flow), `str_ready` into the `str_data` pin registers against the
+  packer's input budget of 550 ps. The pin registers are clocked 52 ps
+  before the port's reference, since the tree stage's leaf balance leaves
+  a group within 34 ps of the mean arrival as it is, and every cell of the
+  fan-out is SLVT already. A tree stage with a leaf balance window of
+  15 ps instead of 25 ps, started from the same placed packer, gave
+  -17.0 ps after detailed route against -28.2 ps; its ECO stage had not
+  ended when this README was written. The top's levels check waits for
+  the packer.
+- The packer's routed utilization, 50.4% against 48% within a point.
+- Revision A1: the lane's A1, made again on the eighth pass's lane, ends
+  in **SIGNOFF PASS** with 30 checks passed, its frozen table against A0
+  included, and its M1 is identical to A0's
+  (`runs/signoff_marshal_lane_a1.txt`, `make check-m1-marshal_lane`). The
+  top's patch goes onto the eighth pass's top, but its window route
+  diverges: it blocks every marker that the router leaves, and the blocks
+  draw new markers (3, 4, 15 and 37 violations in four rounds); three
+  spare inputs leave tie nets whose A0 vias reach past their pins, so M1
+  would change there (`runs/eighth_pass.rst`, section 5). There is
+  therefore no A1 top, no A1 hand-off and no release 1.0.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
