@@ -252,12 +252,20 @@ without it, and blocks no marker between a net and its own kept wiring.
      - SIGNOFF PASS, 30 checks (``runs/signoff_marshal_lane_a1.txt``)
    * - ``marshal_packer``
      - setup at SS -1.6 ps at one endpoint (section 2), every other check
-       passes; hold +1.5 ps at FF (``runs/signoff_marshal_packer.txt``)
+       passes; hold +1.5 ps at FF, port skew 31.4 ps, clock slew 43.8 ps
+       at TT, static drop 0.39%, mutants 29 of 30 and 20 of 20. With the
+       setup row in ``signoff/pending``, the run with ``--record`` ends in
+       SIGNOFF OPEN with 27 checks passed
+       (``runs/signoff_marshal_packer.txt``)
    * - Project checks
-     - targets pass at the packer (SLVT 21.86%, spares 2.445%, reach
-       23.36 um) and the top (10.65%, 3.007%, 23.28 um); floorplan check
-       passes at the top and fails at the packer on utilization alone
-       (50.4%); scan shift passes in the packer (4 chains)
+     - targets pass at every level (packer SLVT 21.86%, spares 2.445%,
+       reach 23.36 um; top 10.65%, 3.007%, 23.28 um); the floorplan check
+       passes at the lane and the top and fails at the packer on
+       utilization alone (50.4%); scan shift passes at every level; the
+       four-state simulation passes
+   * - CI
+     - ``.ci/run`` on a clean clone of commit ``2b295fa`` with an empty
+       home: 18 passed, 0 failed
    * - ``marshal_top``
      - every check passes but two: levels, since the packer's run did not
        pass, and record, since setup at SS (+29.4 ps) differs from the

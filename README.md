@@ -28,8 +28,8 @@ The lane ends in **SIGNOFF PASS** with 29 checks (setup +7.9 ps at SS,
 hold +4.4 ps at FF), and so does its revision A1 with 30. The packer
 misses setup at SS by 1.6 ps at one endpoint, `str_ready` into
 `str_data[415]_reg` against its own input budget (the same path meets by
-24.8 ps in the flat run), and passes every other check; its run ends open
-on that pending row. The top passes every check but its levels check,
+24.8 ps in the flat run), and passes every other check; its run ends in
+SIGNOFF OPEN on that pending row (`runs/signoff_marshal_packer.txt`). The top passes every check but its levels check,
 which waits for the packer, and its record (setup +29.4 ps at SS, hold
 +7.0 ps at FF, clock slew 42.3 ps at TT, port skew 30.4 ps, static drop
 0.96%, DRC and LVS; `runs/signoff_marshal_top.txt`). The top's revision A1
@@ -62,7 +62,7 @@ estimates.
 | Flat setup and hold | 0 | setup +7.9 ps at SS, hold +0.1 ps at FF and +21.1 ps at SS, in both modes | `make check-flat-*` |
 | SLVT share | at most 35% at each level | 11.0% lane, 21.9% packer, 10.7% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
 | Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.45% packer, 3.01% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.41%, top 0.96% | `signoff run` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.39%, top 0.96% | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level | `signoff run` |
 | Slew | at most 320 ps | every level passes (top worst 308.4 ps at SS) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 on the new reservation; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run`, `make prove-mutants` |
