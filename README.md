@@ -29,8 +29,9 @@ hold +4.4 ps at FF), and so does its revision A1 with 30. The packer
 misses setup at SS by 1.6 ps at one endpoint, `str_ready` into
 `str_data[415]_reg` against its own input budget (the same path meets by
 24.8 ps in the flat run), and passes every other check; its run ends in
-SIGNOFF OPEN on that pending row (`runs/signoff_marshal_packer.txt`). The top passes every check but its levels check,
-which waits for the packer, and its record (setup +29.4 ps at SS, hold
+SIGNOFF OPEN on that pending row (`runs/signoff_marshal_packer.txt`).
+The top ends in SIGNOFF OPEN with 28 checks passed, open only on its
+levels check, which waits for the packer (setup +29.4 ps at SS, hold
 +7.0 ps at FF, clock slew 42.3 ps at TT, port skew 30.4 ps, static drop
 0.96%, DRC and LVS; `runs/signoff_marshal_top.txt`). The top's revision A1
 does not route yet, so there is no release 1.0. Figures below name the run
