@@ -943,6 +943,17 @@ its own (``*_a1_open``) where the pin is left unconnected. The plan of
 each net (kept elements and pins still to join) goes to
 ``6_eco_plan.txt``.
 
+A spare's input that takes a signal loses its tie. Where the A0 tie
+wiring runs on through that input's V1 via to other spare pins, the via
+can neither stay (it would join the tie to the signal) nor go (its M1
+enclosure reaches past the pin, so M1 would change), and the tie's wiring
+left beside the pin crowds the new route. The script then lists the
+spare in ``6_eco_avoid.txt`` and stops, and make runs it again without
+the listed spares, up to six runs. On the eighth pass's top, the first
+run took three such spares (``spare_27_1``, ``spare_31_3``,
+``spare_40_3``) and the fourth run none, with the ninth spare 63 um from
+its pins against 55 um before (runs/ninth_pass.rst, section 3).
+
 ``flow/eco/eco_route.tcl`` then routes the pins still to join in a scratch
 session. A net with kept wiring is joined to it at its kept pin nearest
 the new pins. Every other net is held: its pins are left unconnected and
@@ -951,6 +962,8 @@ the kept wiring. The full router on the lane, with every other wire in
 place, took 22 GB and had not finished after 35 minutes. Held, the lane's
 four nets route in 70 to 90 s at 2.7 GB. On the top, whose spares lie up
 to 57 um from the pins they join, a round took 16 minutes at 4.3 GB.
+The scripts run at 2 threads on the lane and 4 on the top, pinned in
+``flow/eco/eco.mk``, since the router's result depends on the count.
 
 A new V1 via must lie inside its pin on M1 (section 13.3). The router's
 via-in-pin setting still left two vias 4 and 11 nm past their pins, so
@@ -960,9 +973,13 @@ held special wires but not the corner rule of M2 and M3, which left three
 corner spacing errors in the first A1. ``flow/eco/a1_final.tcl``
 therefore rebuilds the touched nets' wires (kept elements and new
 routes) and runs the router's rule check over the window with every net
-as it is. A marker that touches a new route, or one that the router
-leaves after 24 iterations, is blocked on its layer and the window is
-routed again, for up to six rounds. A marker between a new route and a
+as it is. A marker that touches a new route, or one between two nets that
+the router leaves after 24 iterations, is blocked on its layer and the
+window is routed again, for up to six rounds. A router marker on a site
+that an earlier round blocked is not blocked again, since the block does
+not exist in the finished wiring and the rule check judges that site:
+on the eighth pass's top, blocking such markers drew new ones beside the
+blocks, 3, 4, 15 and 37 violations in four rounds. A marker between a new route and a
 held signal net puts that net on a list (``6_eco_reroute.txt``), and the
 next round routes it again with the touched nets as an ordinary net, so
 that the router sees the corner rule between the two. Such a net loses
@@ -975,7 +992,7 @@ pass's top, blocking alone moved the marker between
 rounds. The router also reports spacing
 between a net's new route and the wiring that the same net keeps, since
 the kept wiring stands on a net of its own in the scratch session. Such
-violations alone let the route go on, and the rule check of the joined
+violations are not blocked either, and the rule check of the joined
 wiring judges them. The script then writes
 the final views as the A0 flow does. The fillers stay in their A0 places.
 

@@ -159,3 +159,10 @@ eighth_packer_launch1_trial,marshal_packer,4_cts,36596,5405.9,0.501,0.182,0.0247
 eighth_packer_no_electrical_trial,marshal_packer,5_3_eco,37107,5462.5,0.504,0.217,0.0245,-10.5,-32.0,2.7,0,
 eighth_packer_no_electrical_trial,marshal_packer,5_4_vt,37107,5462.5,0.504,0.218,0.0245,-10.5,-32.1,2.7,0,
 eighth_packer_unsized_eco,marshal_packer,5_3_eco,37115,5463.1,0.504,0.218,0.0245,-59.1,-1937.4,4.7,0,
+ninth_packer,marshal_packer,3_3_place,33211,5005.9,0.477,0.158,0.0267,4.7,0.0,-2.5,0,
+ninth_packer,marshal_packer,4_cts,36076,5367.4,0.499,0.182,0.0249,-1.5,-3.5,-21.9,0,
+ninth_packer,marshal_packer,5_1_grt,36806,5437.0,0.503,0.181,0.0246,-15.9,-120.1,-14.4,0,
+ninth_packer,marshal_packer,5_2_route,36806,5437.0,0.503,0.181,0.0246,-17.0,-281.6,-11.9,0,
+ninth_packer,marshal_packer,5_3_eco,36982,5450.0,0.503,0.211,0.0245,2.6,0.0,2.8,0,
+ninth_packer,marshal_packer,5_4_vt,36982,5450.0,0.503,0.212,0.0245,2.6,0.0,2.8,0,
+ninth_packer,marshal_packer,6_final,36982,5450.0,0.503,0.212,0.0245,2.6,0.0,2.8,0,

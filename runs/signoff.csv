@@ -32,18 +32,18 @@ marshal_lane_a1,wire_length_um,360595
 marshal_packer,bench_cycles,24610
 marshal_packer,bench_latency_max_cycles,115
 marshal_packer,bench_values_per_kcycle,798
-marshal_packer,cell_area_um2,5463.42
+marshal_packer,cell_area_um2,5449.97
 marshal_packer,core_area_um2,17098.3
 marshal_packer,die_area_um2,18477.3
 marshal_packer,excepted_endpoints,0
 marshal_packer,exceptions,2
-marshal_packer,hold_slack_ns,0.001489
+marshal_packer,hold_slack_ns,0.002252
 marshal_packer,period_ns,0.943
-marshal_packer,power_mw,17.3628
-marshal_packer,setup_slack_ns,-0.001586
+marshal_packer,power_mw,17.3996
+marshal_packer,setup_slack_ns,0.007253
 marshal_packer,synth_cells,29716
 marshal_packer,timed_endpoints,27088
-marshal_packer,wire_length_um,345920
+marshal_packer,wire_length_um,345908
 marshal_top,bench_cycles,24610
 marshal_top,bench_latency_max_cycles,115
 marshal_top,bench_values_per_kcycle,798

@@ -17,6 +17,19 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 set before [eco_cell_places]
 
+# Spares that an earlier run found unfit
+# A spare whose input takes a signal, where the A0 tie wiring runs on
+# through that input's via to other pins, cannot lose the via without a
+# change to M1, and the tie's wiring left beside the pin crowds the new
+# route. Such spares are listed and the patch is made again without them.
+set avoid_file $level_dir/6_eco_avoid.txt
+if {[file exists $avoid_file]} {
+    set handle [open $avoid_file]
+    set ::eco_avoid [string trim [read $handle]]
+    close $handle
+}
+utl::info FLW 162 "A1: [llength $::eco_avoid] spares left out ([join $::eco_avoid {, }])."
+
 # Patch
 global_route -start_incremental
 eco_apply_patch $::env(PATCH_DIR)
@@ -43,6 +56,15 @@ dict for {name place} $before {
 
 # A0 wiring that the touched nets keep
 set plan [eco_keep_plan [file rootname $::env(A0_ODB)].def]
+
+set clashes [lsort -unique [lsearch -all -inline $::eco_clashes spare_*]]
+if {[llength $clashes] > 0} {
+    set handle [open $avoid_file a]
+    puts $handle [join $clashes \n]
+    close $handle
+    utl::warn FLW 163 "A1: [join $clashes {, }] would change M1 at a tie via, left out of the next run."
+    exit
+}
 
 # Wires of the touched nets
 set removed 0

@@ -5,7 +5,11 @@
 # Included by the root Makefile after the stage rules. A0 is the routed
 # database of each level under $(BUILD), and A1 is written under
 # $(A1_DIR) with A0's file names. The A1 sources are made by a1-rtl.
-ECO_THREADS ?= 2
+# Thread counts are pinned by level, since the window route's result
+# depends on them; ECO_THREADS overrides both for a trial.
+marshal_lane_ECO_THREADS ?= 2
+marshal_top_ECO_THREADS  ?= 4
+eco_threads = $(or $(ECO_THREADS),$($(1)_ECO_THREADS),2)
 
 # ----------------------------------------------------------------------------
 # Spare reach
@@ -99,11 +103,14 @@ $(A1_DIR)/marshal_packer:
 	ln -sfn $(abspath $(BUILD)/marshal_packer) $@
 
 # Patch, routing of the touched nets in a scratch session, final views
+# The patch is made again, up to six runs, while it takes a spare whose
+# tie via it cannot remove without a change to M1, with each such spare
+# left out of the next run (6_eco_avoid.txt).
 # The window route runs again, up to six rounds, while it leaves a new V1
 # via off its pin or the rule check of a1_final.tcl finds a marker on a
 # new route, with each such site blocked, or with the held net that the
 # marker names routed again in the next round.
-a1_env = $(call level_env,$*) $(route_env) LEVEL_DIR=$(@D) BUILD=$(A1_DIR) THREADS=$(ECO_THREADS) \
+a1_env = $(call level_env,$*) $(route_env) LEVEL_DIR=$(@D) BUILD=$(A1_DIR) THREADS=$(call eco_threads,$*) \
          MACRO_LEFS="$(call a1_partition,$($*_MACRO_LEFS))" A0_ODB=$< PATCH_DIR=$(A1_DIR)/$*/patch \
          ECO_GATE_BUDGET=$($*_GATE_BUDGET) ECO_FLOP_BUDGET=$($*_FLOP_BUDGET)
 
@@ -111,14 +118,21 @@ $(A1_ODBS): $(A1_DIR)/%/6_final.odb: $(BUILD)/%/6_final.odb $(A1_DIR)/%/patch/pa
                          flow/eco/a1.tcl flow/eco/eco_route.tcl flow/eco/a1_final.tcl flow/eco/eco_procs.tcl \
                          $$(call a1_partition,$$($$*_MACRO_LEFS)) | $(A1_DIR)/marshal_packer
 	mkdir -p $(@D)/logs
-	$(a1_env) $(TIMED) $(call OPENROAD_AT,$(ECO_THREADS)) flow/eco/a1.tcl 2>&1 | tee $(@D)/logs/6_eco_patch.log
+	rm -f $(@D)/6_eco_avoid.txt $(@D)/logs/6_eco_patch.log
+	for run in 1 2 3 4 5 6; do \
+	    rm -f $(@D)/6_eco_patch.odb; \
+	    $(a1_env) $(TIMED) $(call OPENROAD_AT,$(call eco_threads,$*)) flow/eco/a1.tcl 2>&1 \
+	    | tee -a $(@D)/logs/6_eco_patch.log || exit 1; \
+	    [ -f $(@D)/6_eco_patch.odb ] && break; \
+	done; \
+	[ -f $(@D)/6_eco_patch.odb ]
 	rm -f $(@D)/6_eco_route.def $(@D)/6_eco_blocked.txt $(@D)/6_eco_reroute.txt $(@D)/logs/6_eco_route.log $(@D)/logs/6_final.log
 	for round in 1 2 3 4 5 6; do \
 	    rm -f $(@D)/6_eco_route.def; \
-	    $(a1_env) $(TIMED) $(call OPENROAD_AT,$(ECO_THREADS)) flow/eco/eco_route.tcl 2>&1 \
+	    $(a1_env) $(TIMED) $(call OPENROAD_AT,$(call eco_threads,$*)) flow/eco/eco_route.tcl 2>&1 \
 	    | tee -a $(@D)/logs/6_eco_route.log || exit 1; \
 	    [ -f $(@D)/6_eco_route.def ] || continue; \
-	    $(a1_env) $(TIMED) $(call OPENROAD_AT,$(ECO_THREADS)) flow/eco/a1_final.tcl 2>&1 \
+	    $(a1_env) $(TIMED) $(call OPENROAD_AT,$(call eco_threads,$*)) flow/eco/a1_final.tcl 2>&1 \
 	    | tee -a $(@D)/logs/6_final.log || exit 1; \
 	    [ -f $@ ] && break; \
 	done; \
@@ -127,9 +141,9 @@ $(A1_ODBS): $(A1_DIR)/%/6_final.odb: $(BUILD)/%/6_final.odb $(A1_DIR)/%/patch/pa
 # Abstract of the A1 lane, one session a corner as in A0
 $(A1_DIR)/marshal_lane/abstract/marshal_lane.lef: $(A1_DIR)/marshal_lane/6_final.odb flow/common/abstract.tcl
 	for corner in slow typical fast; do \
-	    $(call level_env,marshal_lane) LEVEL_DIR=$(A1_DIR)/marshal_lane THREADS=$(ECO_THREADS) \
+	    $(call level_env,marshal_lane) LEVEL_DIR=$(A1_DIR)/marshal_lane THREADS=$(call eco_threads,marshal_lane) \
 	    CORNER=$$corner TIMING_MODEL_VIEW=1 ABSTRACT_STAGE=6_final \
-	    $(TIMED) $(call OPENROAD_AT,$(ECO_THREADS)) flow/common/abstract.tcl \
+	    $(TIMED) $(call OPENROAD_AT,$(call eco_threads,marshal_lane)) flow/common/abstract.tcl \
 	    2>&1 | tee $(A1_DIR)/marshal_lane/logs/7_abstract_$$corner.log || exit 1; \
 	done
 

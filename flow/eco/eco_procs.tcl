@@ -6,6 +6,8 @@ set ::eco_touched [dict create]
 set ::eco_used    {}
 set ::eco_gates   0
 set ::eco_flops   0
+set ::eco_clashes {}
+set ::eco_avoid   {}
 
 proc eco_touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -60,7 +62,7 @@ proc eco_spare {master centre} {
     set distance 1e30
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![string match spare_* $name] || $name in $::eco_used
+        if {![string match spare_* $name] || $name in $::eco_used || $name in $::eco_avoid
             || ![string match $pattern [[$inst getMaster] getName]]} {
             continue
         }
@@ -942,6 +944,7 @@ proc eco_keep_plan {def} {
                 }
                 if {$clash ne ""} {
                     utl::warn FLW 150 "A1: the A0 via of $pin_name is not kept, since $clash; M1 changes there."
+                    lappend ::eco_clashes [[$iterm getInst] getName]
                     continue
                 }
                 lappend stubs [list $iterm [lmap item [lsort -integer $stub] {lindex $elements $item 0}]]

@@ -101,37 +101,48 @@ detailed_route \
 set violations [detailed_route_num_drvs]
 utl::info FLW 142 "A1 detailed route ends with $violations violations."
 
-# Violations between a net and its own kept wiring
+# Violations the router leaves
 # The kept wiring stands on a net of its own here, so the router reports
-# spacing between two parts of one net. Such a route goes on, and the rule
-# check of a1_final.tcl judges it with the parts joined.
+# spacing between two parts of one net; and a route may draw a marker on
+# a site that an earlier round blocked. Neither exists in the finished
+# wiring, which the rule check of a1_final.tcl judges with every net as
+# it is, so such markers are not blocked again: blocking them only drew
+# new markers beside the blocks (3, 4, 15 and 37 violations in four
+# rounds at the top). Every other marker is blocked for the next round.
 set report {}
 if {[file exists $reports/6_eco_route.drc.rpt]} {
     set handle [open $reports/6_eco_route.drc.rpt]
     set report [read $handle]
     close $handle
 }
-set pairs [regexp -all -inline {srcs: ([^\n]*)} $report]
+set entries [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
+if {[llength $entries] / 7 != $violations} {
+    error "ECO: $violations violations, but [expr {[llength $entries] / 7}] markers read from $reports/6_eco_route.drc.rpt"
+}
 set own_net 0
-foreach {match sources} $pairs {
-    if {[regexp {^net:(\S+) net:(\S+)$} [string trim $sources] -> first second]
-        && ("${first}_a0_kept" eq $second || "${second}_a0_kept" eq $first)} {
+set on_block 0
+set to_block {}
+foreach {match sources x0 y0 x1 y1 layer} $entries {
+    set nets [regexp -all -inline {net:(\S+)} $sources]
+    set nets [lsort -unique [lmap {match name} $nets {set name}]]
+    if {[llength $nets] == 2 && ("[lindex $nets 0]_a0_kept" eq [lindex $nets 1]
+                                 || "[lindex $nets 1]_a0_kept" eq [lindex $nets 0])} {
         incr own_net
+    } elseif {[string match *obstruction:* $sources] && [llength $nets] <= 1} {
+        incr on_block
+    } else {
+        lappend to_block [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     }
 }
-if {$violations > 0 && $own_net == $violations && [llength $pairs] / 2 == $violations} {
-    utl::warn FLW 158 "$violations violations lie between a net and its own kept wiring; the joined wiring is checked in a1_final.tcl."
-    set violations 0
+if {[llength $to_block] > 0} {
+    set handle [open $blocked_file a]
+    puts $handle [join [lsort -unique $to_block] \n]
+    close $handle
+    utl::warn FLW 157 "$violations routing violations remain ($reports/6_eco_route.drc.rpt), [llength [lsort -unique $to_block]] sites blocked for the next round."
+    exit
 }
 if {$violations > 0} {
-    set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
-    set handle [open $blocked_file a]
-    foreach {match x0 y0 x1 y1 layer} $markers {
-        puts $handle [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-    }
-    close $handle
-    utl::warn FLW 157 "$violations routing violations remain ($reports/6_eco_route.drc.rpt), blocked for the next round."
-    exit
+    utl::warn FLW 158 "$violations violations lie between a net and its own kept wiring ($own_net) or on a blocked site ($on_block); the joined wiring is checked in a1_final.tcl."
 }
 
 # New vias off their pins

@@ -34,12 +34,18 @@ marshal_packer_CLOCK_GATE_FANOUT = 0
 # Scan chains reordered by clock leaf after the tree, since hold repair
 # put 3,459 buffers ahead of scan inputs on the chains stitched by place.
 marshal_packer_SCAN_RESTITCH     = 1
-# Register groups more than 25 ps before the mean arrival are raised by
+# Register groups more than 15 ps before the mean arrival are raised by
 # stages of about 20 ps (window and step in ps): the fourth pass had a
 # port register 49.1 ps before the mean. Raised towards the latest
 # register instead, the string registers at the pins came 44 ps after
-# the mean at global route and missed output setup by 34.6 ps.
-marshal_packer_LEAF_BALANCE      = 25.0 20.0 mean
+# the mean at global route and missed output setup by 34.6 ps. With a
+# 25 ps window the eighth pass left the str_data pin registers 34 ps
+# before the mean and missed setup at SS by 1.6 ps from str_ready, with
+# no cell left to swap to SLVT on that fan-out. On the same placed packer
+# (runs/ninth_pass.rst), 25 against 15 ps gave skew at SS 57.6 -> 46.9
+# ps, routed setup -28.2 -> -17.0 ps (TNS -728.6 -> -281.6 ps) and, after
+# the ECO stage, -13.2 -> +2.6 ps.
+marshal_packer_LEAF_BALANCE      = 15.0 20.0 mean
 # No register is clocked early for setup. Up to the seventh pass, a
 # register whose outputs missed setup by more than 10 ps was clocked one
 # stage up the tree, in up to 2 rounds (10.0 30.0 2 50.0), which put the
