@@ -939,7 +939,9 @@ branches to the pins that the net lost and leaves the rest as it was. A
 net that keeps fewer than two joined pins loses all its wiring. Where a
 pin leaves a net whose V1 via reached past the pin, that via is kept with
 the elements up to its first segment, on the pin's new net, or on a net of
-its own (``*_a1_open``) where the pin is left unconnected. The plan of
+its own (``*_a1_open``) where the pin is left unconnected. Where one A0
+segment joined the kept vias of two pins that go to different nets, it
+goes, and each via stays alone on its pin's net. The plan of
 each net (kept elements and pins still to join) goes to
 ``6_eco_plan.txt``.
 
@@ -973,14 +975,17 @@ held special wires but not the corner rule of M2 and M3, which left three
 corner spacing errors in the first A1. ``flow/eco/a1_final.tcl``
 therefore rebuilds the touched nets' wires (kept elements and new
 routes) and runs the router's rule check over the window with every net
-as it is. A marker that touches a new route, or one between two nets that
-the router leaves after 24 iterations, is blocked on its layer and the
+as it is. A marker that touches a new route, a short between two nets
+anywhere in the window, or a marker between two nets that the router
+leaves after 24 iterations, is blocked on its layer and the
 window is routed again, for up to six rounds. A router marker on a site
 that an earlier round blocked is not blocked again, since the block does
 not exist in the finished wiring and the rule check judges that site:
 on the eighth pass's top, blocking such markers drew new ones beside the
-blocks, 3, 4, 15 and 37 violations in four rounds. A marker between a new route and a
-held signal net puts that net on a list (``6_eco_reroute.txt``), and the
+blocks, 3, 4, 15 and 37 violations in four rounds. A marker between a
+new route and a held signal net, or a touched net that keeps its A0
+wiring with nothing to join (a spare's tie), puts that net on a list
+(``6_eco_reroute.txt``), and the
 next round routes it again with the touched nets as an ordinary net, so
 that the router sees the corner rule between the two. Such a net loses
 its wiring from V1 up except the elements whose M1 enclosure reaches past

@@ -112,12 +112,25 @@ eighth pass's packer and A1 lane:
     6_final: setup +19.3 ps at SS, hold +0.7 ps at FF (flow figures)
     M1 COMPARE PASS: 20 layers compared in 582 s
 
+The trial's rule check counted only markers that touch a new route. Its
+report also held a short on M2 between ``u_registers/a1_status_open`` and
+``u_registers/a1_not_request``, away from the new routes: ``spare_39_1``
+takes both nets on its inputs ``A`` and ``B``, whose A0 tie vias reach
+past their pins and are kept, and the A0 tie segment between the two vias
+stayed in both vias' stubs. The trial was not run through sign-off, whose
+LVS and DRC would have met the short. Two more changes followed:
+
+- ``eco_keep_plan`` takes out an A0 element that the kept vias of pins on
+  different nets share (FLW-0164); each via stays alone on its pin's net.
+- ``a1_final.tcl`` counts a short between two nets anywhere in the window,
+  not only on a new route (FLW-0165), so that such a short blocks the
+  route from ending.
+
 The spares taken lie up to 62.7 um from the pins they join, against
 55.3 um in the eighth pass. The ``AO21`` spares are those that most
 often carry the tie through an input. The lane's A1, made again with the
 new scripts (``make a1-marshal_lane``, 2 threads), writes a DEF identical
-to the eighth pass's (``cmp``), so its sign-off of the eighth pass stands
-for it.
+to the eighth pass's (``cmp``).
 
 The window route's thread count is now pinned by level in
 ``flow/eco/eco.mk`` (lane 2, top 4), since its result depends on it.

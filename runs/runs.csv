@@ -166,3 +166,10 @@ ninth_packer,marshal_packer,5_2_route,36806,5437.0,0.503,0.181,0.0246,-17.0,-281
 ninth_packer,marshal_packer,5_3_eco,36982,5450.0,0.503,0.211,0.0245,2.6,0.0,2.8,0,
 ninth_packer,marshal_packer,5_4_vt,36982,5450.0,0.503,0.212,0.0245,2.6,0.0,2.8,0,
 ninth_packer,marshal_packer,6_final,36982,5450.0,0.503,0.212,0.0245,2.6,0.0,2.8,0,
+ninth_top,marshal_top,3_3_place,7951,1199.9,0.688,0.078,0.0358,11.0,0.0,-19.5,0,
+ninth_top,marshal_top,4_cts,9339,1366.9,0.689,0.092,0.0314,-12.4,-33.0,6.2,0,
+ninth_top,marshal_top,5_1_grt,9569,1401.5,0.689,0.091,0.0306,9.7,0.0,8.0,0,
+ninth_top,marshal_top,5_2_route,9569,1401.5,0.689,0.091,0.0306,-17.5,-91.3,-16.8,0,
+ninth_top,marshal_top,5_3_eco,9597,1402.4,0.689,0.096,0.0306,9.7,0.0,5.8,0,
+ninth_top,marshal_top,5_4_vt,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
+ninth_top,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,

@@ -47,16 +47,16 @@ marshal_packer,wire_length_um,345908
 marshal_top,bench_cycles,24610
 marshal_top,bench_latency_max_cycles,115
 marshal_top,bench_values_per_kcycle,798
-marshal_top,cell_area_um2,1415.51
+marshal_top,cell_area_um2,1402.42
 marshal_top,core_area_um2,178413
 marshal_top,die_area_um2,182154
 marshal_top,excepted_endpoints,512
 marshal_top,exceptions,8
-marshal_top,hold_slack_ns,0.006993
+marshal_top,hold_slack_ns,0.008099
 marshal_top,max_delays_ns,0.943
 marshal_top,period_ns,0.943
-marshal_top,power_mw,137.299
-marshal_top,setup_slack_ns,0.029384
+marshal_top,power_mw,154.396
+marshal_top,setup_slack_ns,0.006236
 marshal_top,synth_cells,5561
-marshal_top,timed_endpoints,8682
-marshal_top,wire_length_um,233463
+marshal_top,timed_endpoints,8684
+marshal_top,wire_length_um,233342

@@ -39,9 +39,11 @@ utl::info FLW 149 "A1: [dict size $plan] touched nets wired, [llength $routed] o
 # The window route holds the other nets as special wires, against which
 # the router checks spacing but not the corner rule of M2 and M3, so the
 # finished wiring is checked here with every net as it is. A marker counts
-# where it touches a new route; the others stand in A0 as well. A marker
-# that names a held signal net puts that net on the list to route again
-# in the next round (eco_add_reroutes); any other marker that counts, or
+# where it touches a new route, and a short between two nets anywhere; the
+# others stand in A0 as well. A marker that names a held signal net, or
+# a touched one that keeps its A0 wiring with nothing to join (a spare's
+# tie), puts that net on the list to route again in the next round
+# (eco_add_reroutes); any other marker that counts, or
 # one whose held net was routed again already, is blocked on its layer
 # for another round of the window route.
 set reports $level_dir/reports
@@ -55,14 +57,25 @@ if {[llength $window] == 4} {
     set text [read $handle]
     close $handle
     set markers  [eco_marker_nets $text]
-    set listed   [lmap name [concat [dict keys $plan] [eco_reroute_names $level_dir/6_eco_reroute.txt]] {string map {\\ {}} $name}]
+    # Nets that the window routes already; a touched net with nothing to
+    # join (a spare's tie, whose wiring is kept) may be routed again
+    set listed   [lmap name [concat $routed [eco_reroute_names $level_dir/6_eco_reroute.txt]] {string map {\\ {}} $name}]
     set total    0
     set own      {}
     set reroute  {}
     foreach marker $markers {
-        lassign $marker box names
+        lassign $marker box names type
         incr total
         if {![eco_boxes_touch [list $box] $new_boxes]} {
+            # A short between two nets did not stand in A0, whose sign-off
+            # traced every net, even away from the new routes: kept wiring
+            # can meet there once pins change nets. It is blocked as well,
+            # so that the route fails after its rounds if it stays.
+            if {$type ne "Short" || [llength [lsort -unique $names]] < 2} {
+                continue
+            }
+            utl::warn FLW 165 "A1: a short between [join [lsort -unique $names] { and }] away from the new routes."
+            lappend own $box
             continue
         }
         set held {}

@@ -966,6 +966,34 @@ proc eco_keep_plan {def} {
         dict set plan $name [list $kept [lmap iterm $missing {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
     }
 
+    # Elements that the kept vias of two pins share
+    # Where one A0 segment joined the vias of two pins that go to different
+    # A1 nets, each via's stub holds it, which would short the two nets.
+    # The segment goes, and each via stays alone on its pin's net; M1
+    # keeps the vias' enclosures.
+    set owners [dict create]
+    foreach stub $stubs {
+        lassign $stub iterm chunks
+        set target [$iterm getNet]
+        set target_name [expr {$target eq "NULL" ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [$target getName]}]
+        foreach chunk [lsort -unique $chunks] {
+            dict lappend owners $chunk $target_name
+        }
+    }
+    set shared {}
+    dict for {chunk names} $owners {
+        if {[llength [lsort -unique $names]] > 1} {
+            lappend shared $chunk
+        }
+    }
+    if {[llength $shared] > 0} {
+        utl::info FLW 164 "A1: [llength $shared] A0 elements joined the kept vias of pins on different nets and go: [join $shared {, }]."
+        set stubs [lmap stub $stubs {
+            lassign $stub iterm chunks
+            list $iterm [lmap chunk $chunks {expr {$chunk in $shared ? [continue] : $chunk}}]
+        }]
+    }
+
     # Kept vias go to their pins' A1 nets, or to a net of their own
     foreach stub $stubs {
         lassign $stub iterm chunks
@@ -1190,6 +1218,7 @@ proc eco_marker_nets {text} {
         if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $block -> x0 y0 x1 y1 layer]} {
             error "ECO: a rule marker without its box in the check report"
         }
+        set type [string trim [lindex [split $block \n] 0]]
         set nets {}
         if {[regexp {srcs: ([^\n]*)} $block -> sources]} {
             foreach source [regexp -all -inline {\S+} $sources] {
@@ -1198,7 +1227,7 @@ proc eco_marker_nets {text} {
                 }
             }
         }
-        lappend found [list [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] $nets]
+        lappend found [list [list $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] $nets $type]
     }
     return $found
 }
