@@ -671,9 +671,12 @@ stand in the rows between the lanes and the packer, on one repeater 80 to
 A partition has neither regions nor partitions to balance, and two other
 steps follow its tree (``LEAF_BALANCE``, ``SKEW_LAUNCH``):
 
-1. Every group of registers whose earliest register lies more than 25 ps
-   before a target gets delay buffers of about 20 ps each, as in step 2
-   above. The tree builder matches the clock gates' inputs to the register
+1. Every group of registers whose earliest register lies more than a
+   window (25 ps in the lane, 15 ps in the packer) before a target gets
+   delay buffers of about 20 ps each, as in step 2 above. With 25 ps the
+   packer's ``str_data`` pin registers were left 34 ps before its mean
+   and missed setup from ``str_ready`` by 1.6 ps at sign-off; with 15 ps
+   the routed packer meets setup (``runs/ninth_pass.rst``, section 1). The tree builder matches the clock gates' inputs to the register
    tree, but not the trees behind the gates, so the lane's gated registers
    came 50 to 65 ps before its free ones. The lane's target is its latest
    register. The packer's is the mean arrival, because its port registers
@@ -978,7 +981,7 @@ routes) and runs the router's rule check over the window with every net
 as it is. A marker that touches a new route, a short between two nets
 anywhere in the window, or a marker between two nets that the router
 leaves after 24 iterations, is blocked on its layer and the
-window is routed again, for up to six rounds. A router marker on a site
+window is routed again, for up to ten rounds. A router marker on a site
 that an earlier round blocked is not blocked again, since the block does
 not exist in the finished wiring and the rule check judges that site:
 on the eighth pass's top, blocking such markers drew new ones beside the

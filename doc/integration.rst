@@ -88,11 +88,11 @@ synchronizer.
 
 The insertion delay of ``core_clk`` from the port to the block's flops and
 SRAMs is meant to match the reader's and writer's trees. Taken flat through
-every level of A0, it is 401.9 to 489.5 ps at SS, a spread of 87.6 ps
-(268.5 to 341.6 ps and 73.1 ps at FF), from ``make check-flat-slow`` and
-``make check-flat-fast`` on the eighth pass's routed databases. The top's
-port registers lie within 30.4 ps of their mean at SS (sign-off run of the
-top, eighth pass), and the port budgets count from that mean.
+every level of A0, it is 384.8 to 479.4 ps at SS, a spread of 94.6 ps
+(261.2 to 322.0 ps and 60.8 ps at FF), from ``make check-flat-slow`` and
+``make check-flat-fast`` on the ninth pass's routed databases. The top's
+port registers lie within 16.7 ps of their mean at SS (sign-off run of the
+top, ninth pass), and the port budgets count from that mean.
 
 The bridge was checked at ``hclk`` periods of 2, 4, 5.7, 8 and 20 ns with
 ``core_clk`` at 0.943 ns. Its reset stretch covers ``hclk`` periods up to
@@ -298,26 +298,26 @@ and is an estimate.
 ================
 
 The following table lists every known miss, with its figure and the
-run that made it. Sign-off figures are from the sign-off runs of the
-eighth pass (``runs/eighth_pass.rst``).
+run that made it. Revision A0 ends in SIGNOFF PASS at the lane, the
+packer and the top (runs of the ninth pass for the packer and the top,
+``runs/ninth_pass.rst``, and of the eighth for the lane,
+``runs/eighth_pass.rst``).
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
-packer setup at SS                 -1.6 ps at one endpoint, ``str_ready`` into         sign-off run of the packer
-                                   ``str_data[415]_reg`` against the packer's input
-                                   budget of 550 ps; +24.8 ps on the same path in
-                                   the flat run with the top's port path
-top levels check                   waits for the packer's setup above                  sign-off run of the top
-packer routed utilization          50.4% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
+packer routed utilization          50.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
 top revision A1                    not made: the window route diverges, and three      ``make a1-marshal_top``
                                    spare inputs would change M1 where they leave
                                    their tie nets
 =================================  ==================================================  ==========================================
 
-The top's hold at FF passes by 7.0 ps at sign-off, at the ``col_data``
-inputs into the distributor's ``skid_data`` registers, against their
-minimum input delay of 0 (section 2). Flat hold at FF passes by 0.1 ps.
+The top's setup at SS passes by 6.2 ps at sign-off, from ``col_valid``
+into the enable of a copy of the distributor's beat clock gate, against
+the port's input budget (section 2); the flat run gives the same path
++0.3 ps. The top's hold at FF passes by 8.1 ps at sign-off, from
+``ahb_wdata[17]`` into ``table_entry[113]_reg``. Flat hold at FF passes by
+1.3 ps, and flat skew at SS is 94.6 ps against 100 ps.
 
 A column of values such as 1.0, whose shortest strings drop many digits,
 runs at about 0.21 values a cycle (Marshal-CVT specification, section 5.4).

@@ -134,3 +134,185 @@ to the eighth pass's (``cmp``).
 
 The window route's thread count is now pinned by level in
 ``flow/eco/eco.mk`` (lane 2, top 4), since its result depends on it.
+
+4. Top on the new packer
+========================
+
+The top was built again from its floorplan on the new packer's abstract,
+with the lane, flow and configuration of the eighth pass (8 threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top, setup WNS at SS (hold at FF)
+     - Eighth pass
+     - Ninth pass
+   * - ``3_3_place``
+     - \+10.9 ps
+     - \+11.0 ps
+   * - ``4_cts``
+     - -4.0 ps
+     - -12.4 ps
+   * - ``5_1_grt``
+     - \+3.8 ps (+8.3 ps)
+     - \+9.7 ps (+8.0 ps)
+   * - ``5_2_route``
+     - -50.2 ps (-3.0 ps)
+     - -17.5 ps (-16.8 ps)
+   * - ``5_3_eco`` and ``6_final``
+     - \+19.3 ps (+8.0 ps)
+     - \+11.1 ps (+5.1 ps)
+
+The top's own clock sinks lie at 399.6 to 455.8 ps at SS and 276.1 to
+316.9 ps at FF (flow figures of ``6_final``).
+
+``signoff run signoff/marshal_top.toml --record`` failed only on its
+levels check, since both partitions now pass and the pending row
+``marshal_top:levels`` no longer named a miss. With the row taken out,
+the run ends in SIGNOFF PASS with 30 checks passed
+(``runs/signoff_marshal_top.txt``): setup +6.2 ps at SS, from
+``col_valid`` into the enable of ``u_distributor.u_beat_gate.u_icg_copy27``
+against the port's input budget, hold +8.1 ps at FF, port skew 16.7 ps at
+SS, clock slew 47.8 ps at TT, slew 316.4 ps at SS against 320 ps, static
+drop 0.97%, mutants 30 of 30 and 18 of 20, DRC and LVS.
+
+5. Flat timing
+==============
+
+``make check-flat-slow``, ``-fast``, ``-shift-slow`` and ``-shift-fast``
+pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - SS
+     - FF
+   * - core_clk insertion
+     - 384.8 to 479.4 ps
+     - 261.2 to 322.0 ps
+   * - core_clk skew
+     - 94.6 ps (87.6 ps in the eighth pass)
+     - 60.8 ps (73.1 ps)
+   * - Setup, functional mode
+     - \+0.3 ps
+     - \+184.3 ps
+   * - Hold, both modes
+     - \+16.5 ps
+     - \+1.3 ps
+
+::
+
+    u_lane3    sinks   6495 min_ps 384.8 max_ps 459.8
+    u_lane0    sinks   6495 min_ps 397.4 max_ps 472.4
+    marshal_top sinks   1199 min_ps 399.6 max_ps 455.8
+    u_lane2    sinks   6495 min_ps 404.1 max_ps 479.1
+    u_lane1    sinks   6495 min_ps 404.4 max_ps 479.4
+    u_packer   sinks   6267 min_ps 409.3 max_ps 455.0
+
+The packer's sinks span 45.7 ps in the flat run (58.4 ps in the eighth
+pass). The skew at SS comes from the lanes: ``u_lane3``'s earliest sink
+lies 19.6 ps before ``u_lane1``'s, where the eighth pass had the four
+lanes within 4.3 ps, so 5.4 ps of margin are left against 100 ps. The
+worst setup path is the top's own, ``col_valid`` into the enable of a
+clock gate copy against the port's budget of 380 ps, which the top's
+sign-off measures at +6.2 ps. The packer's ``str_ready`` path, its miss
+of the eighth pass, meets by 16.6 ps in the flat run.
+
+6. Revision A1 of the top
+=========================
+
+First attempt
+-------------
+
+``make a1-marshal_top`` on the ninth pass's top, with the changes of
+section 3, took 37 minutes. The patch was made four times, leaving out
+``spare_27_1``, ``spare_31_3``, ``spare_40_3``, ``spare_57_3``, then
+``spare_32_3`` and ``spare_8_3``, then ``spare_53_3``; the fourth run took 9
+gates and the flop and touched 26 nets. FLW-0164 took out the M2 segment
+``( 51777 80649 ) ( 51849 * )`` that the kept vias of ``spare_39_1/A`` and
+``/B`` shared. The window route ran five rounds: two with new V1 vias past
+their pins, then one whose rule check found a corner spacing marker on M3
+between the new ``spare_41_6_q`` and the kept tie ``spare_41_tie_lo``, so
+that the tie was routed again (FLW-0159, 5 of its 47 A0 elements kept),
+then one more with vias past pins, and the fifth with no marker on the new
+routes. ``make check-m1-marshal_top`` passed: M1 and every layer below are
+identical to A0's (20 layers, 712 s).
+
+``signoff run signoff/marshal_top_a1.toml`` failed three checks:
+
+::
+
+    FAIL electrical  slew/func/SS: 2 pins over; worst spare_29_1/B 1.374 ns,
+                     spare_41_3/A1 1.109 ns (at most 0.32)
+                     capacitance/func/SS: spare_39_1/Y 54.23 fF (at most 46.08)
+    FAIL slack       setup/func/SS: -1.0095 ns, acknowledge_reg/QN to spare_41_6/D
+    FAIL routing     rules/Min_Area/M2: 6, all on spare_41_tie_lo at its kept vias
+
+The patch's reset input was matched to ``_0026_``, the output of the core
+reset synchronizer ``core_reset_n_reg`` at (253, 326) um, by the north
+edge, 250 um from the register block. The gate that reads it,
+``spare_29_1``, was placed by its input pins near there, at (245, 332) um,
+and the ``NOR2x1`` ``spare_39_1`` at (51, 80) um drove it over about 400 um
+of wire; its output ran back to ``spare_41_3`` by the register block. The
+tie ``spare_41_tie_lo``, routed again, kept its vias at its pins alone, and
+the router left their M2 enclosures under the minimum area; the window's
+rule check did not report them.
+
+Two changes followed:
+
+- A patch input is tapped at the buffered copy of its net nearest to the
+  patched instance, where one lies more than 20 um closer than the
+  matched net (``eco_nearest_copy``, FLW-0166). A non-inverting buffer
+  carries the same signal, so the patched netlist stays equivalent.
+- A held net that is routed again keeps, with each of its vias past a
+  pin, the A0 M2 segments joined to that via.
+
+Second attempt
+--------------
+
+The patch was made five times (``spare_31_3`` and ``spare_40_3``, then
+``spare_8_3``, ``spare_32_3`` and ``spare_53_3`` left out). The core reset
+was tapped at ``net2587``, a buffered copy 14.8 um from the register block
+against 310.3 um for ``_0026_`` (FLW-0166), and ``_0090_`` at ``net2583``,
+3.8 um against 28.2 um. The spare flop is now ``spare_57_6`` by the
+register block, and only ``spare_10_3`` (``AO21``, 58.9 um from its
+place, by the ``fallback_step`` registers) lies far. The window shrank to
+(32.05, 44.59) to (218.18, 99.62) um, and the route took seven rounds:
+two with new V1 vias past their pins, one with a corner spacing marker
+between two new routes (blocked), one with a marker beside the held net
+``net3349`` and one beside ``spare_41_tie_lo`` (both routed again), one
+with vias past pins, and the seventh with no marker on the new routes.
+The eco rules allowed six rounds, and ten from this attempt on. The run
+took 47 minutes at 4 threads; the flow's final timing of the A1 top is
+setup +11.1 ps at SS and hold +5.1 ps at FF. ``make check-m1-marshal_top``
+passed again (M1 and every layer below identical to A0's).
+
+``signoff run signoff/marshal_top_a1.toml``:
+
+::
+
+    PASS electrical  every pin within slew and capacitance
+    FAIL slack       setup/func/SS: -10.9 ps, core_reset_n_reg/QN to spare_57_6/D;
+                     1 of 3765 endpoints
+    FAIL routing     rules/Min_Area/M2: 2, spare_41_tie_lo at (82.881, 81.351) um,
+                     u_registers/a1_not_request at (51.849, 80.649) um
+    PASS frozen, equiv, lvs, bench, gatesim, clocks, ir and the rest run so far
+
+The new flop's ``D`` comes through the gate ``spare_31_1``, which the
+patch placed by its inputs alone at (148, 81) um, 66 um from the flop.
+The two M2 shapes under the minimum area are a via of the tie kept with
+an M2 patch that the rule of the first attempt did not keep (it kept
+segments only), and the via of ``spare_39_1/B`` left alone once FLW-0164
+took out the segment that it shared.
+
+Three changes followed:
+
+- A patch gate that drives a patch flop is placed midway between its
+  inputs and the flop.
+- A held net routed again keeps the M2 patches joined to its kept vias as
+  well as the segments.
+- A kept via left without an M2 segment by FLW-0164 gets an M2 patch of
+  23 nm towards the segment that went, as the router draws its own.

@@ -106,7 +106,7 @@ $(A1_DIR)/marshal_packer:
 # The patch is made again, up to six runs, while it takes a spare whose
 # tie via it cannot remove without a change to M1, with each such spare
 # left out of the next run (6_eco_avoid.txt).
-# The window route runs again, up to six rounds, while it leaves a new V1
+# The window route runs again, up to ten rounds, while it leaves a new V1
 # via off its pin or the rule check of a1_final.tcl finds a marker on a
 # new route, with each such site blocked, or with the held net that the
 # marker names routed again in the next round.
@@ -127,7 +127,7 @@ $(A1_ODBS): $(A1_DIR)/%/6_final.odb: $(BUILD)/%/6_final.odb $(A1_DIR)/%/patch/pa
 	done; \
 	[ -f $(@D)/6_eco_patch.odb ]
 	rm -f $(@D)/6_eco_route.def $(@D)/6_eco_blocked.txt $(@D)/6_eco_reroute.txt $(@D)/logs/6_eco_route.log $(@D)/logs/6_final.log
-	for round in 1 2 3 4 5 6; do \
+	for round in 1 2 3 4 5 6 7 8 9 10; do \
 	    rm -f $(@D)/6_eco_route.def; \
 	    $(a1_env) $(TIMED) $(call OPENROAD_AT,$(call eco_threads,$*)) flow/eco/eco_route.tcl 2>&1 \
 	    | tee -a $(@D)/logs/6_eco_route.log || exit 1; \

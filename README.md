@@ -15,34 +15,29 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The design is not signed off. Every level was laid out again from
-synthesis in the eighth pass (run record `runs/eighth_pass.rst`), with the
-flow and configuration of the commit that lands this README; the lane and
-the top's flow repeat the sixth and seventh passes, and the packer no
-longer clocks registers early for setup. Flat timing through every level
-now passes in both modes at SS and FF: insertion 401.9 to 489.5 ps at SS
-and 268.5 to 341.6 ps at FF, skew 87.6 ps at SS (124.5 ps in the seventh
-pass) and 73.1 ps at FF, setup +7.9 ps at SS, hold +0.1 ps at FF.
-
-The lane ends in **SIGNOFF PASS** with 29 checks (setup +7.9 ps at SS,
-hold +4.4 ps at FF), and so does its revision A1 with 30. The packer
-misses setup at SS by 1.6 ps at one endpoint, `str_ready` into
-`str_data[415]_reg` against its own input budget (the same path meets by
-24.8 ps in the flat run), and passes every other check; its run ends in
-SIGNOFF OPEN on that pending row (`runs/signoff_marshal_packer.txt`).
-The top ends in SIGNOFF OPEN with 28 checks passed, open only on its
-levels check, which waits for the packer (setup +29.4 ps at SS, hold
-+7.0 ps at FF, clock slew 42.3 ps at TT, port skew 30.4 ps, static drop
-0.96%, DRC and LVS; `runs/signoff_marshal_top.txt`). The top's revision A1
-does not route yet, so there is no release 1.0. Figures below name the run
-that made them.
+Revision A0 is signed off at every level: the lane, the packer and the
+top each end in **SIGNOFF PASS** (runs of the ninth pass, commit
+`607d238`; record `runs/ninth_pass.rst`, excerpts
+`runs/signoff_marshal_{lane,packer,top}.txt`). The packer was built again
+from its clock tree with a leaf balance window of 15 ps and the top again
+on it; the lane is that of the eighth pass (`runs/eighth_pass.rst`).
+Flat timing through every level passes in both modes at SS and FF:
+insertion 384.8 to 479.4 ps at SS and 261.2 to 322.0 ps at FF, skew
+94.6 ps at SS and 60.8 ps at FF, setup +0.3 ps at SS, hold +1.3 ps at FF.
+Two items stay open: the packer's routed utilization, 50.3% against the
+specification's 48% within a point, which the project's floorplan check
+measures and which is listed in `signoff/pending`, and the top's
+revision A1 (section Status). There is no release 1.0 yet. Figures below
+name the run that made them.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the sign-off runs of the eighth pass (`runs/signoff.csv`,
-`runs/eighth_pass.rst`, flow and configuration of the commit that lands
-this README) unless the row names another run.
+Figures come from the sign-off runs of the ninth pass for the packer and
+the top and of the eighth pass for the lane (`runs/signoff.csv`,
+`runs/ninth_pass.rst`, `runs/eighth_pass.rst`; flow and configuration of
+commit `607d238`, whose later commits change no A0 input) unless the row
+names another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
@@ -50,22 +45,22 @@ estimates.
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
 | Setup WNS at SS, lane | 0 at sign-off | +7.9 ps, every output included | `signoff run` |
-| Setup WNS at SS, packer | 0 at sign-off | -1.6 ps at 1 endpoint, `str_ready` into `str_data[415]_reg` (open; -13.2 ps in the flow; +4.4 ps in the sixth pass, with the launch step that broke the flat skew) | `signoff run` |
-| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +1.5 ps, top +7.0 ps | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +29.4 ps; +10.9 ps placed, +3.8 ps after global route | `signoff run`, `runs/eighth_pass.rst` |
+| Setup WNS at SS, packer | 0 at sign-off | +7.3 ps (+2.6 ps in the flow; -1.6 ps in the eighth pass with a leaf balance window of 25 ps) | `signoff run` |
+| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +2.3 ps, top +8.1 ps | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +6.2 ps, `col_valid` into a clock gate copy's enable; +11.0 ps placed, +9.7 ps after global route | `signoff run`, `runs/ninth_pass.rst` |
 | Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,476 routed | `signoff run` |
-| Packer cells | 19,000 (estimate) | 29,716 synthesized, 37,115 routed | `signoff run` |
-| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,386 after the clock tree, 9,592 routed | `signoff run`, flow's final report |
+| Packer cells | 19,000 (estimate) | 29,716 synthesized, 36,982 routed | `signoff run` |
+| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,339 after the clock tree, 9,597 routed | `signoff run`, flow's final report |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um as frozen, 52.2% routed | flow's final report |
-| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.4% routed (open; 50.9% in the sixth pass) | `flow/checks/floorplan_check.tcl` |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.3% routed (open; 50.4% in the eighth pass, 50.9% in the sixth) | `flow/checks/floorplan_check.tcl` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `flow/checks/floorplan_check.tcl` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 401.9 to 489.5 ps at SS, 87.6 ps apart (124.5 ps in the seventh pass), 268.5 to 341.6 ps and 73.1 ps at FF, the same in shift mode; the packer's own sinks span 58.4 ps | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
-| Flat setup and hold | 0 | setup +7.9 ps at SS, hold +0.1 ps at FF and +21.1 ps at SS, in both modes | `make check-flat-*` |
-| SLVT share | at most 35% at each level | 11.0% lane, 21.9% packer, 10.7% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.45% packer, 3.01% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.39%, top 0.96% | `signoff run` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 384.8 to 479.4 ps at SS, 94.6 ps apart (87.6 ps in the eighth pass), 261.2 to 322.0 ps and 60.8 ps at FF, the same in shift mode; the packer's own sinks span 45.7 ps, the lanes' earliest sinks lie 384.8 to 404.4 ps | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
+| Flat setup and hold | 0 | setup +0.3 ps at SS (`col_valid` into a clock gate copy's enable, against its input budget), hold +1.3 ps at FF and +16.5 ps at SS, in both modes | `make check-flat-*` |
+| SLVT share | at most 35% at each level | 11.0% lane, 21.2% packer, 9.6% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.45% packer, 3.06% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.38%, top 0.97% | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level | `signoff run` |
-| Slew | at most 320 ps | every level passes (top worst 308.4 ps at SS) | `signoff run` |
+| Slew | at most 320 ps | every level passes (top worst 316.4 ps at SS) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 on the new reservation; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run`, `make prove-mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor proved to change no port | `signoff run`, `make prove-mutants` |
 | Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run`, `make prove-mutants` |
@@ -161,31 +156,24 @@ Closed:
   own skew at SS from 100.6 to 58 ps) and the ECO stage's buffers sized by
   their loads; the top on the new packer. Flat timing passes in both
   modes at both corners, its skew at SS included.
+- Ninth pass of the packer from its clock tree and of the top
+  (`runs/ninth_pass.rst`): the packer's leaf balance window from 25 to
+  15 ps (its own skew at SS 57.6 to 46.9 ps, routed setup -28.2 to
+  -17.0 ps, after the ECO stage +2.6 ps). The lane, the packer and the
+  top are signed off (**SIGNOFF PASS**, 29, 28 and 30 checks passed),
+  the top's levels check included; flat timing passes in both modes at
+  both corners; the targets, scan shift and four-state checks pass at
+  every level, and the floorplan check at the lane and the top.
 - RTL freeze (section RTL freeze).
 
 Open:
 
-- Packer setup at SS: -1.6 ps at one endpoint at sign-off (-13.2 ps in
-  the flow), `str_ready` into the `str_data` pin registers against the
-  packer's input budget of 550 ps. The pin registers are clocked 52 ps
-  before the port's reference, since the tree stage's leaf balance leaves
-  a group within 34 ps of the mean arrival as it is, and every cell of the
-  fan-out is SLVT already. A tree stage with a leaf balance window of
-  15 ps instead of 25 ps, started from the same placed packer, gave
-  -17.0 ps after detailed route against -28.2 ps; its ECO stage had not
-  ended when this README was written. The top's levels check waits for
-  the packer.
-- The packer's routed utilization, 50.4% against 48% within a point.
-- Revision A1: the lane's A1, made again on the eighth pass's lane, ends
-  in **SIGNOFF PASS** with 30 checks passed, its frozen table against A0
-  included, and its M1 is identical to A0's
-  (`runs/signoff_marshal_lane_a1.txt`, `make check-m1-marshal_lane`). The
-  top's patch goes onto the eighth pass's top, but its window route
-  diverges: it blocks every marker that the router leaves, and the blocks
-  draw new markers (3, 4, 15 and 37 violations in four rounds); three
-  spare inputs leave tie nets whose A0 vias reach past their pins, so M1
-  would change there (`runs/eighth_pass.rst`, section 5). There is
-  therefore no A1 top, no A1 hand-off and no release 1.0.
+- The packer's routed utilization, 50.3% against 48% within a point
+  (50.4% in the eighth pass and 50.9% in the sixth, each with a different
+  change to the tree stage). The placed packer is at 47.7%; the clock
+  tree, its balance and the repairs add the rest. The floorplan check
+  fails on it at the packer, and `signoff/pending` lists it.
+- Revision A1: A1_STATUS
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
