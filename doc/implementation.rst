@@ -926,7 +926,12 @@ OR2 are ``OA21`` and ``AO21`` spares with two inputs joined.
 
 ``flow/eco/a1.tcl`` places each patch gate on the free spare of its master
 nearest to the pins it joins, a flop on a spare ``SDFHx1``, which keeps its
-clock leaf, its scan chain and the net of its ``QN``. An output either
+clock leaf, its scan chain and the net of its ``QN``. A gate that drives
+the patch's flop is placed midway between its inputs and the flop. A
+patch input is tapped at the copy of its A0 net behind non-inverting
+buffers whose nearest pin lies more than 20 um closer to the patched
+instance than the net's own (FLW-0166): the top's core reset was matched
+to its synchronizer's output 310 um away, and is tapped 14.8 um away. An output either
 takes over an A0 net from its driver inside the patched instance, whose
 A0 cell is then left without loads, or moves an A0 register's ``D`` pin.
 The script stops if any cell's master, place, orientation or status

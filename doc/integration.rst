@@ -236,9 +236,11 @@ count fallbacks through ``FALLBACK_COUNT``, which both revisions have.
 A1's databases are made by its ECO scripts on A0's routed databases
 (``make a1-all``) and lie under ``build/a1/``. The A1 top is built on the
 four A1 lanes and the A0 packer, and its GDS holds the A1 lane. The lane's
-A1 has been made and signed off (``runs/a1_lane_eco.rst``). Its GDS still
-differs from A0's in M1 at 32 via enclosures, and the top's A1 has not been
-made, so the hand-off of A1 is not complete.
+A1 is signed off, and its M1 and every layer below are identical to A0's.
+The top's A1 routes with the same M1 as A0, and its sign-off passes every
+check but setup at SS, -79.8 ps at the new ``fallback_seen`` flop
+(``runs/ninth_pass.rst``, section 6). ``make handoff`` writes the A1
+views from these databases; the top's A1 views carry that miss.
 
 9. Hand-off files
 =================
@@ -307,9 +309,10 @@ packer and the top (runs of the ninth pass for the packer and the top,
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
 packer routed utilization          50.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
-top revision A1                    not made: the window route diverges, and three      ``make a1-marshal_top``
-                                   spare inputs would change M1 where they leave
-                                   their tie nets
+top revision A1, setup at SS       -79.8 ps at one endpoint, the new flop              sign-off run of the A1 top
+                                   ``spare_57_6/D`` from the ``fallback_step``
+                                   logic through a spare ``AO21`` 58.9 um from its
+                                   inputs
 =================================  ==================================================  ==========================================
 
 The top's setup at SS passes by 6.2 ps at sign-off, from ``col_valid``

@@ -316,3 +316,108 @@ Three changes followed:
   well as the segments.
 - A kept via left without an M2 segment by FLW-0164 gets an M2 patch of
   23 nm towards the segment that went, as the router draws its own.
+
+Third attempt
+-------------
+
+The third attempt ran in a trial folder on the same A0 databases, with
+the code of the commit that lands this record, and its database then
+replaced the second attempt's under ``build/a1/marshal_top``. The patch
+took the same spares as the second, but for the gate ahead of the flop,
+now ``spare_53_1`` (``NOR2``), 28.4 um from its place midway between its
+inputs and the flop. The kept via of ``spare_39_1/B`` got its M2 patch
+(``M2 ( 51849 80649 ) RECT ( -23 -9 0 9 )``). The window route took three
+rounds (two with new V1 vias past their pins, the third with no marker on
+the new routes), and the run 15 minutes. ``make check-m1-marshal_top``
+passed (20 layers, 693 s).
+
+``signoff run signoff/marshal_top_a1.toml --record``: routing and
+electrical pass, and so do the frozen table, equivalence, LVS and the
+benches, but setup at SS misses by 79.8 ps at one endpoint:
+
+::
+
+    core_reset_n_reg/QN ... _6861_/Y (AND2x2)        1.1168
+    spare_10_3/Y (AO21x1, 17.6 fF)                   1.2390
+    spare_53_1/Y (NOR2x1)                            1.3783
+    spare_57_6/D                                     1.3850 arrival
+    slack                                            -79.8 ps
+
+The flop's ``D`` comes from the ``fallback_step`` logic (``_1439_``, at
+128 to 141 um in x) through ``spare_10_3``, an ``AO21`` at (212, 94) um,
+58.9 um from its place, since every nearer ``AO21`` carries its tie
+through the ``A1`` input that the patch uses and was left out. Moving
+the next gate towards the flop lengthened its input wire from
+``spare_10_3`` and cost 68.9 ps against the second attempt. The next
+step is to keep the gate ahead of the flop by its inputs (the second
+attempt's rule) and to free the ``AO21`` problem at its cause: map the
+patch's ``OR2`` onto the pins of an ``AO21`` whose tie via lies inside
+its pin, or onto a ``NOR2`` and an ``INV``, so that a spare near the
+``fallback_step`` registers can serve.
+
+7. Sign-off and checks of the pass
+==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Result
+   * - ``marshal_lane``
+     - SIGNOFF PASS, 29 checks (eighth pass, ``runs/signoff_marshal_lane.txt``);
+       the lane was not built again
+   * - ``marshal_packer``
+     - SIGNOFF PASS, 28 checks with ``--record`` (29 in the run before it):
+       setup +7.3 ps at SS, hold +2.3 ps at FF, port skew 19.8 ps, clock
+       slew 42.8 ps at TT, static drop 0.38%, mutants 29 of 30 and 20 of 20
+       (``runs/signoff_marshal_packer.txt``)
+   * - ``marshal_top``
+     - SIGNOFF PASS, 30 checks, its levels check included (section 4,
+       ``runs/signoff_marshal_top.txt``)
+   * - ``marshal_lane_a1``
+     - SIGNOFF PASS, 30 checks, its frozen table included, run again on the
+       A1 lane made again in this pass (``runs/signoff_marshal_lane_a1.txt``)
+   * - ``marshal_top_a1``
+     - SIGNOFF FAIL with 28 checks passed, figures recorded: setup at SS
+       -79.8 ps (section 6), and levels, since the configuration let the
+       check look for the A1 lane's run under the A0 lane's name. With the
+       A1 lane's report named in ``signoff/marshal_top_a1.toml``, the
+       levels check alone passes (``--only levels``); the whole run was not
+       made again. DRC, LVS, routing, electrical, frozen and equivalence
+       pass (``runs/signoff_marshal_top_a1.txt``)
+   * - Project checks
+     - targets pass at the packer (SLVT 21.23%, spares 2.451%, reach
+       23.36 um) and the top (9.56%, 3.061%, 23.28 um); the floorplan check
+       passes at the top and fails at the packer on utilization alone
+       (50.3%); scan shift passes at the packer (4 chains) and the top (22
+       chains); the four-state simulation passes; flat timing passes in
+       both modes at SS and FF (section 5). The lane's checks are those of
+       the eighth pass, on the same database.
+   * - M1 comparison
+     - ``make check-m1-marshal_top`` passes on each A1 attempt;
+       ``make check-m1-marshal_lane`` passed in the eighth pass on a DEF
+       that ``cmp`` finds identical to this pass's
+   * - Hand-off
+     - ``make handoff``: 54 views of A0 and A1 with their manifest; the
+       partitions' LEF and Liberty equal the flow's abstracts byte for
+       byte (``cmp``), A0 and A1 alike
+   * - CI
+     - ``.ci/run`` on a clean clone of commit ``607d238`` with an empty
+       home: 18 passed, 0 failed
+
+8. Not run or open
+==================
+
+- The packer's routed utilization, 50.3% against 48% within a point, in
+  ``signoff/pending`` after the changes of the fourth, eighth and ninth
+  passes (52.3% in the third pass, 50.5% in the fourth, 50.9% in the
+  sixth, 50.4% in the eighth).
+- The top's A1 misses setup at SS (section 6), so there is no release 1.0.
+- ``make signoff`` was not run from a clean checkout in this pass. The
+  packer was built from its tree stage, on the eighth pass's placed
+  packer, whose inputs did not change, and the top from its floorplan.
+- The leaf balance change alters a partition's tree, not the top's clock
+  distribution, and had no design review of its own.
+- The flat skew at SS is 94.6 ps against 100 ps, with the lanes'
+  earliest sinks 19.6 ps apart; its cause was not studied in this pass.

@@ -40,6 +40,8 @@ max = 0
 # Partitions: the A1 lane and the A0 packer
 [[macro]]
 name = "marshal_lane"
+# The A1 lane is judged by its own run, not by the A0 lane's
+report = "build/signoff/marshal_lane_a1/report.json"
 lef  = "build/a1/marshal_lane/abstract/marshal_lane.lef"
 gds  = "build/a1/marshal_lane/6_final.gds"
 lib  = { slow = "build/a1/marshal_lane/abstract/marshal_lane_slow.lib", typical = "build/a1/marshal_lane/abstract/marshal_lane_typical.lib", fast = "build/a1/marshal_lane/abstract/marshal_lane_fast.lib" }

@@ -173,7 +173,23 @@ Open:
   change to the tree stage). The placed packer is at 47.7%; the clock
   tree, its balance and the repairs add the rest. The floorplan check
   fails on it at the packer, and `signoff/pending` lists it.
-- Revision A1: A1_STATUS
+- Revision A1: the lane's A1, made again with this pass's ECO scripts
+  (its DEF identical to the eighth pass's), ends in **SIGNOFF PASS** with
+  30 checks, and its M1 is identical to A0's
+  (`runs/signoff_marshal_lane_a1.txt`). The top's A1 now routes with its M1 and every
+  layer below identical to A0's (`make check-m1-marshal_top`), and its
+  sign-off passes every check but its setup at SS: -79.8 ps at one
+  endpoint, the new `fallback_seen` flop `spare_57_6`, whose `D` comes
+  from the `fallback_step` logic through `spare_10_3`, an `AO21` taken
+  58.9 um from its inputs because the nearer `AO21` spares carry their
+  tie through the input that the patch needs (`runs/ninth_pass.rst`,
+  section 6; `runs/signoff_marshal_top_a1.txt`, whose levels item failed
+  on the configuration and passes alone once the A1 lane's own run is
+  named). The second attempt missed by 10.9 ps on the same flop; placing
+  the gate ahead of the flop midway to it made it worse.
+  `make handoff` writes the views of both revisions (54 with their
+  manifest), the top's A1 views with that miss. There is therefore no
+  release 1.0.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
