@@ -403,8 +403,8 @@ its pin, or onto a ``NOR2`` and an ``INV``, so that a spare near the
        partitions' LEF and Liberty equal the flow's abstracts byte for
        byte (``cmp``), A0 and A1 alike
    * - CI
-     - ``.ci/run`` on a clean clone of commit ``607d238`` with an empty
-       home: 18 passed, 0 failed
+     - ``.ci/run`` on clean clones of commits ``607d238`` and ``9bbf177``
+       with an empty home: 18 passed, 0 failed, each
 
 8. Not run or open
 ==================
