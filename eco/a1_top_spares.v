@@ -23,6 +23,7 @@ module a1_patch (step0, step1, step2, reset, not_select0, not_select1, not_write
     wire clear;
     wire hold;
     wire kept;
+    wire stepped_n;
     wire stepped;
     wire flag_next_n;
     wire flag;
@@ -36,7 +37,13 @@ module a1_patch (step0, step1, step2, reset, not_select0, not_select1, not_write
     // Flag, held inverted so that the spare flop's QN is the flag
     NOR2x1_ASAP7_75t_L u_hold (.A(reset), .B(clear), .Y(hold));
     AO21x1_ASAP7_75t_L u_kept (.A1(hold), .A2(flag), .B(step2), .Y(kept));
-    AO21x1_ASAP7_75t_L__A1_A2 u_stepped (.A2(step0), .B(step1), .Y(stepped));
+    // OR of the first two steps as a NOR2 and an inverter, not an AO21 with
+    // A1 on A2's net: each AO21 spare near the step registers runs its tie
+    // on through the via of A1 or A2, so the patch took one 59 um from its
+    // inputs, and the flop missed setup at SS by 79.8 ps. The inverter
+    // drives the wire to the flop's cluster.
+    NOR2x1_ASAP7_75t_L u_stepped_n (.A(step0), .B(step1), .Y(stepped_n));
+    INVx2_ASAP7_75t_L u_stepped (.A(stepped_n), .Y(stepped));
     NOR2x1_ASAP7_75t_L u_flag_next (.A(stepped), .B(kept), .Y(flag_next_n));
     DFFHQNx1_ASAP7_75t_L fallback_seen_reg (.CLK(clock), .D(flag_next_n), .QN(flag));
 
