@@ -319,7 +319,7 @@ runs/%_route.png: $(BUILD)/%/6_final.odb flow/common/image.tcl
 # Whole run and hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: gds-all abstracts handoff handoff-A0 signoff
+.PHONY: gds-all abstracts handoff handoff-A0
 gds-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 abstracts: $(foreach part,$(marshal_top_PARTITIONS),abstract-$(part))
 
@@ -341,13 +341,8 @@ handoff-A0:
 	+$(call handoff_make,A0)
 
 # Every level from its sources to GDS, then the sign-off command and the
-# project's own checks. It takes hours and runs outside continuous
-# integration.
-# Revision A1 follows A0. A failure there is left to the sign-off script,
-# which counts the A1 runs and comparisons as failed, so that A0 is still
-# judged.
-signoff: gds-all abstracts
-	$(MAKE) handoff-A0
-	-$(MAKE) a1-all
-	-$(MAKE) handoff
-	BUILD=$(BUILD) flow/signoff.sh
+# project's own checks of both revisions (flow/signoff.mk). It takes
+# hours and runs outside continuous integration; with make -j4 signoff the
+# partitions' runs and revision A1's lane go on beside the packer and the
+# top.
+include flow/signoff.mk

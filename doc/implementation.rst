@@ -542,7 +542,15 @@ worst paths, and a clock report with the insertion delay and skew under
 earlier stage is newer than it. ``make handoff`` writes the hand-off views
 of every level and revision (Marshal-CVT integration notes, section 9),
 and ``make signoff`` builds everything and runs the sign-off command and
-the project's checks (``flow/signoff.sh``).
+the project's checks on both revisions. The runs and checks are items of
+a make graph (``flow/signoff.mk``): each writes its log and a one-word
+result (pass, open or fail) under ``build/signoff/``, and starts once its
+own databases exist, so that with ``make -j4 signoff`` the partitions'
+runs and revision A1's lane go on beside the packer's and the top's
+builds. ``flow/signoff.sh`` then tallies the results and counts a missing
+one as failed (on an empty folder it reports 25 items failed and exits
+1). The longest chain is the packer, the top, the A1 top and its sign-off
+run.
 
 12.2 Clock tree
 ---------------
