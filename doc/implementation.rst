@@ -912,14 +912,14 @@ The top's patch is written in spare cells instead
 flop against the budget of 10 gates. Its ports are tied to A0 nets by
 function (``eco/a1_top_spares.ports``): the A0 net that the matching
 finds equal to an A1 register pin's net, to an AND of register outputs,
-or on an A0 pin. It takes 9 gates and the flop, as the following table
+or on an A0 pin. It takes 10 gates and the flop, as the following table
 shows.
 
 =====================================  =====================================  =====
 Part                                   Cells                                  Gates
 =====================================  =====================================  =====
 STATUS write with bit 4 set            AND2, NAND2, OR2, NOR2                 4
-flag next state                        NOR2, AO21, OR2, NOR2                  4
+flag next state                        NOR2, AO21, NOR2, INV, NOR2            5
 STATUS bit 4 onto the read data        AO21                                   1
 =====================================  =====================================  =====
 
@@ -927,7 +927,12 @@ The set term is the OR of the ``D`` nets of ``u_registers.fallback_step``,
 which already hold the core reset and the count of this cycle's
 fallbacks. The spare flop holds the flag inverted, so that its ``QN`` is
 the flag and the reset flop's ``QN`` serves as the reset term. AND2 and
-OR2 are ``OA21`` and ``AO21`` spares with two inputs joined.
+OR2 are ``OA21`` and ``AO21`` spares with two inputs joined, except the
+OR of the first two fallback steps, a NOR2 and an INV: every ``AO21``
+spare near the step registers runs its tie on through the via of ``A1``
+or ``A2``, so that an ``AO21`` with ``A1`` on ``A2``'s net was taken 59 um
+from its inputs and the flop missed setup at SS by 79.8 ps
+(``runs/ninth_pass.rst``, section 6).
 
 13.2 ECO
 --------
