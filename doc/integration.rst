@@ -237,10 +237,10 @@ A1's databases are made by its ECO scripts on A0's routed databases
 (``make a1-all``) and lie under ``build/a1/``. The A1 top is built on the
 four A1 lanes and the A0 packer, and its GDS holds the A1 lane. The lane's
 A1 is signed off, and its M1 and every layer below are identical to A0's.
-The top's A1 routes with the same M1 as A0, and its sign-off passes every
-check but setup at SS, -79.8 ps at the new ``fallback_seen`` flop
-(``runs/ninth_pass.rst``, section 6). ``make handoff`` writes the A1
-views from these databases; the top's A1 views carry that miss.
+The top's A1 routes with the same M1 as A0 and meets timing, but its
+routing check finds 3 end-of-line keep-out markers on M2 at one spot of
+the patch (``runs/tenth_pass.rst``, section 2). ``make handoff`` writes
+the A1 views from these databases; the top's A1 views carry that miss.
 
 9. Hand-off files
 =================
@@ -300,19 +300,17 @@ and is an estimate.
 ================
 
 The following table lists every known miss, with its figure and the
-run that made it. Revision A0 ends in SIGNOFF PASS at the lane, the
-packer and the top (runs of the ninth pass for the packer and the top,
-``runs/ninth_pass.rst``, and of the eighth for the lane,
-``runs/eighth_pass.rst``).
+run that made it. Revision A0 ends in SIGNOFF PASS at every level and A1
+at the lane (runs of the tenth pass, ``runs/tenth_pass.rst``, which repeat
+the ninth pass's figures for the packer and the top and the eighth pass's
+for the lane).
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
 packer routed utilization          50.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
-top revision A1, setup at SS       -79.8 ps at one endpoint, the new flop              sign-off run of the A1 top
-                                   ``spare_57_6/D`` from the ``fallback_step``
-                                   logic through a spare ``AO21`` 58.9 um from its
-                                   inputs
+top revision A1, routing           3 ``Lef58EolKeepOut`` markers on M2 at one spot,    sign-off run of the A1 top
+                                   between the inputs of ``spare_41_1``
 =================================  ==================================================  ==========================================
 
 The top's setup at SS passes by 6.2 ps at sign-off, from ``col_valid``

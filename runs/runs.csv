@@ -173,3 +173,18 @@ ninth_top,marshal_top,5_2_route,9569,1401.5,0.689,0.091,0.0306,-17.5,-91.3,-16.8
 ninth_top,marshal_top,5_3_eco,9597,1402.4,0.689,0.096,0.0306,9.7,0.0,5.8,0,
 ninth_top,marshal_top,5_4_vt,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
 ninth_top,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
+tenth_lane,marshal_lane,5_1_grt,63368,8358.5,0.521,0.109,0.0216,-5.9,-50.1,8.0,0,
+tenth_lane,marshal_lane,5_2_route,63368,8358.5,0.521,0.109,0.0216,-2.7,-2.7,2.2,0,
+tenth_lane,marshal_lane,5_3_eco,63476,8366.4,0.522,0.110,0.0216,1.9,0.0,4.4,0,
+tenth_lane,marshal_lane,5_4_vt,63476,8366.4,0.522,0.110,0.0216,7.4,0.0,4.4,0,
+tenth_lane,marshal_lane,6_final,63476,8366.4,0.522,0.110,0.0216,7.4,0.0,4.4,0,
+tenth_packer,marshal_packer,5_1_grt,36806,5437.0,0.503,0.181,0.0246,-15.9,-120.1,-14.4,0,
+tenth_packer,marshal_packer,5_2_route,36806,5437.0,0.503,0.181,0.0246,-17.0,-281.6,-11.9,0,
+tenth_packer,marshal_packer,5_3_eco,36982,5450.0,0.503,0.211,0.0245,2.6,0.0,2.8,0,
+tenth_packer,marshal_packer,5_4_vt,36982,5450.0,0.503,0.212,0.0245,2.6,0.0,2.8,0,
+tenth_packer,marshal_packer,6_final,36982,5450.0,0.503,0.212,0.0245,2.6,0.0,2.8,0,
+tenth_top,marshal_top,5_1_grt,9569,1401.5,0.689,0.091,0.0306,9.7,0.0,8.0,0,
+tenth_top,marshal_top,5_2_route,9569,1401.5,0.689,0.091,0.0306,-17.5,-91.3,-16.8,0,
+tenth_top,marshal_top,5_3_eco,9597,1402.4,0.689,0.096,0.0306,9.7,0.0,5.8,0,
+tenth_top,marshal_top,5_4_vt,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
+tenth_top,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,

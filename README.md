@@ -16,28 +16,31 @@ reorder SRAMs).
 ![Top level after routing](runs/marshal_top_route.png)
 
 Revision A0 is signed off at every level: the lane, the packer and the
-top each end in **SIGNOFF PASS** (runs of the ninth pass, commit
-`607d238`; record `runs/ninth_pass.rst`, excerpts
-`runs/signoff_marshal_{lane,packer,top}.txt`). The packer was built again
-from its clock tree with a leaf balance window of 15 ps and the top again
-on it; the lane is that of the eighth pass (`runs/eighth_pass.rst`).
-Flat timing through every level passes in both modes at SS and FF:
-insertion 384.8 to 479.4 ps at SS and 261.2 to 322.0 ps at FF, skew
-94.6 ps at SS and 60.8 ps at FF, setup +0.3 ps at SS, hold +1.3 ps at FF.
-Two items stay open: the packer's routed utilization, 50.3% against the
-specification's 48% within a point, which the project's floorplan check
-measures and which is listed in `signoff/pending`, and the top's
-revision A1 (section Status). There is no release 1.0 yet. Figures below
-name the run that made them.
+top each end in **SIGNOFF PASS** (tenth pass, every level built from an
+empty build folder on commit `a5de80d`; record `runs/tenth_pass.rst`,
+excerpts `runs/signoff_marshal_{lane,packer,top}.txt`). Revision A1 is
+signed off at the lane. The top's A1 now meets timing (setup +6.2 ps at
+SS, hold +8.1 ps at FF) and passes its frozen table, equivalence, LVS and
+electrical checks, but its routing check finds 3 end-of-line keep-out
+markers on M2 at one spot of the patch, so it is not signed off and
+there is no release 1.0 yet (section Status). The two revisions' GDS are
+identical through M1 at every level. Flat timing through every level
+passes in both modes at SS and FF: insertion 384.8 to 479.4 ps at SS and
+261.2 to 322.0 ps at FF, skew 94.6 ps at SS and 60.8 ps at FF, setup
++0.3 ps at SS, hold +1.3 ps at FF. The packer's routed utilization,
+50.3% against 48% within a point, stays open after three different
+changes to its tree stage; the project's floorplan check measures it and
+`signoff/pending` lists it. Figures below name the run that made them.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the sign-off runs of the ninth pass for the packer and
-the top and of the eighth pass for the lane (`runs/signoff.csv`,
-`runs/ninth_pass.rst`, `runs/eighth_pass.rst`; flow and configuration of
-commit `607d238`, whose later commits change no A0 input) unless the row
-names another run.
+Figures come from the sign-off runs of the tenth pass
+(`runs/tenth_pass.rst`, `runs/signoff.csv`; every level built from an
+empty build folder with the flow and configuration of commit `a5de80d`,
+whose A0 inputs are those of `607d238`), which repeat the ninth pass's
+figures for the packer and the top and the eighth pass's for the lane,
+unless the row names another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
@@ -66,6 +69,9 @@ estimates.
 | Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run`, `make prove-mutants` |
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
+| Revision A1, lane | rescale ties to even, at most 25 gates on `round_increment`, spares only, M1 identical to A0's | 1 spare `AO21` (`spare_18_54`, 0.6 um from its place), no cell added, moved, removed or resized, 6 nets rerouted; setup +7.9 ps at SS, hold +4.4 ps at FF; M1 and every layer below identical | `signoff run signoff/marshal_lane_a1.toml`, `make check-m1-marshal_lane` |
+| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and the spare flop `spare_57_6`, no cell added, moved, removed or resized; setup +6.2 ps at SS, hold +8.1 ps at FF, frozen, equivalence, LVS and electrical pass; routing fails on 3 `Lef58EolKeepOut` markers on M2 at one spot (open); M1 and every layer below identical | `signoff run signoff/marshal_top_a1.toml`, `make check-m1-marshal_top` |
+| Revision A1, packer | unchanged | A0's database and GDS (M1 comparison passes on the same file) | `make check-m1-marshal_packer` |
 
 Cell counts are the plan's estimates. The lane came in at about twice its
 estimate at a slice width of 32, so the width stays at 32 and the planned
@@ -164,32 +170,49 @@ Closed:
   the top's levels check included; flat timing passes in both modes at
   both corners; the targets, scan shift and four-state checks pass at
   every level, and the floorplan check at the lane and the top.
+- Tenth pass, every level from an empty build folder on a new machine
+  (`runs/tenth_pass.rst`): each level repeats its earlier figures stage
+  for stage, and the lane, the packer and the top are signed off
+  (**SIGNOFF PASS**, 28, 28 and 29 checks passed with `--record`). The
+  targets, scan shift and four-state checks pass at every level, the
+  floorplan check at the lane and the top, and flat timing in both modes
+  at both corners.
+- Revision A1 of the lane (**SIGNOFF PASS**, 29 checks, frozen table and
+  equivalence to the patched RTL included) and M1 comparison of both
+  revisions at every level (`make check-m1-LEVEL`, which
+  `make test-m1-compare` sees fail on a copy with one M1 shape moved).
+- Hand-off views of both revisions (`make handoff`, with their
+  manifest; the top's A1 views carry its routing miss) and the integration notes (`doc/integration.rst`).
+- `make signoff` as a graph of sign-off runs and checks
+  (`flow/signoff.mk`), each item started as soon as its databases exist.
 - RTL freeze (section RTL freeze).
 
 Open:
 
+- Revision A1 of the top (`runs/tenth_pass.rst`, section 2). The patch
+  now maps the OR of the first two fallback steps onto a spare `NOR2` and
+  `INV`, since every `AO21` spare near the step registers carries its tie
+  through the input that an `OR2` needs; the third attempt's setup miss
+  at SS (-79.8 ps) is gone (+6.2 ps). The sign-off run fails routing on
+  3 `Lef58EolKeepOut` markers on M2 at (84.105, 80.64) um between
+  `u_registers/a1_kept` and `u_registers/a1_stepped`, the two inputs of
+  the spare `NOR2` `spare_41_1`: their A0 tie segment was taken out
+  (FLW-0164) and each kept via got a 23 nm M2 patch towards the other,
+  leaving 26 nm between two line ends. The next step is to patch such a
+  via away from the other one, or to leave the patch out where the two
+  vias face each other, and to make the A1 top again.
 - The packer's routed utilization, 50.3% against 48% within a point
   (50.4% in the eighth pass and 50.9% in the sixth, each with a different
-  change to the tree stage). The placed packer is at 47.7%; the clock
-  tree, its balance and the repairs add the rest. The floorplan check
-  fails on it at the packer, and `signoff/pending` lists it.
-- Revision A1: the lane's A1, made again with this pass's ECO scripts
-  (its DEF identical to the eighth pass's), ends in **SIGNOFF PASS** with
-  30 checks, and its M1 is identical to A0's
-  (`runs/signoff_marshal_lane_a1.txt`). The top's A1 now routes with its M1 and every
-  layer below identical to A0's (`make check-m1-marshal_top`), and its
-  sign-off passes every check but its setup at SS: -79.8 ps at one
-  endpoint, the new `fallback_seen` flop `spare_57_6`, whose `D` comes
-  from the `fallback_step` logic through `spare_10_3`, an `AO21` taken
-  58.9 um from its inputs because the nearer `AO21` spares carry their
-  tie through the input that the patch needs (`runs/ninth_pass.rst`,
-  section 6; `runs/signoff_marshal_top_a1.txt`, whose levels item failed
-  on the configuration and passes alone once the A1 lane's own run is
-  named). The second attempt missed by 10.9 ps on the same flop; placing
-  the gate ahead of the flop midway to it made it worse.
-  `make handoff` writes the views of both revisions (54 with their
-  manifest), the top's A1 views with that miss. There is therefore no
-  release 1.0.
+  change to the tree stage; 50.3% again in the tenth). The placed packer
+  is at 47.7%; the clock tree, its balance and the repairs add the rest.
+  The floorplan check fails on it at the packer, and `signoff/pending`
+  lists it.
+- `make signoff` was not run as one command in this pass: the build was
+  `make -j3 gds-all abstracts`, and the sign-off items were made by their
+  own targets of `flow/signoff.mk` beside it and after it, on the same
+  build folder and the same committed inputs. One `make -j4 signoff`
+  takes about 5.5 hours on this machine (packer, top, A1 top and its
+  sign-off in a row).
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
@@ -251,9 +274,12 @@ from `signoff` counts as signed off.
   (`doc/integration.rst`, section 9).
 - `make cell-count` synthesizes each level with its hierarchy kept and
   writes the cell count by unit (`doc/cell_count.rst`).
-- `make signoff` builds every level from its sources to GDS, runs
-  `signoff run` at every level and the project's own checks, and takes
-  hours.
+- `make -j4 signoff` builds every level of both revisions from its
+  sources to GDS, runs `signoff run` at every level and the project's own
+  checks as items of `flow/signoff.mk`, writes the hand-off views, and
+  tallies the results (`flow/signoff.sh`, which counts a missing result
+  as failed); it takes about 5.5 hours. `SIGNOFF_ARGS=--record` records
+  each run's figures in `runs/signoff.csv`.
 - `make check-fourstate`, `make check-targets-LEVEL`,
   `make check-scan-LEVEL` and `make check-flat-slow` (or `-fast`,
   `-shift-slow`, `-shift-fast`, and `FLAT_LEVEL=LEVEL` for one
