@@ -83,3 +83,11 @@ global_route -end_incremental
 save_stage 6_eco_patch
 eco_write_plan $plan $level_dir/6_eco_plan.txt
 
+# M2 patches that eco_keep_plan drew at kept vias, by net, which the rule
+# check of a1_final.tcl treats as new wiring
+set handle [open $level_dir/6_eco_patches.txt w]
+foreach patch $::eco_patches {
+    puts $handle $patch
+}
+close $handle
+

@@ -35,6 +35,24 @@ dict for {name item} $plan {
 }
 utl::info FLW 149 "A1: [dict size $plan] touched nets wired, [llength $routed] of them routed in the window, $kept A0 routing elements kept."
 
+# M2 patches drawn at kept vias (eco_keep_plan), which no round of the
+# window route changes: a marker there, and on no new route, stops the
+# stage with an error, since another round would not move it
+set patch_boxes {}
+set handle [open $level_dir/6_eco_patches.txt]
+foreach line [split [string trim [read $handle]] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[llength $line] != 2} {
+        error "ECO: unparsed line in $level_dir/6_eco_patches.txt: $line"
+    }
+    foreach element [eco_route_elements [eco_route_text [list [lindex $line 1]]]] {
+        lappend patch_boxes {*}[lindex $element 1]
+    }
+}
+close $handle
+
 # Rule check of the new routes
 # The window route holds the other nets as special wires, against which
 # the router checks spacing but not the corner rule of M2 and M3, so the
@@ -66,6 +84,9 @@ if {[llength $window] == 4} {
     foreach marker $markers {
         lassign $marker box names type
         incr total
+        if {[eco_boxes_touch [list $box] $patch_boxes] && ![eco_boxes_touch [list $box] $new_boxes]} {
+            error "ECO: a rule marker ($type) at an M2 patch of a kept via, between [join [lsort -unique $names] { and }] ($reports/6_eco_check.rpt), which no routing round changes"
+        }
         if {![eco_boxes_touch [list $box] $new_boxes]} {
             # A short between two nets did not stand in A0, whose sign-off
             # traced every net, even away from the new routes: kept wiring
