@@ -962,7 +962,17 @@ pin leaves a net whose V1 via reached past the pin, that via is kept with
 the elements up to its first segment, on the pin's new net, or on a net of
 its own (``*_a1_open``) where the pin is left unconnected. Where one A0
 segment joined the kept vias of two pins that go to different nets, it
-goes, and each via stays alone on its pin's net. The plan of
+goes, and each via stays alone on its pin's net (FLW-0164). A via left so
+without an M2 segment gets an M2 patch of 23 nm, as the router draws its
+own, since the via's M2 enclosure alone (28 by 18 nm) is under the
+minimum area of M2 (37 by 18 nm, technology LEF). The patch lies towards
+the segment that went, on its now free track, unless the segment's other
+end is the kept via of another pin: two patches towards each other then
+end 26 nm apart on a 72 nm segment, inside the end-of-line keep-out of M2
+(31 nm), so each lies away from the other (FLW-0167). The tenth pass's
+A1 top drew them towards each other and failed sign-off's routing check
+on 3 such markers (runs/tenth_pass.rst, section 2). The patches are
+listed by net in ``6_eco_patches.txt``. The plan of
 each net (kept elements and pins still to join) goes to
 ``6_eco_plan.txt``.
 
@@ -1019,7 +1029,12 @@ rounds. The router also reports spacing
 between a net's new route and the wiring that the same net keeps, since
 the kept wiring stands on a net of its own in the scratch session. Such
 violations are not blocked either, and the rule check of the joined
-wiring judges them. The script then writes
+wiring judges them. A marker that touches a patch of
+``6_eco_patches.txt`` and no new route stops the stage with an error,
+since no round of the window route moves a patch; the check was seen to
+stop so on the tenth pass's A1 top, on the marker between
+``u_registers/a1_kept`` and ``u_registers/a1_stepped`` (runs/eleventh_pass.rst).
+The script then writes
 the final views as the A0 flow does. The fillers stay in their A0 places.
 
 13.3 Comparison through M1

@@ -188,3 +188,4 @@ tenth_top,marshal_top,5_2_route,9569,1401.5,0.689,0.091,0.0306,-17.5,-91.3,-16.8
 tenth_top,marshal_top,5_3_eco,9597,1402.4,0.689,0.096,0.0306,9.7,0.0,5.8,0,
 tenth_top,marshal_top,5_4_vt,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
 tenth_top,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
+eleventh_top_a1,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,,0

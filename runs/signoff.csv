@@ -71,8 +71,8 @@ marshal_top_a1,exceptions,8
 marshal_top_a1,hold_slack_ns,0.008099
 marshal_top_a1,max_delays_ns,0.943
 marshal_top_a1,period_ns,0.943
-marshal_top_a1,power_mw,21.0696
-marshal_top_a1,setup_slack_ns,-0.079815
+marshal_top_a1,power_mw,154.396
+marshal_top_a1,setup_slack_ns,0.006236
 marshal_top_a1,synth_cells,5571
 marshal_top_a1,timed_endpoints,8686
-marshal_top_a1,wire_length_um,234077
+marshal_top_a1,wire_length_um,233810

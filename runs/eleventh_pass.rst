@@ -1,0 +1,111 @@
+.. ---------------------------------------------------------------------------
+.. eleventh_pass.rst : eleventh pass, revision A1 of the top made again
+.. ---------------------------------------------------------------------------
+
+==========================================================================
+Run record: eleventh pass, revision A1 of the top made again
+==========================================================================
+
+The eleventh pass makes the top's revision A1 again on the tenth pass's
+build folder (``runs/tenth_pass.rst``), with the ECO scripts of commit
+``0950811``, and then runs ``make -j4 signoff`` once from a clean clone
+(section 4). The A0 databases of every level and the A1 lane are those of
+the tenth pass; their inputs did not change (section 3).
+
+1. The patch of a kept via
+==========================
+
+The tenth pass's A1 top failed sign-off's routing check on 3
+``Lef58EolKeepOut`` markers on M2 at (84.105, 80.64 to 80.66) um, between
+``u_registers/a1_kept`` and ``u_registers/a1_stepped``, the two inputs of
+the spare ``NOR2`` ``spare_41_1``. In A0 the two input pins shared one M2
+segment of the tie, ``( 84069 80649 ) ( 84141 * )``, 72 nm long, which
+FLW-0164 takes out so that the two pins' kept V1 vias do not join two A1
+nets. Each via then got an M2 patch of 23 nm towards the segment that
+went, for the minimum area of M2 (37 by 18 nm in the technology LEF, the
+via's enclosure alone being 28 by 18 nm). The two patches ended 26 nm
+apart, inside M2's end-of-line keep-out of 31 nm.
+
+Where the removed segment's other end is the kept via of another pin,
+each patch now lies away from the other (FLW-0167); a via alone keeps its
+patch towards the segment that went, on the track that the segment
+frees. The top has two such pairs, at x = 51777/51849 and 84069/84141 nm
+on y = 80649 nm. The routed DEF has the patches at 84046 to 84069 nm
+(``a1_stepped``) and 84141 to 84164 nm (``a1_kept``), 44 nm between the
+two vias' enclosures, and nothing else on that track from 83600 to
+84600 nm; ``a1_not_request``'s patch at 51849 to 51872 nm stands 143 nm
+from the next shape on its track.
+
+``a1_final.tcl``'s rule check did not count the tenth pass's markers,
+since they touched kept wiring and no new route. The patches are now
+listed in ``6_eco_patches.txt``, and a marker that touches one and no new
+route stops the stage with an error. The check was run on the tenth
+pass's patched database, plan and window route, with the three patches
+that it had drawn listed, and stopped so:
+
+::
+
+    Error: a1_final.tcl, 140 ECO: a rule marker (Lef58EolKeepOut) at an M2
+    patch of a kept via, between u_registers/a1_kept and
+    u_registers/a1_stepped (.../reports/6_eco_check.rpt), which no
+    routing round changes
+
+2. Revision A1 of the top
+=========================
+
+``make build/a1/marshal_top/6_final.gds`` took 15 minutes at 4 threads.
+The patch was made twice, as in the tenth pass: the first run left out
+``spare_40_3`` (FLW-0163), and the second took the same 10 gates and the
+flop ``spare_57_6`` (FLW-0141, FLW-0145). The window route took three
+rounds, two with new V1 vias past their pins, and the third left no rule
+marker on the new routes (FLW-0153: 29 markers in the window, none on the
+new routes; 32 in the tenth pass). The flow's final report gives setup
++11.1 ps at SS and hold +5.1 ps at FF, as A0.
+``make check-m1-marshal_top`` passed: M1 and every layer below identical
+to A0's.
+
+With the pending row of the routing miss removed,
+``signoff run signoff/marshal_top_a1.toml --record`` (10 jobs) gave:
+
+::
+
+    PASS  slack        30 of 30 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1822 s
+    SIGNOFF PASS marshal_top_a1: 30 passed; not applicable: antenna,
+    rebuilt, faults, record
+
+Setup at SS is +6.2 ps and hold at FF +8.1 ps, as in A0 and in the tenth
+pass; the run took 30 minutes at 10 jobs, DRC the last (excerpt
+``runs/signoff_marshal_top_a1.txt``). Its figures replace the tenth
+pass's A1 top rows of ``runs/signoff.csv``: setup from -79.8 ps (the
+third attempt's, since the tenth pass's run had not ended when its
+figures were landed)
+to +6.2 ps, power 154.4 mW as A0's, wire length 233,810 um. The mutant
+run's two survivors (107 and 110, both in control logic of the lanes)
+are those of the A0 top's run, which ``make prove-mutants`` proves to
+change no port (``doc/verification.rst``, section 10).
+
+``make build/signoff/handoff.result`` then wrote the hand-off views of
+both revisions again, the top's A1 from this database, and passed.
+
+3. Inputs of the other results
+==============================
+
+The change of commit ``0950811`` is in ``flow/eco/eco_procs.tcl``,
+``a1.tcl`` and ``a1_final.tcl``, on which the A1 lane depends as well.
+The lane's patch (``a1.tcl``) was run again in a scratch folder with the
+new scripts: it drew no patch (``6_eco_patches.txt`` empty, no FLW-0164)
+and wrote a plan byte for byte equal to the tenth pass's
+``6_eco_plan.txt``, which is all that ``eco_keep_plan`` gives the later
+steps. The A1 lane, its sign-off run and its M1 comparison were therefore
+kept from the tenth pass. The pending list lost only the A1 top's row,
+so the results of the other levels' sign-off runs were kept as well.
+
+4. make signoff from a clean clone
+==================================
+
+Section to follow once the run has ended.
