@@ -103,7 +103,8 @@ runs are named as in Marshal-CVT verification, section 2.
      - serious
      - Signals route from M2 up at every level.
      - flow layer check on each routed database; frozen base-layer
-       comparison of A0 and A1 (not yet run)
+       comparison of A0 and A1 in the A1 sign-off runs, and
+       ``make check-m1-LEVEL`` at every level (tenth and eleventh passes)
    * - R10
      - One divide-by-ten step needs about 1.0 ns at the slow corner before
        its compare, about 1.33 ns in all against 0.86 ns.
@@ -118,7 +119,8 @@ runs are named as in Marshal-CVT verification, section 2.
      - serious
      - 0.15 ns inside a partition for its pin register; about 0.6 ns for the
        top-level wire, OCV and skew.
-     - flat timing of the whole design at SS and FF (not yet run)
+     - flat timing of the whole design at SS and FF (``make check-flat-*``,
+       tenth pass: setup +0.3 ps at SS, hold +1.3 ps at FF, every path)
    * - R12
      - The table lacked 5 to the power -342, so ``9999999999999999999e-342``
        took the error path instead of giving 1.0E-323.

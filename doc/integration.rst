@@ -24,8 +24,9 @@ metal-only respin of A0 with two functional changes (section 8). Both have
 the same outline, pins and placement, and their views are built from their
 own routed databases by ``make handoff`` (section 9).
 
-The block is not signed off. Section 10 lists every known miss with its
-figure.
+Every level of both revisions ends in SIGNOFF PASS from the sign-off
+command. One target of the specification is missed, the packer's routed
+utilization; section 10 lists it with its figure.
 
 2. Ports and budgets
 ====================
@@ -235,12 +236,11 @@ count fallbacks through ``FALLBACK_COUNT``, which both revisions have.
 
 A1's databases are made by its ECO scripts on A0's routed databases
 (``make a1-all``) and lie under ``build/a1/``. The A1 top is built on the
-four A1 lanes and the A0 packer, and its GDS holds the A1 lane. The lane's
-A1 is signed off, and its M1 and every layer below are identical to A0's.
-The top's A1 routes with the same M1 as A0 and meets timing, but its
-routing check finds 3 end-of-line keep-out markers on M2 at one spot of
-the patch (``runs/tenth_pass.rst``, section 2). ``make handoff`` writes
-the A1 views from these databases; the top's A1 views carry that miss.
+four A1 lanes and the A0 packer, and its GDS holds the A1 lane. A1 is
+signed off at the lane (``runs/tenth_pass.rst``) and at the top
+(``runs/eleventh_pass.rst``), and at each level its M1 and every layer
+below are identical to A0's. ``make handoff`` writes the A1 views from
+these databases.
 
 9. Hand-off files
 =================
@@ -300,17 +300,16 @@ and is an estimate.
 ================
 
 The following table lists every known miss, with its figure and the
-run that made it. Revision A0 ends in SIGNOFF PASS at every level and A1
-at the lane (runs of the tenth pass, ``runs/tenth_pass.rst``, which repeat
-the ninth pass's figures for the packer and the top and the eighth pass's
-for the lane).
+run that made it. Revision A0 ends in SIGNOFF PASS at every level (runs
+of the tenth pass, ``runs/tenth_pass.rst``, which repeat the ninth pass's
+figures for the packer and the top and the eighth pass's for the lane),
+and so does revision A1, at the lane in the tenth pass and at the top in
+the eleventh (``runs/eleventh_pass.rst``).
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
 packer routed utilization          50.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
-top revision A1, routing           3 ``Lef58EolKeepOut`` markers on M2 at one spot,    sign-off run of the A1 top
-                                   between the inputs of ``spare_41_1``
 =================================  ==================================================  ==========================================
 
 The top's setup at SS passes by 6.2 ps at sign-off, from ``col_valid``

@@ -89,7 +89,8 @@ from the other via, or none where two kept vias face each other across
 the segment that went, and to make the A1 top again. The DRC of this run
 had not ended when this record was written, so the run's verdict line is
 not given here; the routing failure alone keeps the A1 top from
-sign-off.
+sign-off. The eleventh pass (``runs/eleventh_pass.rst``) draws such
+patches apart and signs the A1 top off.
 
 3. Sign-off and checks of the pass
 ==================================

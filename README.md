@@ -15,22 +15,21 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-Revision A0 is signed off at every level: the lane, the packer and the
-top each end in **SIGNOFF PASS** (tenth pass, every level built from an
-empty build folder on commit `a5de80d`; record `runs/tenth_pass.rst`,
-excerpts `runs/signoff_marshal_{lane,packer,top}.txt`). Revision A1 is
-signed off at the lane. The top's A1 now meets timing (setup +6.2 ps at
-SS, hold +8.1 ps at FF) and passes its frozen table, equivalence, LVS and
-electrical checks, but its routing check finds 3 end-of-line keep-out
-markers on M2 at one spot of the patch, so it is not signed off and
-there is no release 1.0 yet (section Status). The two revisions' GDS are
-identical through M1 at every level. Flat timing through every level
-passes in both modes at SS and FF: insertion 384.8 to 479.4 ps at SS and
-261.2 to 322.0 ps at FF, skew 94.6 ps at SS and 60.8 ps at FF, setup
-+0.3 ps at SS, hold +1.3 ps at FF. The packer's routed utilization,
-50.3% against 48% within a point, stays open after three different
-changes to its tree stage; the project's floorplan check measures it and
-`signoff/pending` lists it. Figures below name the run that made them.
+Both revisions are signed off at every level: the lane, the packer and
+the top of revision A0 each end in **SIGNOFF PASS** (tenth pass, every
+level built from an empty build folder on commit `a5de80d`; record
+`runs/tenth_pass.rst`, excerpts `runs/signoff_marshal_{lane,packer,top}.txt`),
+and so do revision A1's lane (tenth pass) and top (eleventh pass, on the
+ECO scripts of commit `0950811`; record `runs/eleventh_pass.rst`, excerpts
+`runs/signoff_marshal_{lane,top}_a1.txt`), whose packer is A0's. The two
+revisions' GDS are identical through M1 at every level. Flat timing
+through every level passes in both modes at SS and FF: insertion 384.8 to
+479.4 ps at SS and 261.2 to 322.0 ps at FF, skew 94.6 ps at SS and
+60.8 ps at FF, setup +0.3 ps at SS, hold +1.3 ps at FF. One target of the
+specification is missed: the packer's routed utilization, 50.3% against
+48% within a point, stays open after three different changes to its tree
+stage; the project's floorplan check measures it and `signoff/pending`
+lists it (section Status). Figures below name the run that made them.
 
 ## Targets and results
 
@@ -70,7 +69,7 @@ estimates.
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
 | Revision A1, lane | rescale ties to even, at most 25 gates on `round_increment`, spares only, M1 identical to A0's | 1 spare `AO21` (`spare_18_54`, 0.6 um from its place), no cell added, moved, removed or resized, 6 nets rerouted; setup +7.9 ps at SS, hold +4.4 ps at FF; M1 and every layer below identical | `signoff run signoff/marshal_lane_a1.toml`, `make check-m1-marshal_lane` |
-| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and the spare flop `spare_57_6`, no cell added, moved, removed or resized; setup +6.2 ps at SS, hold +8.1 ps at FF, frozen, equivalence, LVS and electrical pass; routing fails on 3 `Lef58EolKeepOut` markers on M2 at one spot (open); M1 and every layer below identical | `signoff run signoff/marshal_top_a1.toml`, `make check-m1-marshal_top` |
+| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and the spare flop `spare_57_6`, no cell added, moved, removed or resized; setup +6.2 ps at SS, hold +8.1 ps at FF; SIGNOFF PASS, 30 checks, frozen, equivalence, routing, DRC and LVS among them; M1 and every layer below identical | `signoff run signoff/marshal_top_a1.toml` and `make check-m1-marshal_top`, eleventh pass |
 | Revision A1, packer | unchanged | A0's database and GDS (M1 comparison passes on the same file) | `make check-m1-marshal_packer` |
 
 Cell counts are the plan's estimates. The lane came in at about twice its
@@ -178,29 +177,20 @@ Closed:
   floorplan check at the lane and the top, and flat timing in both modes
   at both corners.
 - Revision A1 of the lane (**SIGNOFF PASS**, 29 checks, frozen table and
-  equivalence to the patched RTL included) and M1 comparison of both
+  equivalence to the patched RTL included) and of the top (eleventh pass,
+  `runs/eleventh_pass.rst`: **SIGNOFF PASS**, 30 checks, routing and DRC
+  included, once each kept via's minimum-area patch on M2 was drawn away
+  from a facing one), and M1 comparison of both
   revisions at every level (`make check-m1-LEVEL`, which
   `make test-m1-compare` sees fail on a copy with one M1 shape moved).
 - Hand-off views of both revisions (`make handoff`, with their
-  manifest; the top's A1 views carry its routing miss) and the integration notes (`doc/integration.rst`).
+  manifest) and the integration notes (`doc/integration.rst`).
 - `make signoff` as a graph of sign-off runs and checks
   (`flow/signoff.mk`), each item started as soon as its databases exist.
 - RTL freeze (section RTL freeze).
 
 Open:
 
-- Revision A1 of the top (`runs/tenth_pass.rst`, section 2). The patch
-  now maps the OR of the first two fallback steps onto a spare `NOR2` and
-  `INV`, since every `AO21` spare near the step registers carries its tie
-  through the input that an `OR2` needs; the third attempt's setup miss
-  at SS (-79.8 ps) is gone (+6.2 ps). The sign-off run fails routing on
-  3 `Lef58EolKeepOut` markers on M2 at (84.105, 80.64) um between
-  `u_registers/a1_kept` and `u_registers/a1_stepped`, the two inputs of
-  the spare `NOR2` `spare_41_1`: their A0 tie segment was taken out
-  (FLW-0164) and each kept via got a 23 nm M2 patch towards the other,
-  leaving 26 nm between two line ends. The next step is to patch such a
-  via away from the other one, or to leave the patch out where the two
-  vias face each other, and to make the A1 top again.
 - The packer's routed utilization, 50.3% against 48% within a point
   (50.4% in the eighth pass and 50.9% in the sixth, each with a different
   change to the tree stage; 50.3% again in the tenth). The placed packer
