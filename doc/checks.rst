@@ -275,15 +275,22 @@ Check                    Bad input                                          Resu
 ``a1-gates``             a signal named that the module does not have       FAIL: no point of that name in A1
 ``a1-rtl``               ``round_increment.v`` edited in its ``assign``     FAIL: ``Hunk #2 FAILED``, and make stops
                          line, so the lane patch no longer fits
+``a1_final.tcl``         the tenth pass's patched A1 top, its plan and      FAIL: an error on the ``Lef58EolKeepOut`` marker
+                         window route, with its three patches of kept       between ``a1_kept`` and ``a1_stepped``, and the
+                         vias listed                                        stage stops
 =======================  =================================================  ================================================
 
 ``make test-flat-timing`` runs the flat cases on the level that
 ``FLAT_LEVEL`` names and passes when each fails as the table gives. The
 first five rows are cases of the top. At the top the test also opens the
 ``scan_en`` pin of ``u_lane1`` and the buffer on the ``hclk`` port in shift
-mode, and these two cases have not yet run on a routed top. At a partition
-the level's own module is renamed and its own clock gate opened. The run
-takes about 4 minutes on the lane and about 45 minutes on the top.
+mode. At a partition the level's own module is renamed and its own clock
+gate opened. The run takes about 4 minutes on the lane and about 40
+minutes on the top. On the tenth pass's routed top all 11 cases pass
+(``runs/eleventh_pass.rst``, section 4), after a fix to the test itself:
+its loops over the levels linked had reused the name of the level
+checked, so that at the top every case ran on ``marshal_packer``, and two
+cases failed there.
 
 Until the top is placed, the step through a partition was tried on a small
 top netlist built outside the repository. It holds one lane block, a buffer

@@ -105,7 +105,43 @@ steps. The A1 lane, its sign-off run and its M1 comparison were therefore
 kept from the tenth pass. The pending list lost only the A1 top's row,
 so the results of the other levels' sign-off runs were kept as well.
 
-4. make signoff from a clean clone
+4. Flat timing test at the top
+==============================
+
+``make test-flat-timing FLAT_LEVEL=marshal_top`` on the tenth pass's
+routed views failed 2 of its 9 cases on its first run, in 4 minutes: the
+missing lane SPEF passed the views item, and the open scan enable of a
+lane's clock gate passed the scan enable item. Every case's first line
+named ``marshal_packer``: the test's loops over the levels linked used
+the variable that holds the level checked, so that at the top it ran
+every case on the packer alone, with the lane's files out of reach. The
+loops now use a name of their own (``tests/flow/flat_timing_test.sh``).
+Run again, the test passed all 11 of its cases at the top in 42 minutes,
+the two that only the top has among them (``hclk`` port open in shift
+mode, ``u_lane1`` scan enable open), which had not run on a routed top
+before:
+
+::
+
+    PASS original views checked, exit 0, link PASS, clock_reach PASS:
+         FLAT PASS marshal_top func slow
+    PASS missing marshal_lane SPEF: exit 1, views FAIL
+    PASS shift mode: ... FLAT PASS marshal_top shift slow
+    PASS gate condition rewritten in shift mode: exit 1, clock_reach FAIL
+    PASS clock gate SE open in marshal_lane, shift mode: exit 1, scan_enable FAIL
+    PASS hclk port open in shift mode: exit 1, clock_reach FAIL, hclk_insertion FAIL
+    PASS u_lane1 scan_en open in shift mode: exit 1, scan_enable FAIL
+    PASS marshal_packer module renamed: exit 1, link FAIL
+    PASS skew limit relaxed to 1000 ps: exit 1, limits FAIL
+    PASS u_lane2 core_clk open: exit 1, clock_reach PASS on the original,
+         FAIL on the copy
+    PASS insertion limit of 1 ps: exit 1, core_clk FAIL, hclk FAIL
+    11 passed, 0 failed
+
+With the fix the test also passed all 9 of its cases on the tenth pass's
+routed lane and packer, about 5 minutes each.
+
+5. make signoff from a clean clone
 ==================================
 
 Section to follow once the run has ended.

@@ -188,7 +188,8 @@ of its cases in about 3 minutes.
 These runs were made on the routed partitions and the routed top after its
 ECO stage (316,640 cells and 14 SRAMs), about 270 s each with
 ``FLAT_THREADS=1``. Those databases were lost with the build machine, and
-the top has not been checked again since its rebuild. The following table
+the top has not been checked again since its rebuild (the test was run
+again on the tenth pass's top: runs/eleventh_pass.rst, section 4). The following table
 gives the shift mode before and after the first version of the fix.
 
 =================================  ===========================  ===========================

@@ -45,10 +45,11 @@ finish() {
 copy_views() {
     local copy=$out_root/$1/views
     rm -rf "$out_root/$1"
-    for level in $levels; do
-        mkdir -p "$copy/$level"
-        for file in "$view_root/$level/$view_stage".{v,spef}; do
-            [ -e "$file" ] && ln -s "$(realpath "$file")" "$copy/$level/"
+    local view_level file
+    for view_level in $levels; do
+        mkdir -p "$copy/$view_level"
+        for file in "$view_root/$view_level/$view_stage".{v,spef}; do
+            [ -e "$file" ] && ln -s "$(realpath "$file")" "$copy/$view_level/"
         done
     done
     echo "$copy"
@@ -85,9 +86,10 @@ verdict() {
     grep -E '^FLAT (PASS|FAIL)' "$out_root/$1/check.log" | head -n 1
 }
 
-for level in $levels; do
-    if [ ! -r "$view_root/$level/$view_stage.v" ]; then
-        outcome 1 "no netlist at $view_root/$level/$view_stage.v"
+# The loops name their level view_level, since $level is the level checked
+for view_level in $levels; do
+    if [ ! -r "$view_root/$view_level/$view_stage.v" ]; then
+        outcome 1 "no netlist at $view_root/$view_level/$view_stage.v"
         finish
     fi
 done
