@@ -310,6 +310,10 @@ the eleventh (``runs/eleventh_pass.rst``).
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
 packer routed utilization          50.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
+rebuild from the sources           the packer's tree stage does not repeat from run    ``make -j4 signoff`` from a clean clone,
+                                   to run; a top rebuilt on such a packer missed flat  ``runs/eleventh_pass.rst``, section 5
+                                   setup at SS by 7.8 ps (``tbl_data[24]`` to
+                                   ``u_lane3``)
 =================================  ==================================================  ==========================================
 
 The top's setup at SS passes by 6.2 ps at sign-off, from ``col_valid``

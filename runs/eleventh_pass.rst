@@ -9,7 +9,7 @@ Run record: eleventh pass, revision A1 of the top made again
 The eleventh pass makes the top's revision A1 again on the tenth pass's
 build folder (``runs/tenth_pass.rst``), with the ECO scripts of commit
 ``0950811``, and then runs ``make -j4 signoff`` once from a clean clone
-(section 4). The A0 databases of every level and the A1 lane are those of
+(section 5), with a flat timing test at the top (section 4). The A0 databases of every level and the A1 lane are those of
 the tenth pass; their inputs did not change (section 3).
 
 1. The patch of a kept via
@@ -144,4 +144,76 @@ routed lane and packer, about 5 minutes each.
 5. make signoff from a clean clone
 ==================================
 
-Section to follow once the run has ended.
+``make -j4 signoff`` ran in a clean clone of ``88576be`` under
+``/var/cache``, started at 16:14 UTC. The clone was fast-forwarded to
+``8466e82`` at 16:36 and to ``c35a21a`` at 17:36, before any sign-off
+run had started; the files that changed are the run records, the
+documents, ``runs/signoff.csv`` (which the sign-off runs' record check
+reads) and the flat timing test, none of them an input of the build. The
+run did not repeat the tenth pass's figures at the packer and the top.
+
+The lane repeated them exactly: SIGNOFF PASS, 28 checks, setup +7.9 ps at
+SS and hold +4.4 ps at FF, its record check passed; its A1, SIGNOFF PASS,
+29 checks; targets, floorplan, scan shift and M1 comparison pass.
+
+The packer's stages up to ``3_3_place`` gave databases byte for byte equal
+to the tenth pass's. Its tree stage (``4_cts``) did not: the log is the
+same up to the mirroring step after the hold repair
+(``optimize_mirroring``), which mirrored 14,116 cells against 14,117 and
+left an HPWL of 291,506.1 um against 291,506.2 um. That stage was run a
+third time on the same ``3_3_place`` database, at the same 6 threads, and
+gave 291,506.3 um, so the step does not repeat from run to run on this
+machine. From there the packer differs: 36,939 routed cells against
+36,982, setup +7.5 ps at SS in the flow's final report against +2.6 ps,
+SLVT share 20.5% against 21.2%; SIGNOFF PASS, 28 checks, setup +7.7 ps at
+SS and hold +3.9 ps at FF (record check passed within its tolerance);
+utilization 50.3% as before, so its floorplan check fails as listed;
+targets, scan shift and M1 comparison pass.
+
+The top built on that packer came out at 9,511 cells and 1,416.9 um2
+(9,597 and 1,402.4 in the tenth pass), setup +19.7 ps at SS and hold
++8.2 ps at FF in the flow's final report; targets (SLVT 11.8%, spares
+3.03%, reach 23.28 um), floorplan and scan shift pass. Flat timing passes
+at FF and in shift mode at SS and FF (insertion 400.3 to 480.9 ps and
+skew 80.7 ps at SS, 268.4 to 326.4 ps and 58.0 ps at FF, hold +1.8 ps at
+FF), and fails setup at SS by 7.8 ps at one endpoint:
+
+::
+
+    FAIL setup   worst slack -7.8 ps, TNS -7.8 ps, 1 endpoints negative
+         u_lane3/u_table_write.pin_data[24]_reg/D from tbl_data[24]_reg/QN
+
+It is the table data wire from the top's ``tbl_data`` registers across
+the die to ``u_lane3``, through 9 repeaters and, inside the lane, a hold
+buffer (``hold11103``, 51 ps) ahead of the pin register; the tenth pass's
+flat run gave +0.3 ps at SS on its worst path. The A1 top's patch on
+this top took the same spares but ``spare_57_1`` for ``spare_40_1``
+(FLW-0141) and left no rule marker on the new routes (FLW-0153).
+
+The sign-off runs of the top and of its A1 both end in SIGNOFF PASS (29
+and 30 checks): setup +19.7 ps at SS and +19.6 ps in A1, hold +5.0 ps at
+FF, record checks passed within their tolerance. They time the
+partitions through their abstracts, not flat, and so do not see the flat
+miss. M1 comparison and hand-off pass.
+
+The run ended at 21:17 UTC, 5 h 3 min after its start, with the tally
+``23 passed, 0 open, 2 failed`` (``floorplan_marshal_packer`` on the
+listed utilization, ``check-flat-slow`` on the setup miss above) and make
+exiting 1. Every ``signoff run`` of both revisions passed. The figures of
+the README stay those of the tenth pass and of section 2, whose databases
+were signed off; release 1.0 waits for a pass whose one ``make signoff``
+repeats them.
+
+6. Not run or open
+==================
+
+- Release 1.0 is not named: the one ``make signoff`` of section 5 did not
+  repeat the released figures at the packer and the top, and failed flat
+  setup at SS on the rebuilt top.
+- The packer's tree stage does not repeat from run to run (section 5).
+  It was not changed in this pass, since every level would have to be
+  built and signed off again.
+- The packer's routed utilization, 50.3% against 48% within a point,
+  stays in ``signoff/pending``.
+- The A1 top of section 2 was made on the tenth pass's build folder, not
+  from an empty one; the A1 lane there is the tenth pass's (section 3).

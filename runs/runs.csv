@@ -189,3 +189,5 @@ tenth_top,marshal_top,5_3_eco,9597,1402.4,0.689,0.096,0.0306,9.7,0.0,5.8,0,
 tenth_top,marshal_top,5_4_vt,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
 tenth_top,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
 eleventh_top_a1,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,,0
+eleventh_clean_packer,marshal_packer,6_final,36939,5448.1,0.503,0.205,0.0245,7.5,0.0,3.3,0,
+eleventh_clean_top,marshal_top,6_final,9511,1416.9,0.689,0.118,0.0303,19.7,0.0,8.2,0,

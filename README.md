@@ -15,7 +15,8 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-Both revisions are signed off at every level: the lane, the packer and
+The databases of both revisions built in the tenth and eleventh passes
+are signed off at every level: the lane, the packer and
 the top of revision A0 each end in **SIGNOFF PASS** (tenth pass, every
 level built from an empty build folder on commit `a5de80d`; record
 `runs/tenth_pass.rst`, excerpts `runs/signoff_marshal_{lane,packer,top}.txt`),
@@ -29,7 +30,11 @@ through every level passes in both modes at SS and FF: insertion 384.8 to
 specification is missed: the packer's routed utilization, 50.3% against
 48% within a point, stays open after three different changes to its tree
 stage; the project's floorplan check measures it and `signoff/pending`
-lists it (section Status). Figures below name the run that made them.
+lists it (section Status). One `make -j4 signoff` from a clean clone did
+not repeat these figures: the packer's tree stage does not repeat from
+run to run, and the top built on that packer missed flat setup at SS by
+7.8 ps (`runs/eleventh_pass.rst`, section 5). There is therefore no
+release 1.0 yet. Figures below name the run that made them.
 
 ## Targets and results
 
@@ -197,12 +202,22 @@ Open:
   is at 47.7%; the clock tree, its balance and the repairs add the rest.
   The floorplan check fails on it at the packer, and `signoff/pending`
   lists it.
-- `make signoff` was not run as one command in this pass: the build was
-  `make -j3 gds-all abstracts`, and the sign-off items were made by their
-  own targets of `flow/signoff.mk` beside it and after it, on the same
-  build folder and the same committed inputs. One `make -j4 signoff`
-  takes about 5.5 hours on this machine (packer, top, A1 top and its
-  sign-off in a row).
+- Release 1.0 is not named, since `make -j4 signoff` from a clean
+  clone (eleventh pass, `runs/eleventh_pass.rst`, section 5) did not
+  repeat the figures above. The lane repeated them exactly. The packer's
+  tree stage did not: its mirroring step (`optimize_mirroring`, after the
+  hold repair) gave three different placements in three runs on the same
+  placed database at the same thread count (HPWL 291,506.1, .2 and
+  .3 um). The packer so built is signed off (setup +7.7 ps at SS, hold
+  +3.9 ps at FF), but the top built on it misses flat setup at SS by
+  7.8 ps at one endpoint, the table data wire from `tbl_data[24]_reg`
+  to `u_lane3`'s pin register (+0.3 ps in the tenth pass). Every
+  `signoff run` of that build passed at both revisions (the top's
+  sign-off times its partitions through their abstracts); the tally was
+  23 passed, 2 failed (`check-flat-slow` and the packer's floorplan).
+  The next steps are a tree stage that repeats (the mirroring left out
+  or made deterministic), more margin on the table data wires to the far
+  lane, and a new pass of every level with one `make signoff`.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
@@ -268,7 +283,8 @@ from `signoff` counts as signed off.
   sources to GDS, runs `signoff run` at every level and the project's own
   checks as items of `flow/signoff.mk`, writes the hand-off views, and
   tallies the results (`flow/signoff.sh`, which counts a missing result
-  as failed); it takes about 5.5 hours. `SIGNOFF_ARGS=--record` records
+  as failed); from a clean clone it took 5 h 3 min at 4 jobs
+  (eleventh pass). `SIGNOFF_ARGS=--record` records
   each run's figures in `runs/signoff.csv`.
 - `make check-fourstate`, `make check-targets-LEVEL`,
   `make check-scan-LEVEL` and `make check-flat-slow` (or `-fast`,
