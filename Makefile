@@ -8,10 +8,11 @@ BUILD       := build
 LEVELS      := marshal_lane marshal_packer marshal_top
 THREADS     ?= 8
 # Thread count of each level's stages, pinned, since the router's result
-# depends on it: the two partitions build side by side on 14 cores, and
+# depends on it: the two partitions build side by side on 14 cores, the
+# packer, whose routing takes longest, on 8, and
 # the top on 8 beside a partition run.
-marshal_lane_THREADS   ?= 8
-marshal_packer_THREADS ?= 6
+marshal_lane_THREADS   ?= 6
+marshal_packer_THREADS ?= 8
 marshal_top_THREADS    ?= 8
 level_threads = $(or $(THREADS_OVERRIDE),$($(1)_THREADS))
 GPL_TIMING_DRIVEN ?= 1
@@ -46,6 +47,7 @@ level_env = SCAN_ENABLE_FREE=1 LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(call
             SPARE_SHARE=$(or $($(1)_SPARE_SHARE),2.2) PIN_REGISTERS="$($(1)_PIN_REGISTERS)" \
             GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) BAND_BUFFER="$($(1)_BAND_BUFFER)" \
             SLEW_MARGIN=$(or $($(1)_SLEW_MARGIN),10) MAX_FANOUT=$(or $($(1)_MAX_FANOUT),32) \
+            GRT_SETUP_MARGIN=$(or $($(1)_GRT_SETUP_MARGIN),5) \
             BUILD=$(BUILD)
 
 run_stage = mkdir -p $(BUILD)/$(1)/logs && \

@@ -149,8 +149,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 {*}$::
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
 
 # Legalization of the repair
+# No mirroring pass here: on the same placed packer at the same thread
+# count, optimize_mirroring after the hold repair mirrored 14,116 cells in
+# one run and 14,117 in another, and the stage's database differed from
+# run to run.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

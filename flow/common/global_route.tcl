@@ -56,7 +56,7 @@ if {$router eq ""} {
     global_route -end_incremental {*}$aware -congestion_report_file $congestion_report
 
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 {*}$::band_keep
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -max_utilization 70 {*}$::band_keep
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 70 -max_buffer_percent 30
 
     # Repeaters of the nets that the repairs made across the lane band

@@ -52,6 +52,13 @@ marshal_top_SCAN_RESTITCH     = 1
 marshal_top_GLOBAL_ROUTER = fastroute
 # The worst 10% of nets by slack get the layers of least resistance.
 marshal_top_CRITICAL_NETS = 10
+# Setup margin of the repair after global route, in ps (5 if unset).
+# Flat timing through the partitions' netlists reads some paths into a
+# lane 20 to 27 ps worse than the top does on the lanes' views: in the
+# eleventh pass's clean run, tbl_data[24]_reg to u_lane3 had +19.7 ps in
+# the flow and -7.8 ps flat at SS, and the repair at a margin of 5 ps had
+# left it at +7.1 ps after global route.
+marshal_top_GRT_SETUP_MARGIN = 30
 
 # Slew margin of the electrical repairs, in percent of the limit (10 if
 # unset): the top's second pass had 22 to 44 pins over the slew limit on extracted wires at a 10% margin, on long wires of its repair buffers.
@@ -72,3 +79,7 @@ marshal_top_ECO_LATE_CAPTURE = 20 30 40
 # weak buffers on the table data wires across the west strip, and the
 # routed top missed setup by 353.8 ps.
 marshal_top_ECO_ELECTRICAL = 0
+# Cells on paths within 30 ps of a setup miss take their SLVT twins on the
+# routed wires (5 ps if unset), for the same 20 to 27 ps between the flow
+# and flat timing.
+marshal_top_ECO_SETUP_MARGIN = 30
