@@ -38,8 +38,11 @@ Target                 Result                Work
 ``ci-place``           lane ``3_1_gplace``   the lane through global placement and its checks
 =====================  ====================  ================================================
 
-Every OpenROAD session runs on ``THREADS`` threads (8 unless set), so a run
-repeats exactly. Two runs side by side use 4 each. ``SDC_DIR`` and
+Every OpenROAD session runs on a pinned number of threads, so a run
+repeats exactly: 6 for the lane, 8 for the packer, whose routing takes
+longest, and 8 for the top (``LEVEL_THREADS`` in the Makefile;
+``THREADS_OVERRIDE`` sets all three for a trial run, whose results then
+differ). ``SDC_DIR`` and
 ``FLOW_DIR`` point a run at another copy of the constraints or of the
 scripts, which is how the checks of section 10 were tried on broken copies.
 Each stage also writes a metrics line and its worst paths under
@@ -728,7 +731,14 @@ the mean arrival. ``repair_design``, setup repair with 10 ps of margin and
 hold repair with a margin of ``HOLD_MARGIN`` (8 ps) then run at both
 corners together, and the repair is legalized. Flat timing at the top
 reads hold inside a block 4 to 6 ps worse than the block alone, which the
-margin covers.
+margin covers. Cells are not mirrored after that legalization: on the
+same placed packer at the same thread count, ``optimize_mirroring``
+mirrored 14,116 cells in one run and 14,117 in another, and each of three
+runs gave a different database. Without it, two runs of the packer's tree
+stage at 8 threads gave the same database byte for byte. Detailed
+placement (``3_3_place``) still mirrors once; its databases of the lane
+and the packer were the same byte for byte in the tenth pass and in the
+eleventh pass's clean run.
 
 12.3 Routing
 ------------
@@ -747,7 +757,12 @@ of least resistance (``-resistance_aware``, ``CRITICAL_NETS``). Without
 that, a table data wire of 232 um ran up the west strip on M3 and took
 380 ps. After the first global route, ``repair_design`` and setup and hold
 repair run on the routed wires, and each repair is legalized and its nets
-routed again incrementally. At the top, the band repeater step then runs
+routed again incrementally. Setup is repaired to a margin of 5 ps, 30 ps
+at the top (``GRT_SETUP_MARGIN``): flat timing through the partitions'
+netlists reads some paths into a lane 20 to 27 ps worse than the top on
+the lanes' views (the table data path from ``tbl_data[24]_reg`` to
+``u_lane3``: +19.7 ps in the flow, -7.8 ps flat at SS, in the eleventh
+pass's clean run). At the top, the band repeater step then runs
 once more for the nets that the repairs made across the band (section
 3.5).
 
@@ -755,7 +770,8 @@ Every level repairs its routed database (``ECO``, stage ``5_3_eco``). Its
 extracted wires are read for both corners and ``repair_design`` runs. Each
 cell on a path within 5 ps of a setup miss at SS (``ECO_SETUP_MARGIN``, 12 ps
 in the packer, whose ``str_`` outputs met by 5.0 ps in the flow and missed
-by 1.2 ps at sign-off)
+by 1.2 ps at sign-off, and 30 ps at the top, for the difference to flat
+timing given above)
 then takes its SLVT twin (``vt_swap.tcl``), which has the same outline,
 pins and metal, in up to four rounds; a swap that brings the hold slack
 through the cell's outputs below the hold margin, and below what it was,

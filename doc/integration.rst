@@ -236,11 +236,14 @@ count fallbacks through ``FALLBACK_COUNT``, which both revisions have.
 
 A1's databases are made by its ECO scripts on A0's routed databases
 (``make a1-all``) and lie under ``build/a1/``. The A1 top is built on the
-four A1 lanes and the A0 packer, and its GDS holds the A1 lane. A1 is
-signed off at the lane (``runs/tenth_pass.rst``) and at the top
-(``runs/eleventh_pass.rst``), and at each level its M1 and every layer
-below are identical to A0's. ``make handoff`` writes the A1 views from
-these databases.
+four A1 lanes and the A0 packer, and its GDS holds the A1 lane. On the
+flow of the tenth and eleventh passes A1 is signed off at the lane
+(``runs/tenth_pass.rst``) and at the top (``runs/eleventh_pass.rst``),
+and at each level its M1 and every layer below are identical to A0's.
+On the current flow (twelfth pass, ``runs/twelfth_pass.rst``) the A1
+lane is signed off and identical to A0's through M1, and the A1 top's
+route ended with a rule marker, so it was not made (section 10).
+``make handoff`` writes the A1 views from these databases.
 
 9. Hand-off files
 =================
@@ -300,28 +303,28 @@ and is an estimate.
 ================
 
 The following table lists every known miss, with its figure and the
-run that made it. Revision A0 ends in SIGNOFF PASS at every level (runs
-of the tenth pass, ``runs/tenth_pass.rst``, which repeat the ninth pass's
-figures for the packer and the top and the eighth pass's for the lane),
-and so does revision A1, at the lane in the tenth pass and at the top in
-the eleventh (``runs/eleventh_pass.rst``).
+run that made it. On the current flow, one ``make -j4 signoff`` from a
+clean clone (twelfth pass, ``runs/twelfth_pass.rst``), the lane, the
+packer and the A1 lane end in SIGNOFF PASS and the top passes every check
+of its sign-off run. On the flow of the tenth and eleventh passes every
+level of both revisions ended in SIGNOFF PASS (``runs/tenth_pass.rst``,
+``runs/eleventh_pass.rst``), but one ``make signoff`` from a clean clone
+did not repeat those figures.
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
 packer routed utilization          50.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
-rebuild from the sources           the packer's tree stage does not repeat from run    ``make -j4 signoff`` from a clean clone,
-                                   to run; a top rebuilt on such a packer missed flat  ``runs/eleventh_pass.rst``, section 5
-                                   setup at SS by 7.8 ps (``tbl_data[24]`` to
-                                   ``u_lane3``)
+flat hold at FF inside the packer  -1.7 ps at the reorder SRAMs' data inputs (3        ``make check-flat-fast``, twelfth pass
+                                   endpoints, both modes); the packer alone +2.3 ps
+A1 top not made                    its window route ended ten rounds with a V1 short   ``make a1-all``, twelfth pass, section 5
+                                   on the held net ``_0105_``
 =================================  ==================================================  ==========================================
 
-The top's setup at SS passes by 6.2 ps at sign-off, from ``col_valid``
-into the enable of a copy of the distributor's beat clock gate, against
-the port's input budget (section 2); the flat run gives the same path
-+0.3 ps. The top's hold at FF passes by 8.1 ps at sign-off, from
-``ahb_wdata[17]`` into ``table_entry[113]_reg``. Flat hold at FF passes by
-1.3 ps, and flat skew at SS is 94.6 ps against 100 ps.
+In the twelfth pass the top's setup at SS passes by 36.0 ps at
+sign-off and its hold at FF by 5.8 ps. Flat setup at SS passes by 7.4 ps
+(inside ``u_lane0``), the table data path to ``u_lane3`` by 17.9 ps, and
+flat skew at SS is 91.1 ps against 100 ps.
 
 A column of values such as 1.0, whose shortest strings drop many digits,
 runs at about 0.21 values a cycle (Marshal-CVT specification, section 5.4).

@@ -191,3 +191,7 @@ tenth_top,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,0,
 eleventh_top_a1,marshal_top,6_final,9597,1402.4,0.689,0.096,0.0306,11.1,0.0,5.1,,0
 eleventh_clean_packer,marshal_packer,6_final,36939,5448.1,0.503,0.205,0.0245,7.5,0.0,3.3,0,
 eleventh_clean_top,marshal_top,6_final,9511,1416.9,0.689,0.118,0.0303,19.7,0.0,8.2,0,
+twelfth_clean_lane,marshal_lane,6_final,63528,8369.0,0.522,0.109,0.0215,5.3,0.0,5.9,0,
+twelfth_clean_packer,marshal_packer,6_final,36808,5438.3,0.503,0.211,0.0246,5.2,0.0,2.3,0,
+twelfth_clean_top,marshal_top,6_final,9610,1423.9,0.689,0.106,0.0304,39.8,0.0,2.4,0,
+twelfth_trial_top_feed,marshal_top,6_final,10097,1505.3,0.689,0.150,0.0295,34.8,0.0,7.6,,

@@ -15,66 +15,67 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The databases of both revisions built in the tenth and eleventh passes
-are signed off at every level: the lane, the packer and
-the top of revision A0 each end in **SIGNOFF PASS** (tenth pass, every
-level built from an empty build folder on commit `a5de80d`; record
-`runs/tenth_pass.rst`, excerpts `runs/signoff_marshal_{lane,packer,top}.txt`),
-and so do revision A1's lane (tenth pass) and top (eleventh pass, on the
-ECO scripts of commit `0950811`; record `runs/eleventh_pass.rst`, excerpts
-`runs/signoff_marshal_{lane,top}_a1.txt`), whose packer is A0's. The two
-revisions' GDS are identical through M1 at every level. Flat timing
-through every level passes in both modes at SS and FF: insertion 384.8 to
-479.4 ps at SS and 261.2 to 322.0 ps at FF, skew 94.6 ps at SS and
-60.8 ps at FF, setup +0.3 ps at SS, hold +1.3 ps at FF. One target of the
-specification is missed: the packer's routed utilization, 50.3% against
-48% within a point, stays open after three different changes to its tree
-stage; the project's floorplan check measures it and `signoff/pending`
-lists it (section Status). One `make -j4 signoff` from a clean clone did
-not repeat these figures: the packer's tree stage does not repeat from
-run to run, and the top built on that packer missed flat setup at SS by
-7.8 ps (`runs/eleventh_pass.rst`, section 5). There is therefore no
-release 1.0 yet. Figures below name the run that made them.
+The flow of commit `1f487fa` was run once as one `make -j4 signoff` from
+a clean clone (twelfth pass, `runs/twelfth_pass.rst`, 4 h 10 min). Its
+lane, packer and A1 lane end in **SIGNOFF PASS**, and its top passes
+every check of its sign-off run (DRC, LVS, timing and levels included;
+the run on the recorded figures is in `runs/signoff_marshal_top.txt`).
+The design is not yet signed off as a whole, for two reasons: flat timing
+through every level misses hold at FF by 1.7 ps at three SRAM data
+inputs inside the packer (the packer alone has +2.3 ps), and the A1 top's
+window route ended with a rule marker, so revision A1's top, its M1
+comparison and the hand-off views of this build were not made. One target
+of the specification is missed: the packer's routed utilization, 50.3%
+against 48% within a point, after three different changes to its tree
+stage (`signoff/pending`). There is therefore no release 1.0 yet.
+
+The databases of the older flow (tenth and eleventh passes, commits
+`a5de80d` and `0950811`; `runs/tenth_pass.rst`, `runs/eleventh_pass.rst`)
+were signed off at every level in both revisions, A1 top included, with
+flat timing passing (setup +0.3 ps at SS, hold +1.3 ps at FF); one
+`make signoff` from a clean clone of that flow did not repeat them,
+since its tree stage mirrored cells differently from run to run. That
+step is now left out, and the packer's tree stage gave the same database
+in three runs (`runs/twelfth_pass.rst`, section 2). Figures below name
+the run that made them.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the sign-off runs of the tenth pass
-(`runs/tenth_pass.rst`, `runs/signoff.csv`; every level built from an
-empty build folder with the flow and configuration of commit `a5de80d`,
-whose A0 inputs are those of `607d238`), which repeat the ninth pass's
-figures for the packer and the top and the eighth pass's for the lane,
-unless the row names another run.
+Figures come from the twelfth pass (`runs/twelfth_pass.rst`,
+`runs/signoff.csv`): one `make -j4 signoff` from a clean clone of commit
+`1f487fa`, every level built from an empty build folder, unless the row
+names another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
-| Setup WNS at SS, lane | 0 at sign-off | +7.9 ps, every output included | `signoff run` |
-| Setup WNS at SS, packer | 0 at sign-off | +7.3 ps (+2.6 ps in the flow; -1.6 ps in the eighth pass with a leaf balance window of 25 ps) | `signoff run` |
-| Hold WNS at FF | 0 at sign-off | lane +4.4 ps, packer +2.3 ps, top +8.1 ps | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +6.2 ps, `col_valid` into a clock gate copy's enable; +11.0 ps placed, +9.7 ps after global route | `signoff run`, `runs/ninth_pass.rst` |
-| Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,476 routed | `signoff run` |
-| Packer cells | 19,000 (estimate) | 29,716 synthesized, 36,982 routed | `signoff run` |
-| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,339 after the clock tree, 9,597 routed | `signoff run`, flow's final report |
+| Setup WNS at SS, lane | 0 at sign-off | +5.3 ps, every output included | `signoff run` |
+| Setup WNS at SS, packer | 0 at sign-off | +4.4 ps (+5.2 ps in the flow) | `signoff run` |
+| Hold WNS at FF | 0 at sign-off | lane +5.9 ps, packer +2.3 ps, top +5.8 ps | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +36.0 ps; +16.0 ps placed, -1.0 ps after global route (flow's estimates) | `signoff run`, flow's stage reports |
+| Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,528 routed | `signoff run` |
+| Packer cells | 19,000 (estimate) | 29,716 synthesized, 36,808 routed | `signoff run` |
+| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,391 after the clock tree, 9,610 routed | `signoff run`, flow's final report |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um as frozen, 52.2% routed | flow's final report |
-| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.3% routed (open; 50.4% in the eighth pass, 50.9% in the sixth) | `flow/checks/floorplan_check.tcl` |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.3% routed (open; 50.3% in the tenth pass, 50.4% in the eighth, 50.9% in the sixth) | `flow/checks/floorplan_check.tcl` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `flow/checks/floorplan_check.tcl` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 384.8 to 479.4 ps at SS, 94.6 ps apart (87.6 ps in the eighth pass), 261.2 to 322.0 ps and 60.8 ps at FF, the same in shift mode; the packer's own sinks span 45.7 ps, the lanes' earliest sinks lie 384.8 to 404.4 ps | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
-| Flat setup and hold | 0 | setup +0.3 ps at SS (`col_valid` into a clock gate copy's enable, against its input budget), hold +1.3 ps at FF and +16.5 ps at SS, in both modes | `make check-flat-*` |
-| SLVT share | at most 35% at each level | 11.0% lane, 21.2% packer, 9.6% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.16% lane, 2.45% packer, 3.06% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.38%, top 0.97% | `signoff run` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 402.3 to 493.4 ps at SS, 91.1 ps apart, 270.5 to 337.7 ps and 67.2 ps at FF, the same in shift mode | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
+| Flat setup and hold | 0 | setup +7.4 ps at SS (inside `u_lane0`; the table data path to `u_lane3` +17.9 ps), hold +14.9 ps at SS; **hold -1.7 ps at FF** (open), 3 endpoints at the reorder SRAMs' data inputs inside the packer, in both modes | `make check-flat-*` |
+| SLVT share | at most 35% at each level | 10.9% lane, 21.1% packer, 10.6% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.15% lane, 2.46% packer, 3.04% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.38%, top 0.96% | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level | `signoff run` |
-| Slew | at most 320 ps | every level passes (top worst 316.4 ps at SS) | `signoff run` |
+| Slew | at most 320 ps | every level passes (clock slew at TT 50.3, 43.1 and 58.0 ps against 60 ps) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 on the new reservation; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run`, `make prove-mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor proved to change no port | `signoff run`, `make prove-mutants` |
 | Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run`, `make prove-mutants` |
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
-| Revision A1, lane | rescale ties to even, at most 25 gates on `round_increment`, spares only, M1 identical to A0's | 1 spare `AO21` (`spare_18_54`, 0.6 um from its place), no cell added, moved, removed or resized, 6 nets rerouted; setup +7.9 ps at SS, hold +4.4 ps at FF; M1 and every layer below identical | `signoff run signoff/marshal_lane_a1.toml`, `make check-m1-marshal_lane` |
-| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and the spare flop `spare_57_6`, no cell added, moved, removed or resized; setup +6.2 ps at SS, hold +8.1 ps at FF; SIGNOFF PASS, 30 checks, frozen, equivalence, routing, DRC and LVS among them; M1 and every layer below identical | `signoff run signoff/marshal_top_a1.toml` and `make check-m1-marshal_top`, eleventh pass |
+| Revision A1, lane | rescale ties to even, at most 25 gates on `round_increment`, spares only, M1 identical to A0's | 1 spare `AO21` (`spare_18_54`, 0.6 um from its place), no cell added, moved, removed or resized, 8 nets wired, 6 of them routed again; setup +5.3 ps at SS, hold +5.9 ps at FF; SIGNOFF PASS, 29 checks; M1 and every layer below identical | `signoff run signoff/marshal_lane_a1.toml`, `make check-m1-marshal_lane` |
+| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | **open**: the patched RTL adds 8 gates and one flop (`a1_gates` passes), but the window route ended with a rule marker after ten rounds, so there is no A1 top of this build (`runs/twelfth_pass.rst`, section 5). On the older flow's top: 10 spare gates and `spare_57_6`, setup +6.2 ps, hold +8.1 ps, SIGNOFF PASS, 30 checks, M1 identical | `make signoff`; eleventh pass for the older top |
 | Revision A1, packer | unchanged | A0's database and GDS (M1 comparison passes on the same file) | `make check-m1-marshal_packer` |
 
 Cell counts are the plan's estimates. The lane came in at about twice its
@@ -188,8 +189,17 @@ Closed:
   from a facing one), and M1 comparison of both
   revisions at every level (`make check-m1-LEVEL`, which
   `make test-m1-compare` sees fail on a copy with one M1 shape moved).
-- Hand-off views of both revisions (`make handoff`, with their
-  manifest) and the integration notes (`doc/integration.rst`).
+- Twelfth pass, every level from a clean clone with one `make -j4
+  signoff` (`runs/twelfth_pass.rst`): the tree stage without its
+  mirroring step, whose packer database came out the same in three runs,
+  and the top's setup margins after global route and on the routed wires
+  (30 ps), which took the table data path to `u_lane3` from -7.8 to
+  +17.9 ps in flat timing at SS. The lane, the packer and the A1 lane are
+  signed off, the top passes every check of its run, and flat timing at
+  SS passes in both modes.
+- Hand-off views of both revisions on the older flow's databases
+  (`make handoff`, with their manifest; eleventh pass) and the
+  integration notes (`doc/integration.rst`).
 - `make signoff` as a graph of sign-off runs and checks
   (`flow/signoff.mk`), each item started as soon as its databases exist.
 - RTL freeze (section RTL freeze).
@@ -202,22 +212,30 @@ Open:
   is at 47.7%; the clock tree, its balance and the repairs add the rest.
   The floorplan check fails on it at the packer, and `signoff/pending`
   lists it.
-- Release 1.0 is not named, since `make -j4 signoff` from a clean
-  clone (eleventh pass, `runs/eleventh_pass.rst`, section 5) did not
-  repeat the figures above. The lane repeated them exactly. The packer's
-  tree stage did not: its mirroring step (`optimize_mirroring`, after the
-  hold repair) gave three different placements in three runs on the same
-  placed database at the same thread count (HPWL 291,506.1, .2 and
-  .3 um). The packer so built is signed off (setup +7.7 ps at SS, hold
-  +3.9 ps at FF), but the top built on it misses flat setup at SS by
-  7.8 ps at one endpoint, the table data wire from `tbl_data[24]_reg`
-  to `u_lane3`'s pin register (+0.3 ps in the tenth pass). Every
-  `signoff run` of that build passed at both revisions (the top's
-  sign-off times its partitions through their abstracts); the tally was
-  23 passed, 2 failed (`check-flat-slow` and the packer's floorplan).
-  The next steps are a tree stage that repeats (the mirroring left out
-  or made deterministic), more margin on the table data wires to the far
-  lane, and a new pass of every level with one `make signoff`.
+- Release 1.0 is not named. The twelfth pass's one `make -j4 signoff`
+  (tally 18 passed, 7 failed) leaves two misses besides the utilization
+  above:
+  - Flat timing at FF misses hold by 1.7 ps (3 endpoints, -2.3 ps in
+    all) at the data inputs of the packer's reorder SRAMs, in both modes.
+    The packer alone has +2.3 ps at FF at sign-off, below the 4 to 6 ps
+    by which flat timing reads hold inside a partition worse; its ECO
+    stage repairs hold to 8 ps on the extracted wires and ends at
+    +2.3 ps. The next step is a packer whose hold at its SRAM inputs
+    keeps that margin to the end of its ECO stage.
+  - The A1 top's window route ended its ten rounds with a V1 short on
+    the held net `_0105_`, which an earlier round had routed again
+    (`runs/twelfth_pass.rst`, section 5), so this build has no A1 top,
+    A1 top sign-off, M1 comparison of the top or hand-off views. The
+    eleventh pass's A1 tops, on two other A0 tops, routed.
+  - A second run of the whole flow at this commit, to show that every
+    stage repeats, was not made; the packer's tree stage repeated in
+    three runs and the lane's and packer's placed databases equal the
+    tenth pass's.
+  - The top's sign-off run in the clean build failed only its record
+    check, because its setup slack (+36.0 ps) moved from the recorded
+    +6.2 ps with the new margin; `runs/signoff.csv` now holds the
+    twelfth pass's figures (the A1 top's rows are still the eleventh
+    pass's).
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
@@ -283,8 +301,9 @@ from `signoff` counts as signed off.
   sources to GDS, runs `signoff run` at every level and the project's own
   checks as items of `flow/signoff.mk`, writes the hand-off views, and
   tallies the results (`flow/signoff.sh`, which counts a missing result
-  as failed); from a clean clone it took 5 h 3 min at 4 jobs
-  (eleventh pass). `SIGNOFF_ARGS=--record` records
+  as failed); from a clean clone it took 4 h 10 min at 4 jobs
+  (twelfth pass; 5 h 3 min in the eleventh, on a machine shared with
+  other runs). `SIGNOFF_ARGS=--record` records
   each run's figures in `runs/signoff.csv`.
 - `make check-fourstate`, `make check-targets-LEVEL`,
   `make check-scan-LEVEL` and `make check-flat-slow` (or `-fast`,
