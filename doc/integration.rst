@@ -305,8 +305,8 @@ and is an estimate.
 The following table lists every known miss, with its figure and the
 run that made it. On the current flow, one ``make -j4 signoff`` from a
 clean clone (twelfth pass, ``runs/twelfth_pass.rst``), the lane, the
-packer and the A1 lane end in SIGNOFF PASS and the top passes every check
-of its sign-off run. On the flow of the tenth and eleventh passes every
+packer, the A1 lane and the top (on its recorded figures) end in SIGNOFF
+PASS. On the flow of the tenth and eleventh passes every
 level of both revisions ended in SIGNOFF PASS (``runs/tenth_pass.rst``,
 ``runs/eleventh_pass.rst``), but one ``make signoff`` from a clean clone
 did not repeat those figures.

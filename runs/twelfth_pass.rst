@@ -72,7 +72,7 @@ Sign-off runs:
 - ``marshal_packer``: SIGNOFF PASS, 28 checks.
 - ``marshal_lane_a1``: SIGNOFF PASS, 29 checks, frozen table and
   equivalence included; the patch takes 1 spare gate (``a1_gates``).
-- ``marshal_top``: SIGNOFF FAIL on the record check alone (28 checks
+- ``marshal_top``: SIGNOFF FAIL on the record check alone in the clean run (28 checks
   passed, DRC, LVS, timing and levels among them). Its setup slack,
   +36.0 ps, lies outside 2% of the +6.2 ps in ``runs/signoff.csv``, the
   record of the tenth pass, because of the top's new setup margin. The
@@ -81,6 +81,10 @@ Sign-off runs:
   A1 lane, and the top's run was repeated on the same databases (section
   4).
 - ``marshal_top_a1``: no database (section 5).
+
+In the clone the sign-off runs found no folder of locked limits beside
+the project, so their lock check was not applicable; the locked limits
+themselves are included from ``signoff/`` as in every run.
 
 Project checks: targets at every level, floorplan of the lane and the
 top, scan shift at every level, four-state, A1 gate budgets, M1
@@ -126,7 +130,13 @@ and ``handoff`` without the A1 top, ``floorplan_marshal_packer``,
 ``runs/signoff.csv`` holding that run's figures: see the result line
 below, taken from ``runs/signoff_marshal_top.txt``.
 
-The run was made after the clean run; its verdict is given in the next commit of this record.
+It ends in SIGNOFF PASS, 29 checks passed (record, DRC, LVS, timing
+and levels among them), setup +36.0 ps at SS and hold +5.8 ps at FF, the
+same figures as the clean run's, at 02:53 UTC:
+
+::
+
+    SIGNOFF PASS marshal_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 5. The A1 top did not route
 ===========================

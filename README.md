@@ -17,9 +17,10 @@ reorder SRAMs).
 
 The flow of commit `1f487fa` was run once as one `make -j4 signoff` from
 a clean clone (twelfth pass, `runs/twelfth_pass.rst`, 4 h 10 min). Its
-lane, packer and A1 lane end in **SIGNOFF PASS**, and its top passes
-every check of its sign-off run (DRC, LVS, timing and levels included;
-the run on the recorded figures is in `runs/signoff_marshal_top.txt`).
+lane, packer and A1 lane end in **SIGNOFF PASS**, and so does its top
+once its figures were recorded (its run in the clean build failed only
+the record check, since the new setup margin moved its slack from
++6.2 to +36.0 ps; `runs/signoff_marshal_top.txt`).
 The design is not yet signed off as a whole, for two reasons: flat timing
 through every level misses hold at FF by 1.7 ps at three SRAM data
 inputs inside the packer (the packer alone has +2.3 ps), and the A1 top's
@@ -194,9 +195,9 @@ Closed:
   mirroring step, whose packer database came out the same in three runs,
   and the top's setup margins after global route and on the routed wires
   (30 ps), which took the table data path to `u_lane3` from -7.8 to
-  +17.9 ps in flat timing at SS. The lane, the packer and the A1 lane are
-  signed off, the top passes every check of its run, and flat timing at
-  SS passes in both modes.
+  +17.9 ps in flat timing at SS. The lane, the packer, the top (29 checks,
+  on the recorded figures) and the A1 lane are signed off, and flat
+  timing at SS passes in both modes.
 - Hand-off views of both revisions on the older flow's databases
   (`make handoff`, with their manifest; eleventh pass) and the
   integration notes (`doc/integration.rst`).
@@ -235,7 +236,7 @@ Open:
     check, because its setup slack (+36.0 ps) moved from the recorded
     +6.2 ps with the new margin; `runs/signoff.csv` now holds the
     twelfth pass's figures (the A1 top's rows are still the eleventh
-    pass's).
+    pass's), and the top's run repeated on them ends in SIGNOFF PASS.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
