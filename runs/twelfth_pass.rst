@@ -86,6 +86,10 @@ In the clone the sign-off runs found no folder of locked limits beside
 the project, so their lock check was not applicable; the locked limits
 themselves are included from ``signoff/`` as in every run.
 
+The routed pictures ``runs/LEVEL_route.png`` are of this build, made by
+the commands of the Makefile's ``runs/%_route.png`` rule on its
+``6_final`` databases; the placed pictures are still the tenth pass's.
+
 Project checks: targets at every level, floorplan of the lane and the
 top, scan shift at every level, four-state, A1 gate budgets, M1
 comparison of the lane and the packer and its own failure test pass.
