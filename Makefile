@@ -282,12 +282,14 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/common/detail_route.tcl
 	$(call run_stage,$*,detail_route,5_2_route,$(route_env))
 
 # A level with <level>_ECO set repairs timing on its routed database
-# (eco.tcl) before the final views.
+# (eco.tcl) before the final views; <level>_ECO_HOLD_MARGIN sets the hold
+# margin of that repair alone (the level's hold margin by default).
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/common/eco.tcl flow/common/vt_swap.tcl \
                         $$(if $$($$*_PARTITIONS),flow/common/partition_balance.tcl flow/common/clock_tree.tcl)
 	$(call run_stage,$*,eco,5_3_eco,$(route_env) ECO_ELECTRICAL=$(or $($*_ECO_ELECTRICAL),1) \
 	    ECO_SETUP_MARGIN=$(or $($*_ECO_SETUP_MARGIN),5) ECO_PARTITION_BALANCE=$(or $($*_ECO_PARTITION_BALANCE),0) \
 	    ECO_LATE_CAPTURE="$($*_ECO_LATE_CAPTURE)" \
+	    ECO_HOLD_MARGIN=$(or $($*_ECO_HOLD_MARGIN),$($*_HOLD_MARGIN),$(HOLD_MARGIN)) \
 	    CRITICAL_NETS=$($*_CRITICAL_NETS))
 
 # Every level then swaps threshold voltages on its final wires (vt_final.tcl).

@@ -109,7 +109,11 @@ if {$::env(ECO_ELECTRICAL)} {
 # setup at SS from -10.2 ps to +1.9 ps with hold unchanged.
 swap_vt_by_slack $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) 4
 report_timing_stage 5_3_eco_vt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 75 -max_buffer_percent 10
+# Hold with the level's ECO hold margin. Every signal wire is routed again
+# below, so the figure after the repair (5_3_eco_hold, on estimates for
+# the new wires) and the one after routing differ.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 75 -max_buffer_percent 10
+report_timing_stage 5_3_eco_hold
 
 # Legalization of the new and changed cells only
 set after [cell_places $block]

@@ -68,3 +68,9 @@ marshal_packer_ECO = 1
 # flow's final wires met the str_ outputs by 5.0 ps, and sign-off missed
 # them by 1.2 ps.
 marshal_packer_ECO_SETUP_MARGIN = 12
+# Hold repair on the routed packer to 14 ps: with 8 ps the packer ended the
+# stage at +2.3 to +3.3 ps at FF in the ninth to twelfth passes, once every
+# wire was routed again, and flat timing reads hold inside the packer about
+# 4 ps worse; the twelfth pass's flat timing missed hold at FF by 1.7 ps at
+# the data inputs of the reorder SRAMs.
+marshal_packer_ECO_HOLD_MARGIN = 14
