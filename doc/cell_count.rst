@@ -65,9 +65,9 @@ The lane is 2.13 times its estimate. The sizing rule of the specification
 multiplier follows that width, and it holds 7,793 cells, 12.5% of the lane.
 Even with no multiplier at all, the lane would stay above twice its
 estimate. The other units do a fixed amount of work per value at the
-lane's interval of four cycles, and their size follows from the interface
-and the throughput target, not from the width. So the width stays at 32,
-and the planned size is corrected to the figures here.
+lane core's interval of four cycles, and their size follows from the
+interface and the throughput target, not from the width. So the width stays
+at 32, and the planned size is corrected to the figures here.
 
 The following table gives the reason for the size of each large unit.
 

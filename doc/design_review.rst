@@ -85,8 +85,8 @@ runs are named as in Marshal-CVT verification, section 2.
        side see the request still high and commit the entry again with its
        first words cleared.
      - serious
-     - The core reset seen by the bridge is stretched to four ``hclk``
-       periods; the core side serves nothing until it sees the request low;
+     - The core reset seen by the bridge is stretched by 16 ``core_clk``
+       cycles; the core side serves nothing until it sees the request low;
        the read-data register has no reset.
      - bench ``core_reset``
    * - R8
@@ -213,9 +213,9 @@ runs are named as in Marshal-CVT verification, section 2.
        delivers about 0.21 values a cycle, and random integers up to
        100,000 about 0.28; the specification gave a flat peak.
      - minor
-     - The specification gives the rate as one value every four cycles or
-       every step count, whichever is longer, per lane. The requirement of
-       0.6 on random binary64 is met.
+     - The specification gives the removal unit's rate as one value every
+       four cycles or every step count, whichever is longer. The requirement
+       of 0.6 on random binary64 is met.
      - bench ``workload`` figure; no run measures the integer-like rate
    * - C6
      - The documents described a window re-check, narrow mode, two cycles

@@ -96,9 +96,11 @@ port registers lie within 16.7 ps of their mean at SS (sign-off run of the
 top, ninth pass), and the port budgets count from that mean.
 
 The bridge was checked at ``hclk`` periods of 2, 4, 5.7, 8 and 20 ns with
-``core_clk`` at 0.943 ns. Its reset stretch covers ``hclk`` periods up to
-about six ``core_clk`` periods (Marshal-CVT top level, section 2). Other ratios
-were not simulated.
+``core_clk`` at 0.943 ns. Other ratios were not simulated. Up to an ``hclk``
+period of 3.7 ns every core reset is seen by the ``hclk`` side, and an access
+that overlaps it gets ERROR. At a slower ``hclk`` a short core reset between
+two requests may go unseen, and the next access is served after the reset
+(Marshal-CVT top level, section 2).
 
 4. Resets
 =========
@@ -117,13 +119,12 @@ Reset           Active  Minimum pulse           Entry
 After ``core_rst_n`` falls, ``col_ready``, ``str_valid``, ``str_last`` and
 ``str_count`` take their reset values at the fourth rising edge of
 ``core_clk`` and are unknown before it at power-up. An AHB-Lite access to a
-core-domain register gets ERROR during a core reset and until about 20 ns
-after the synchronized reset is released, or longer while a request stays
-high. The slave serves a transfer in
-the first cycle after ``hresetn`` rises. What each reset does alone is given
-in Marshal-CVT interface, section 9. Every flop is reset synchronously,
-because ASAP7 has no scan flop with an asynchronous reset, so the clocks
-must run during a reset.
+core-domain register can get ERROR until 19 ``core_clk`` cycles and three
+``hclk`` cycles after ``core_rst_n`` rises, or longer while a request stays
+high. The slave serves a transfer in the first cycle after ``hresetn``
+rises. What each reset does alone is given in Marshal-CVT interface,
+section 9. Every flop is reset synchronously, because ASAP7 has no scan
+flop with an asynchronous reset, so the clocks must run during a reset.
 
 5. Power
 ========
@@ -191,9 +192,10 @@ In ``shift`` the tester runs both clocks at 100 MHz and holds ``scan_en``
 high. There is no capture or test-mode port, and no chain mixes clocks, so
 there is no lockup latch. Every clock gate takes ``scan_en`` on its test
 enable. The SRAM enables are held low while ``scan_en`` is high, so the
-table and the reorder SRAMs keep their contents through a shift. Each
-scan flop shifts from ``QN`` to the next ``SI``, so every stage inverts the
-data.
+table and the reorder SRAMs keep their contents through a shift. The table
+is loaded again after a scan test, since the flops hold shift data when
+``scan_en`` falls. Each scan flop shifts from ``QN`` to the next ``SI``, so
+every stage inverts the data.
 
 The following table gives the chains of the routed A0 databases, traced
 and shifted through by ``make check-scan-LEVEL`` (third pass).

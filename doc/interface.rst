@@ -85,12 +85,13 @@ Port                   Dir    Description
 =====================  =====  ===========================================================
 
 For the binary operations, the values of a beat are slots 0 to
-``col_count``. The other slots are ignored. ``F32`` takes bits [31:0] of its
-slot.
+``col_count``. The other slots and their ``col_null`` bits are ignored.
+``F32`` takes bits [31:0] of its slot.
 
 A ``PARSE`` beat holds exactly one value, the text in all 32 bytes. Byte *j*
 is ``col_data[8j+7:8j]``, and the text ends at the first byte of zero or after
-byte 31. ``col_count`` must be zero and ``col_null[0]`` marks a null value.
+byte 31. ``col_count`` must be zero, ``col_null[0]`` marks a null value and
+``col_null[3:1]`` are ignored.
 
 A row can span any number of beats. Values are numbered in stream order, and
 the results leave in that order.
@@ -115,7 +116,7 @@ Port                   Dir    Description
 
 Bytes above ``str_count`` are zero. A beat never holds bytes of two rows.
 While ``str_valid`` is low, ``str_count`` and ``str_last`` keep the values
-of the last beat offered, or their reset values after a core reset, since
+of the last beat offered, or their reset values (0) after a core reset, since
 they are loaded only with a beat.
 The byte stream of a row is the record of each of its values in column order
 (section 5).
@@ -227,7 +228,8 @@ a nonzero byte, is a syntax error and gives the error token. ``inf`` and
 binary64 gives an infinity, a value too small gives a zero, and both keep
 the sign.
 
-The significant digits start at the first nonzero digit. The first 19 form
+The significant digits start at the first nonzero digit, and the zeros after
+it count (``1.50`` has *w* = 150 and *q* = -2). The first 19 form
 the integer *w*, and *q* is the decimal exponent of the last of them, so the
 value is *w* times 10 to the power *q* when no digit is dropped. The flag
 *sticky* is set when a dropped digit is nonzero. The exponent saturates at
@@ -329,12 +331,12 @@ aligned address. Any other size, and any address not listed, gives an ERROR
 response. A write to a read-only register is ignored with OKAY. The following
 table lists the registers.
 
-=======  ====================  ======  ======  =====================================================
+=======  ====================  ======  ======  ====================================================================
 Offset   Name                  Domain  Access  Description
-=======  ====================  ======  ======  =====================================================
+=======  ====================  ======  ======  ====================================================================
 0x000    ``ID``                hclk    RO      0x4D435654
 0x004    ``CTRL``              hclk    RW      bit 0 ``input_enable``, reset 0, other bits read 0
-0x008    ``TBL_INDEX``         hclk    RW      bits [9:0], entry index for the next table write
+0x008    ``TBL_INDEX``         hclk    RW      bits [9:0], entry index for the next table write, other bits read 0
 0x010    ``TBL_WORD0``         hclk    WO      entry bits [31:0], reads 0
 0x014    ``TBL_WORD1``         hclk    WO      entry bits [63:32], reads 0
 0x018    ``TBL_WORD2``         hclk    WO      entry bits [95:64], reads 0
@@ -343,7 +345,7 @@ Offset   Name                  Domain  Access  Description
 0x104    ``VALUE_COUNT``       core    RO      results made by the lanes, modulo 2\ :sup:`32`
 0x108    ``ERROR_COUNT``       core    RO      error tokens made, modulo 2\ :sup:`32`
 0x10C    ``FALLBACK_COUNT``    core    RO      fallback tokens made, modulo 2\ :sup:`32`
-=======  ====================  ======  ======  =====================================================
+=======  ====================  ======  ======  ====================================================================
 
 The bits of ``STATUS`` are given below.
 
@@ -370,7 +372,10 @@ the same cycle, the flag stays set (section 10). The counters,
 
 An access to a core-domain register crosses to ``core_clk`` through a request
 and acknowledge handshake. The slave inserts wait states until the core side
-answers. While the core domain is in reset, such an access gets ERROR.
+answers. Up to an ``hclk`` period of 3.7 ns every core reset is seen, and an
+access that overlaps it gets ERROR. At a slower ``hclk`` a short core reset
+between two requests may go unseen, and the next access is served after the
+reset. Section 9 gives how long ERROR lasts.
 
 8.3 Table loading
 -----------------
@@ -381,8 +386,9 @@ is held in wait states until every lane has it. The entry goes to the four
 lanes as four ``tbl_`` words in consecutive cycles, and a lane writes it only
 after a complete burst. ``TBL_INDEX`` then counts up by one. If the core
 domain is reset before the entry is sent, the write of ``TBL_WORD3`` gets
-ERROR and no lane changes. Words may be written in any order, and a word
-keeps its value until it is written again.
+ERROR and no lane changes. A write with an index of 768 to 1023 changes no
+entry. Words may be written in any order, and a word keeps its value until
+it is written again.
 
 9. Resets of one domain
 =======================
@@ -390,10 +396,14 @@ keeps its value until it is written again.
 A core reset alone clears the lanes, the packer, the distributor and the core
 registers. Values in flight are lost, and the next value accepted gets tag 0.
 ``col_ready`` and ``str_valid`` are low during the reset and for at least two
-cycles after it. The table keeps its contents. An AHB-Lite access to the core
-domain during the reset gets ERROR, and a table entry in flight is either
-written whole by every lane or by none, with ERROR on its ``TBL_WORD3``
-write. The ``hclk`` side stays in service.
+cycles after it. The table keeps its contents. Up to an ``hclk`` period of
+3.7 ns an AHB-Lite access to the core domain that overlaps the reset gets
+ERROR. An access can get ERROR until 19 ``core_clk`` cycles and three
+``hclk`` cycles after ``core_rst_n`` rises, or longer while a request stays
+high. At a slower ``hclk`` a short core reset between two requests may go
+unseen, and the next access is served after it. A table entry in flight is
+either written whole by every lane or by none, with ERROR on its
+``TBL_WORD3`` write. The ``hclk`` side stays in service.
 
 An ``hclk`` reset alone clears the ``hclk`` registers, so ``input_enable``
 falls and ``col_ready`` follows within four ``core_clk`` cycles after the
@@ -401,7 +411,8 @@ synchronizer. Values in flight are converted and delivered. A table entry
 that has already crossed is sent whole, because the crossing registers have
 no reset and are held until the core side has finished. The first access
 after the reset is held in wait states until the core side has dropped its
-acknowledge of any earlier request.
+acknowledge of any earlier request. ``TBL_INDEX`` may have counted for a
+``TBL_WORD3`` write that the reset cut.
 
 10. Requests that meet
 ======================
@@ -480,7 +491,10 @@ Port                    Dir    Description
 ``scan_out[3:0]``       out    chain outputs
 ======================  =====  ============================================================
 
-The sideband fields of a value are the same on all of its beats. A result has
+The sideband fields of a value are the same on all of its beats, on the
+``in_`` and the ``res_`` ports. The beats of a text value may have idle
+cycles between them. ``in_valid`` is low at every edge at which
+``core_rst_n`` is low and at the first edge at which it is high. A result has
 one beat for a token, else one beat per 8 bytes of string, on consecutive
 cycles, with unused bytes zero. The lane starts no result in a cycle in which
 its pin register of ``res_hold`` is set. Results of one lane may leave in any

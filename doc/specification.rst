@@ -97,9 +97,12 @@ cycles after the master may start its first transfer, and that transfer
 would be lost.
 
 Each reset is also synchronized into the other domain for the bridge. The
-core reset seen by the ``hclk`` side is stretched to at least four ``hclk``
-periods, so that it is never missed. The behaviour of each reset alone is
-given in Marshal-CVT interface, section 9.
+core reset seen by the ``hclk`` side is stretched by 16 ``core_clk`` cycles,
+and for as long as a request is high. Up to an ``hclk`` period of 3.7 ns
+every core reset is therefore seen, and an access that overlaps it gets
+ERROR. At a slower ``hclk`` a short core reset between two requests may go
+unseen, and the next access is served after the reset. The behaviour of
+each reset alone is given in Marshal-CVT interface, section 9.
 
 4.3 Modes
 ---------
@@ -109,7 +112,8 @@ periods and ``scan_en`` is low. In ``shift`` the tester drives both clocks at
 100 MHz and holds ``scan_en`` high. No chain mixes clocks, so no lockup
 latch is needed. There is no capture or test-mode port. The SRAM enables are
 held low in reset and while ``scan_en`` is high, so the SRAM contents
-survive both.
+survive both. The table is loaded again after a scan test, since the flops
+hold shift data when ``scan_en`` falls.
 
 5. Lane
 =======
@@ -134,9 +138,16 @@ Digit emitter                   binary to decimal and the text layout           
 
 The units are decoupled by skid buffers, and a four-entry buffer stands in
 front of the removal unit. The removal loop has four stages and holds up to
-four values, so the long removals are absorbed there and a lane starts one
-conversion every four cycles at a width of 32. The lane's own notes (Lane
-arithmetic, section 5) give the schedule.
+four values, so the long removals are absorbed there. At a width of 32 the
+lane core and the emitter each take four cycles a value, but the lane in
+which they are joined completes about one random binary64 every 5 cycles.
+The block therefore runs at 0.80 values a cycle on random binary64 (the
+testbench's workload measures 0.798) and at 0.88 on binary32. A lane runs
+one parse or rescale at a time, so a column of ``RESCALE`` values runs at
+about 0.36 values a cycle (about 11 cycles a value in a lane) and a column
+of ``PARSE`` values at 0.25. The distributor sends the four beats of a text
+to one lane at a time, which sets the ``PARSE`` rate. The lane's own notes
+(Lane arithmetic, section 5) give the schedule.
 
 5.2 Multiplier
 --------------
@@ -182,25 +193,26 @@ formed exactly from the product and the entry. No product is truncated.
 ---------------
 
 ``SLICE_WIDTH`` sizes the lane. The number of wide passes is 128 divided by
-the width, rounded up, and a lane starts one conversion every that many
-cycles. The following table gives the resulting peak rate of the block,
-which the packer's two records a cycle and the emitters' four cycles a value
-also bound.
+the width, rounded up, and the lane core can start one conversion every that
+many cycles. The following table gives the resulting peak rate of the block
+on random binary64 values, which the packer's two records a cycle and the
+lane's five cycles a random binary64 (section 5.1) also bound. The rate at
+32 is measured. The others are not, and are the lower of the interval's rate
+and the rate at 32.
 
 =================  ======  =============  ==========================
 ``SLICE_WIDTH``    Passes  Lane interval  Block peak (values a cycle)
 =================  ======  =============  ==========================
 24 to 25           6       6              0.67
 26 to 31           5       5              0.80
-32 to 42           4       4              1.00
-43 to 48           3       3              1.00
+32 to 42           4       4              0.80
+43 to 48           3       3              0.80
 =================  ======  =============  ==========================
 
 A binary32 print in narrow mode takes 96 divided by the width, rounded up,
-passes, and the next conversion may start that many cycles after it. The
-emitter still takes four cycles a value, so a column of binary32 values has
-the peak rate of the table, and narrow mode shortens each binary32 by one
-cycle of latency.
+passes, and the next conversion may start that many cycles after it. A
+column of binary32 values runs at 0.88 values a cycle at a width of 32,
+and narrow mode shortens each binary32 by one cycle of latency.
 
 The width is chosen from 32 and 43 to 48, whichever brings the lane nearest
 its planned size, since widths 33 to 42 add cells for no gain. The lane came
@@ -217,11 +229,11 @@ and decision, quotient in carry-save form, add), and a value goes round the
 loop once for each step. The loop holds up to four values, so it makes one
 step a cycle. A value with *r* removed digits takes *r* + 1 steps, about
 three on a random binary64 and 19 for 1.0, whose 18 removed digits are the
-most. Each value is on the loop every fourth cycle, so a lane completes one
-value every four cycles or every *r* + 1 cycles, whichever is longer. A
-column of random binary64 values runs at the lane's four-cycle interval,
-but a column of values such as 1.0 runs at about 0.21 values a cycle for
-the block, and random integers up to 100,000 at about 0.28.
+most. Each value is on the loop every fourth cycle, so the removal unit
+completes one value every four cycles or every *r* + 1 cycles, whichever is
+longer. A column of random binary64 values runs at about 0.80 values a cycle
+for the block (section 5.1), but a column of values such as 1.0 runs at
+about 0.21, and random integers up to 100,000 at about 0.28.
 
 The rescale rounding increment is computed in its own module,
 ``round_increment``, from the signals ``above_half``, ``tie`` and

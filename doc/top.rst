@@ -71,10 +71,21 @@ stretch keeps the flag high until that request's acknowledge has risen, so
 the slave waits for the acknowledge to fall before its next request. At
 longer ``hclk`` periods the ERROR response itself outlasts the table burst.
 This clock relation is worked out by hand and was swept in the unit case at
-``hclk`` periods of 2, 4, 5.7, 8 and 20 ns with ``core_clk`` at 0.943 ns. As
-a consequence, core-domain accesses get ERROR until about 20 ns after the
-synchronized core reset is released, or longer while a request stays high,
-not only during the reset.
+``hclk`` periods of 2, 4, 5.7, 8 and 20 ns with ``core_clk`` at 0.943 ns.
+
+A core reset between two requests is seen by the ``hclk`` side through the
+stretch alone. The flag is then high for at least 16 ``core_clk`` cycles,
+which are four ``hclk`` periods up to an ``hclk`` period of 3.7 ns, so up to
+that period every core reset is seen and an access that overlaps it gets
+ERROR. At a slower ``hclk`` a short core reset between two requests may go
+unseen, and the next access is served after the reset.
+
+The flag falls at the 18th ``core_clk`` edge after ``core_rst_n`` rises,
+unless ``blocked`` is still set, and ``core_reset_hclk`` two ``hclk`` edges
+later. A synchronizer whose first stage misses the change adds one edge, so
+core-domain accesses can get ERROR until 19 ``core_clk`` cycles and three
+``hclk`` cycles after ``core_rst_n`` rises, or longer while a request stays
+high.
 
 ``col_ready`` is the AND of its ready flop and ``core_reset_n``, so it falls
 in the cycle in which the synchronized reset is asserted, one cycle before the
@@ -184,7 +195,9 @@ counters are ignored with OKAY, and ``TBL_WORD0`` to ``TBL_WORD3`` read 0.
 ``CTRL`` is reset by ``hresetn``. ``TBL_INDEX`` and ``TBL_WORD0`` to
 ``TBL_WORD3`` have no reset, because they are read by the core side during a
 table burst, and keep their values through ``hresetn``. ``TBL_INDEX`` counts
-up by one (modulo 1024) when a ``TBL_WORD3`` write ends with OKAY.
+up by one (modulo 1024) when the slave sees the acknowledge of a
+``TBL_WORD3`` write, which then ends with OKAY unless ``hresetn`` cuts it in
+that cycle.
 
 5. Bridge
 =========

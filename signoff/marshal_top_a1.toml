@@ -93,7 +93,7 @@ scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_reset.u_core_reset.stage1_reg"]
 modes  = ["func"]
-reason = "core reset, asserted at once and released through the reset synchronizer"
+reason = "core reset, asserted and released through the two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -31,8 +31,9 @@ module top_reset (
 
     // Core reset flag for the hclk side
     // The flag also stays high while the core side is blocked, that is until
-    // it has seen the request low, so the hclk side always sees it whatever
-    // the hclk rate.
+    // it has seen the request low, so a reset during a request is seen at any
+    // hclk rate. A reset between requests is seen through the stretch alone,
+    // which covers hclk periods up to 3.7 ns.
     always @(posedge core_clk) begin
         if (!core_reset_n) begin
             stretch_count   <= STRETCH_ONES;
