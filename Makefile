@@ -292,11 +292,12 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/common/eco.tcl flow/common
 	    ECO_HOLD_MARGIN=$(or $($*_ECO_HOLD_MARGIN),$($*_HOLD_MARGIN),$(HOLD_MARGIN)) \
 	    CRITICAL_NETS=$($*_CRITICAL_NETS))
 
-# Every level then swaps threshold voltages on its final wires (vt_final.tcl).
+# Every level then swaps threshold voltages on its final wires (vt_final.tcl),
+# for setup and, with <level>_VT_HOLD_MARGIN set, for hold.
 vt_source = $(if $($(1)_ECO),5_3_eco,5_2_route)
 $(BUILD)/%/5_4_vt.odb: $(BUILD)/%/$$(call vt_source,$$*).odb flow/common/vt_final.tcl flow/common/vt_swap.tcl
 	$(call run_stage,$*,vt_final,5_4_vt,$(route_env) VT_SOURCE=$(call vt_source,$*) \
-	    ECO_SETUP_MARGIN=$(or $($*_ECO_SETUP_MARGIN),5))
+	    ECO_SETUP_MARGIN=$(or $($*_ECO_SETUP_MARGIN),5) VT_HOLD_MARGIN=$($*_VT_HOLD_MARGIN))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_4_vt.odb flow/common/final.tcl
 	$(call run_stage,$*,final,6_final,$(route_env) FINAL_SOURCE=5_4_vt)

@@ -74,3 +74,6 @@ marshal_packer_ECO_SETUP_MARGIN = 12
 # 4 ps worse; the twelfth pass's flat timing missed hold at FF by 1.7 ps at
 # the data inputs of the reorder SRAMs.
 marshal_packer_ECO_HOLD_MARGIN = 14
+# Hold by threshold voltage on the final wires (vt_final.tcl): SLVT cells
+# on paths under 8 ps of hold slack at FF go back to LVT.
+marshal_packer_VT_HOLD_MARGIN = 8
