@@ -331,8 +331,8 @@ Item                 Rule
 aspect               die W:H of 1:2 (lane), 3:1 (packer) or 3:2 (top), within 2%, since the
                      die is the outline that the level above places
 utilization          standard cells, taps, spares and macros over the core, 52% (lane) or
-                     48% (packer) within one point on the routed database, reported only
-                     at the top
+                     48% (packer) within one point on the routed database, estimated on
+                     CI's placed database as below, reported only at the top
 macro_inside         every macro placed within the core
 macro_count          three ``fakeram_256x128`` in the lane, two ``fakeram7_64x256`` in the
                      packer, four lanes and one packer at the top
@@ -363,12 +363,38 @@ scan_coverage        every flop on exactly one chain
 partition_chains     top: chains 0 to 19 pass straight to the partitions' chains
 ===================  ==========================================================================
 
-Utilization is judged on the routed database, where the specification
-defines it. A database that is not routed has not had its clock tree and
-repair, so its figure is reported with its standard cell area scaled by
-1.12, the growth that the first outline estimates assume, but not judged.
-``UTILIZATION_GROWTH`` replaces the factor once the flow has measured its
-own. Global placement leaves cells off the rows, so until the placement is
+Utilization is defined on the routed database, and judged there against
+the target within one point. Continuous integration places the lane only
+through global placement without timing (``GPL_TIMING_DRIVEN=0``), before
+the clock tree and the repairs. On such a database the item scales the
+standard cell area by the growth that the recorded pass measured from that
+placement to the routed database, and passes only if both of the following
+hold:
+
+- the placed figure lies within 0.5 point of the recorded placed figure, and
+- the placed figure with the growth lies within 0.9 point of the target.
+
+The following table gives the recorded figures of the thirteenth pass
+(``runs/thirteenth_pass.rst``). The placed figure is that of CI's placement,
+and the routed one that of the flow's final database.
+
+=======  ======  ======  ======
+Level    Placed  Routed  Growth
+=======  ======  ======  ======
+lane     49.56%  52.19%  1.082
+packer   46.67%  50.66%  1.140
+=======  ======  ======  ======
+
+The growth holds only near the netlist that it was measured on, so the
+placed figure may not move far from the recorded one. 0.5 point of the
+lane's placed figure is about 1.5% of its standard cell area. A change of
+that size, even if its cells grew twice as much as the rest or not at all,
+moves the routed figure by less than 0.1 point beyond the estimate (121 um2
+of cells at 8.2% growth is 0.04 point), which the 0.9 point leaves for it.
+A larger change must be routed, and its figures recorded here and in the
+check, before it can pass.
+
+Global placement leaves cells off the rows, so until the placement is
 legal the keep-out item judges the keep-out widths alone and reports the
 cells over them.
 
@@ -376,7 +402,8 @@ cells over them.
 fault. It takes the same ``LEVEL`` and ``ODB`` and is run the same way from
 the project's root. From a database that passes, it writes copies with the
 first macro moved by 5 um, the first macro mirrored, one north pin moved to
-the south edge, and one scan flop with its SE pin disconnected. Each copy
+the south edge, one scan flop with its SE pin disconnected, and buffers
+worth 2% of the core area added unplaced (lane and packer). Each copy
 must fail the item that covers the fault where the original passed it, and
 a missing database must fail the check. The check and its test were first
 run on placed databases made from netlists that carry each level's ports,

@@ -45,6 +45,7 @@ set targets {
     marshal_lane {
         aspect      0.5
         utilization 52
+        placed      {49.56 1.082}
         top_layer   M6
         chains      4
         pins        {north {in_* tbl_*} south {res_*}}
@@ -52,6 +53,7 @@ set targets {
     marshal_packer {
         aspect      3.0
         utilization 48
+        placed      {46.67 1.140}
         top_layer   M6
         chains      4
         pins        {north {res_* head_tag*} south {str_*}}
@@ -59,6 +61,7 @@ set targets {
     marshal_top {
         aspect      1.5
         utilization {}
+        placed      {}
         top_layer   M7
         chains      2
         pins        {north {col_* core_clk core_rst_n} south {str_*} west {ahb_* hclk hresetn scan_*}}
@@ -149,8 +152,13 @@ check aspect {
 }
 
 # Utilization counts standard cells, taps, spares and macros over the core.
-# An unrouted database has not yet had its clock tree and repair, so its
-# standard cell area is scaled by the expected growth.
+# A database placed without timing (GPL_TIMING_DRIVEN=0) has not had its
+# clock tree and repairs yet, so its standard cell area is scaled by the
+# growth that the recorded pass measured to the routed database. The
+# growth holds only near the placed figure of that pass.
+set placed_tolerance   0.5
+set estimate_tolerance 0.9
+
 check utilization {
     set routed 0
     foreach net [$block getNets] {
@@ -159,31 +167,22 @@ check utilization {
             break
         }
     }
-    set growth 1.0
-    if {!$routed} {
-        # The flow may replace the planned growth by its own measured figure.
-        set growth 1.12
-        if {[info exists ::env(UTILIZATION_GROWTH)]} {
-            set growth $::env(UTILIZATION_GROWTH)
-        }
-    }
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set measured  [expr {100.0 * ($std_area + $macro_area) / $core_area}]
-    set expected  [expr {100.0 * ($std_area * $growth + $macro_area) / $core_area}]
-    set figure    [format "%.1f%% placed, %.1f%% with growth %.2f" $measured $expected $growth]
-    if {$routed} {
-        set figure [format "%.1f%% routed" $measured]
-    }
-    set wanted [dict get $target utilization]
+    set wanted    [dict get $target utilization]
     if {$wanted eq ""} {
-        report_line INFO utilization "$figure (no target at this level)"
-    } elseif {!$routed} {
-        # The target holds on the routed database. Before routing the
-        # growth is only an estimate, so the figure is reported, not judged.
-        report_line INFO utilization "$figure (target $wanted% within 1 point, judged once routed)"
+        report_line INFO utilization [format "%.1f%% (no target at this level)" $measured]
+    } elseif {$routed} {
+        set status [expr {abs($measured - $wanted) <= 1.0 ? "PASS" : "FAIL"}]
+        report_line $status utilization [format "%.1f%% routed (target %s%% within 1 point)" $measured $wanted]
     } else {
-        set status [expr {abs($expected - $wanted) <= 1.0 ? "PASS" : "FAIL"}]
-        report_line $status utilization "$figure (target $wanted% within 1 point)"
+        lassign [dict get $target placed] recorded growth
+        set expected [expr {100.0 * ($std_area * $growth + $macro_area) / $core_area}]
+        set status   [expr {abs($measured - $recorded) <= $placed_tolerance
+                            && abs($expected - $wanted) <= $estimate_tolerance ? "PASS" : "FAIL"}]
+        report_line $status utilization [format \
+            "%.2f%% placed (recorded %.2f%% within %.1f point), %.2f%% with growth %.3f (target %s%% within %.1f point)" \
+            $measured $recorded $placed_tolerance $expected $growth $wanted $estimate_tolerance]
     }
 }
 

@@ -58,6 +58,16 @@ if {[info exists ::env(FAULT)]} {
                 }
             }
         }
+        added_cells {
+            # Buffers worth 2% of the core area join the netlist unplaced
+            set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+            set core   [$block getCoreArea]
+            set needed [expr {0.02 * [$core dx] * [$core dy]}]
+            set size   [expr {double([$master getWidth]) * [$master getHeight]}]
+            for {set index 0} {$index * $size < $needed} {incr index} {
+                odb::dbInst_create $block $master added_buffer_$index
+            }
+        }
         unscanned_flop {
             # One scan flop loses its scan enable
             foreach inst [$block getInsts] {
@@ -131,9 +141,14 @@ set faults {
     flipped_macro     {marshal_lane macro_place marshal_packer macro_place marshal_top macro_row}
     pin_on_wrong_edge {marshal_lane pins_north marshal_packer pins_north marshal_top pins_north}
     unscanned_flop    {marshal_lane scan_enable marshal_packer scan_enable marshal_top scan_enable}
+    added_cells       {marshal_lane utilization marshal_packer utilization marshal_top {}}
 }
 dict for {fault caught_by} $faults {
     set item   [dict get $caught_by $::env(LEVEL)]
+    if {$item eq ""} {
+        puts "N/A  $fault: no item covers it at $::env(LEVEL)"
+        continue
+    }
     set broken $work_dir/$::env(LEVEL).$fault.odb
     set ::env(FAULT) $fault
     set ::env(ODB)   $original
