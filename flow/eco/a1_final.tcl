@@ -20,11 +20,31 @@ set routed [dict keys [dict filter $plan script {name item} {expr {[llength [lin
 set routes [eco_def_routes $level_dir/6_eco_route.def $routed]
 set kept 0
 set new_boxes {}
+set duplicates 0
 dict for {name item} $plan {
     lassign $item chunks route
     incr kept [llength $chunks]
     if {$name in $routed} {
+        # A new via whose cut overlaps a kept via's cut of the same net is
+        # left out, since the two cuts short (Cut Short on V1 in the
+        # thirteenth pass's A1 top, where the router put its own via on a
+        # kept one at the same pin). The new wire still lands on the kept
+        # via's enclosure there.
+        set kept_cuts {}
+        if {[llength $chunks] > 0} {
+            foreach element [eco_route_elements [eco_route_text $chunks]] {
+                foreach box [lindex $element 1] {
+                    if {[string match V* [lindex $box 0]]} {
+                        lappend kept_cuts $box
+                    }
+                }
+            }
+        }
         foreach element [eco_route_elements [dict get $routes [string map {\\ {}} $name]]] {
+            if {![lindex $element 2] && [eco_cuts_overlap [lindex $element 1] $kept_cuts]} {
+                incr duplicates
+                continue
+            }
             lappend chunks [lindex $element 0]
             lappend new_boxes {*}[lindex $element 1]
         }
@@ -34,6 +54,7 @@ dict for {name item} $plan {
     }
 }
 utl::info FLW 149 "A1: [dict size $plan] touched nets wired, [llength $routed] of them routed in the window, $kept A0 routing elements kept."
+utl::info FLW 170 "A1: $duplicates new vias on the cut of a kept via left out."
 
 # M2 patches drawn at kept vias (eco_keep_plan), which no round of the
 # window route changes: a marker there, and on no new route, stops the
