@@ -803,6 +803,17 @@ The lane's ECO stage met setup by 6.7 ps after its swap, on estimated wires
 for its new buffers, and missed by 24.9 ps once they were routed: the
 electrical repair had split a net of 32 loads behind a ``BUFx2``.
 
+A level that sets ``VT_HOLD_MARGIN`` also repairs hold in that stage. Each
+SLVT cell on a path under the margin at FF takes its LVT twin, and a swap
+that brings the setup slack through the cell below the setup margin, and
+below what it was, is taken back. The ECO stage's hold buffers are timed
+on estimated wires, and every wire is routed again after them, so their
+margin does not last: the packer's repair to 14 ps (``ECO_HOLD_MARGIN``)
+ended at +2.8 ps at a reorder SRAM data input whose path held five SLVT
+cells. The packer sets the margin to 8 ps, and its five swapped cells
+took its hold at FF to +5.0 ps, and flat hold at FF to +5.1 ps
+(``runs/thirteenth_pass.rst``, section 3).
+
 At the top the ECO stage first clocks later the registers whose input misses
 setup by more than 20 ps (``ECO_LATE_CAPTURE``), with delay stages of about
 20 ps ahead of the clock pin, as long as 30 ps stay at their outputs and

@@ -242,9 +242,9 @@ four A1 lanes and the A0 packer, and its GDS holds the A1 lane. On the
 flow of the tenth and eleventh passes A1 is signed off at the lane
 (``runs/tenth_pass.rst``) and at the top (``runs/eleventh_pass.rst``),
 and at each level its M1 and every layer below are identical to A0's.
-On the current flow (twelfth pass, ``runs/twelfth_pass.rst``) the A1
-lane is signed off and identical to A0's through M1, and the A1 top's
-route ended with a rule marker, so it was not made (section 10).
+On the current flow (thirteenth pass, ``runs/thirteenth_pass.rst``) the
+A1 lane is signed off and identical to A0's through M1, and the A1 top is
+routed but not signed off (section 10).
 ``make handoff`` writes the A1 views from these databases.
 
 9. Hand-off files
@@ -305,28 +305,26 @@ and is an estimate.
 ================
 
 The following table lists every known miss, with its figure and the
-run that made it. On the current flow, one ``make -j4 signoff`` from a
-clean clone (twelfth pass, ``runs/twelfth_pass.rst``), the lane, the
-packer, the A1 lane and the top (on its recorded figures) end in SIGNOFF
-PASS. On the flow of the tenth and eleventh passes every
-level of both revisions ended in SIGNOFF PASS (``runs/tenth_pass.rst``,
-``runs/eleventh_pass.rst``), but one ``make signoff`` from a clean clone
-did not repeat those figures.
+run that made it. On the current flow (thirteenth pass,
+``runs/thirteenth_pass.rst``) the lane, the packer, the top and the A1
+lane end in SIGNOFF PASS, and flat timing through every level passes in
+both modes at both corners. On the flow of the tenth and eleventh passes
+every level of both revisions ended in SIGNOFF PASS
+(``runs/tenth_pass.rst``, ``runs/eleventh_pass.rst``).
 
 =================================  ==================================================  ==========================================
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
-packer routed utilization          50.3% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
-flat hold at FF inside the packer  -1.7 ps at the reorder SRAMs' data inputs (3        ``make check-flat-fast``, twelfth pass
-                                   endpoints, both modes); the packer alone +2.3 ps
-A1 top not made                    its window route ended ten rounds with a V1 short   ``make a1-all``, twelfth pass, section 5
-                                   on the held net ``_0105_``
+packer routed utilization          50.7% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
+A1 top not signed off              routed with 10 spare gates and 1 spare flop, no     thirteenth pass, section 4
+                                   marker on a new route; sign-off run not made
 =================================  ==================================================  ==========================================
 
-In the twelfth pass the top's setup at SS passes by 36.0 ps at
-sign-off and its hold at FF by 5.8 ps. Flat setup at SS passes by 7.4 ps
-(inside ``u_lane0``), the table data path to ``u_lane3`` by 17.9 ps, and
-flat skew at SS is 91.1 ps against 100 ps.
+In the thirteenth pass the top's setup at SS passes by 32.5 ps at
+sign-off and its hold at FF by 7.4 ps. Flat setup at SS passes by 7.4 ps
+(inside ``u_lane0``), the table paths into ``u_lane3`` by 52.5 ps, and
+flat hold at FF by 5.1 ps at a reorder SRAM data input inside the packer.
+Flat skew at SS is 82.4 ps against 100 ps.
 
 A column of values such as 1.0, whose shortest strings drop many digits,
 runs at about 0.21 values a cycle (Marshal-CVT specification, section 5.4).

@@ -195,3 +195,8 @@ twelfth_clean_lane,marshal_lane,6_final,63528,8369.0,0.522,0.109,0.0215,5.3,0.0,
 twelfth_clean_packer,marshal_packer,6_final,36808,5438.3,0.503,0.211,0.0246,5.2,0.0,2.3,0,
 twelfth_clean_top,marshal_top,6_final,9610,1423.9,0.689,0.106,0.0304,39.8,0.0,2.4,0,
 twelfth_trial_top_feed,marshal_top,6_final,10097,1505.3,0.689,0.150,0.0295,34.8,0.0,7.6,,
+thirteenth_packer,marshal_packer,5_3_eco_hold,37736,5506.0,0.507,0.206,0.0243,4.6,0.0,5.4,,
+thirteenth_packer,marshal_packer,5_3_eco,37736,5506.0,0.507,0.206,0.0243,-0.4,-0.4,2.8,0,
+thirteenth_clean_lane,marshal_lane,6_final,63528,8369.0,0.522,0.109,0.0215,5.3,0.0,5.9,0,
+thirteenth_clean_packer,marshal_packer,6_final,37736,5506.0,0.507,0.207,0.0243,4.8,0.0,5.0,0,
+thirteenth_clean_top,marshal_top,6_final,9626,1419.3,0.689,0.104,0.0305,32.5,0.0,6.6,0,

@@ -15,38 +15,34 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The flow of commit `1f487fa` was run once as one `make -j4 signoff` from
-a clean clone (twelfth pass, `runs/twelfth_pass.rst`, 4 h 10 min). Its
-lane, packer and A1 lane end in **SIGNOFF PASS**, and so does its top
-once its figures were recorded (its run in the clean build failed only
-the record check, since the new setup margin moved its slack from
-+6.2 to +36.0 ps; `runs/signoff_marshal_top.txt`).
-The design is not yet signed off as a whole, for two reasons: flat timing
-through every level misses hold at FF by 1.7 ps at three SRAM data
-inputs inside the packer (the packer alone has +2.3 ps), and the A1 top's
-window route ended with a rule marker, so revision A1's top, its M1
-comparison and the hand-off views of this build were not made. One target
-of the specification is missed: the packer's routed utilization, 50.3%
-against 48% within a point, after three different changes to its tree
-stage (`signoff/pending`). There is therefore no release 1.0 yet.
+The thirteenth pass (`runs/thirteenth_pass.rst`) built every level from
+an empty build folder on a new machine with `make -j4 signoff` in a clean
+clone; the run was restarted once, at commit `32ca0cc`, after the
+partitions were routed. Its lane, packer and top end in **SIGNOFF PASS**
+(28, 28 and 29 checks), and flat timing through every level passes in
+both modes at both corners (setup +7.4 ps at SS, hold +5.1 ps at FF).
+The hold at the packer's SRAM data inputs, which the twelfth pass's flat
+timing missed by 1.7 ps, is now repaired on the final wires by threshold
+voltage (`VT_HOLD_MARGIN`). Revision A1 of the lane is signed off. The
+A1 top, whose window route failed in the twelfth pass, now routes (a new
+via on a kept one is left out when the routes are joined), but its
+sign-off run was not made, so revision A1 is not signed off at the top.
+One target of the specification is missed: the packer's routed
+utilization, 50.7% against 48% within a point (`signoff/pending`).
+There is therefore no release 1.0 yet.
 
-The databases of the older flow (tenth and eleventh passes, commits
-`a5de80d` and `0950811`; `runs/tenth_pass.rst`, `runs/eleventh_pass.rst`)
-were signed off at every level in both revisions, A1 top included, with
-flat timing passing (setup +0.3 ps at SS, hold +1.3 ps at FF); one
-`make signoff` from a clean clone of that flow did not repeat them,
-since its tree stage mirrored cells differently from run to run. That
-step is now left out, and the packer's tree stage gave the same database
-in three runs (`runs/twelfth_pass.rst`, section 2). Figures below name
-the run that made them.
+The tenth and eleventh passes (commits `a5de80d` and `0950811`) were
+signed off at every level in both revisions on an older flow, whose
+tree stage did not repeat from run to run. Figures below name the run
+that made them.
 
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the twelfth pass (`runs/twelfth_pass.rst`,
-`runs/signoff.csv`): one `make -j4 signoff` from a clean clone of commit
-`1f487fa`, every level built from an empty build folder, unless the row
-names another run.
+Figures come from the thirteenth pass (`runs/thirteenth_pass.rst`,
+`runs/signoff.csv`): `make -j4 signoff` in a clean clone, every level
+built from an empty build folder at commit `32ca0cc` (the A1 levels at
+`04faff3`), unless the row names another run.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
@@ -54,29 +50,29 @@ estimates.
 |---|---|---|---|
 | Throughput, random binary64 | at least 600 values per 1000 cycles | 798 | bench `workload` |
 | Setup WNS at SS, lane | 0 at sign-off | +5.3 ps, every output included | `signoff run` |
-| Setup WNS at SS, packer | 0 at sign-off | +4.4 ps (+5.2 ps in the flow) | `signoff run` |
-| Hold WNS at FF | 0 at sign-off | lane +5.9 ps, packer +2.3 ps, top +5.8 ps | `signoff run` |
-| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +36.0 ps; +16.0 ps placed, -1.0 ps after global route (flow's estimates) | `signoff run`, flow's stage reports |
+| Setup WNS at SS, packer | 0 at sign-off | +3.8 ps (+4.8 ps in the flow) | `signoff run` |
+| Hold WNS at FF | 0 at sign-off | lane +5.9 ps, packer +3.3 ps, top +7.4 ps | `signoff run` |
+| Setup WNS at SS, top | 0 at sign-off; placed no worse than -47 ps | +32.5 ps; +11.8 ps placed, +4.7 ps after global route (flow's estimates) | `signoff run`, flow's stage reports |
 | Lane cells | 26,000 (estimate) | 56,724 synthesized, 63,528 routed | `signoff run` |
-| Packer cells | 19,000 (estimate) | 29,716 synthesized, 36,808 routed | `signoff run` |
-| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,391 after the clock tree, 9,610 routed | `signoff run`, flow's final report |
+| Packer cells | 19,000 (estimate) | 29,716 synthesized, 37,736 routed | `signoff run` |
+| Top own cells | 9,000 (estimate) | 5,561 synthesized, 9,427 after the clock tree, 9,626 routed | `signoff run`, flow's final report |
 | Lane outline | 1:2, 52% utilization routed | die 113.40 x 226.80 um as frozen, 52.2% routed | flow's final report |
-| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.3% routed (open; 50.3% in the tenth pass, 50.4% in the eighth, 50.9% in the sixth) | `flow/checks/floorplan_check.tcl` |
+| Packer outline | 3:1, 48% utilization routed | die 235.44 x 78.48 um, 50.7% routed (open; 50.3% in the ninth to twelfth passes, 50.4% in the eighth, 50.9% in the sixth) | `flow/checks/floorplan_check.tcl` |
 | Top outline | 3:2 | die 520.56 x 349.92 um (W:H 1.488) | `flow/checks/floorplan_check.tcl` |
-| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 402.3 to 493.4 ps at SS, 91.1 ps apart, 270.5 to 337.7 ps and 67.2 ps at FF, the same in shift mode | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
-| Flat setup and hold | 0 | setup +7.4 ps at SS (inside `u_lane0`; the table data path to `u_lane3` +17.9 ps), hold +14.9 ps at SS; **hold -1.7 ps at FF** (open), 3 endpoints at the reorder SRAMs' data inputs inside the packer, in both modes | `make check-flat-*` |
-| SLVT share | at most 35% at each level | 10.9% lane, 21.1% packer, 10.6% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| Spare cells | at least 2% of cell area, 25 um reach | 2.15% lane, 2.46% packer, 3.04% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
-| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.38%, top 0.96% | `signoff run` |
+| Clock insertion, skew | at most 600 ps flat, 100 ps skew; 300 ps in a partition | flat through all levels 397.7 to 480.1 ps at SS, 82.4 ps apart, 267.3 to 326.8 ps and 59.5 ps at FF, the same in shift mode | `make check-flat-slow`, `-fast`, `-shift-slow`, `-shift-fast` |
+| Flat setup and hold | 0 | setup +7.4 ps at SS (inside `u_lane0`; the table paths into `u_lane3` +52.5 ps), hold +20.5 ps at SS and +5.1 ps at FF (at a reorder SRAM data input inside the packer), in both modes | `make check-flat-*` |
+| SLVT share | at most 35% at each level | 10.9% lane, 20.7% packer, 10.4% top routed | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| Spare cells | at least 2% of cell area, 25 um reach | 2.15% lane, 2.43% packer, 3.05% top; reach 24.72 um in the lane, 23.36 um in the packer and 23.28 um at the top | `make check-targets-LEVEL CHECK_STAGE=6_final` |
+| IR drop | 0.5% in a partition, 1.5% at the top | lane 0.17%, packer 0.38%, top 0.97% | `signoff run` |
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass at every level | `signoff run` |
-| Slew | at most 320 ps | every level passes (clock slew at TT 50.3, 43.1 and 58.0 ps against 60 ps) | `signoff run` |
+| Slew | at most 320 ps | every level passes (clock slew at TT 50.3, 43.1 and 36.6 ps against 60 ps) | `signoff run` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 on the new reservation; both survivors of control logic proved to change no port (`doc/verification.rst`, section 10) | `signoff run`, `make prove-mutants` |
 | Mutants, packer | 85% of 30, 70% of 20 | 29 of 30, 20 of 20; the survivor proved to change no port | `signoff run`, `make prove-mutants` |
 | Mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; two survivors proved to change no port, the third open, its emitter part proved under an exponent assumption | `signoff run`, `make prove-mutants` |
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
 | Revision A1, lane | rescale ties to even, at most 25 gates on `round_increment`, spares only, M1 identical to A0's | 1 spare `AO21` (`spare_18_54`, 0.6 um from its place), no cell added, moved, removed or resized, 8 nets wired, 6 of them routed again; setup +5.3 ps at SS, hold +5.9 ps at FF; SIGNOFF PASS, 29 checks; M1 and every layer below identical | `signoff run signoff/marshal_lane_a1.toml`, `make check-m1-marshal_lane` |
-| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | **open**: the patched RTL adds 8 gates and one flop (`a1_gates` passes), but the window route ended with a rule marker after ten rounds, so there is no A1 top of this build (`runs/twelfth_pass.rst`, section 5). On the older flow's top: 10 spare gates and `spare_57_6`, setup +6.2 ps, hold +8.1 ps, SIGNOFF PASS, 30 checks, M1 identical | `make signoff`; eleventh pass for the older top |
+| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and `spare_57_6`, routed in nine window rounds with no marker on a new route; flow's figures setup +32.5 ps at SS, hold +6.6 ps at FF; **sign-off not run** in this build (open). On the older flow's top: setup +6.2 ps, hold +8.1 ps, SIGNOFF PASS, 30 checks, M1 identical | `make signoff`; eleventh pass for the older top |
 | Revision A1, packer | unchanged | A0's database and GDS (M1 comparison passes on the same file) | `make check-m1-marshal_packer` |
 
 Cell counts are the plan's estimates. The lane came in at about twice its
@@ -198,6 +194,20 @@ Closed:
   +17.9 ps in flat timing at SS. The lane, the packer, the top (29 checks,
   on the recorded figures) and the A1 lane are signed off, and flat
   timing at SS passes in both modes.
+- Thirteenth pass, every level from an empty build folder on a new
+  machine (`runs/thirteenth_pass.rst`): the final threshold voltage stage
+  repairs hold as well where a level asks for it, and at the packer's
+  SRAM inputs flat hold at FF went from -1.7 to +5.1 ps; the packer's
+  tree stage gave the same database as in the twelfth pass's three runs,
+  and the lane repeated its figures. The lane, the packer and the top are
+  signed off (28, 28 and 29 checks), and flat timing passes in both
+  modes at both corners. The A1 lane is signed off (29 checks), and the
+  A1 top routes with 10 spare gates and 1 spare flop once a new via on a
+  kept one is left out.
+- The floorplan check judges utilization on CI's placed lane, with the
+  growth to the routed lane measured in the thirteenth pass, and its test
+  sees the item fail on a copy with cells added (Marshal-CVT constraints,
+  section 9).
 - Hand-off views of both revisions on the older flow's databases
   (`make handoff`, with their manifest; eleventh pass) and the
   integration notes (`doc/integration.rst`).
@@ -207,36 +217,21 @@ Closed:
 
 Open:
 
-- The packer's routed utilization, 50.3% against 48% within a point
-  (50.4% in the eighth pass and 50.9% in the sixth, each with a different
-  change to the tree stage; 50.3% again in the tenth). The placed packer
-  is at 47.7%; the clock tree, its balance and the repairs add the rest.
-  The floorplan check fails on it at the packer, and `signoff/pending`
-  lists it.
-- Release 1.0 is not named. The twelfth pass's one `make -j4 signoff`
-  (tally 18 passed, 7 failed) leaves two misses besides the utilization
-  above:
-  - Flat timing at FF misses hold by 1.7 ps (3 endpoints, -2.3 ps in
-    all) at the data inputs of the packer's reorder SRAMs, in both modes.
-    The packer alone has +2.3 ps at FF at sign-off, below the 4 to 6 ps
-    by which flat timing reads hold inside a partition worse; its ECO
-    stage repairs hold to 8 ps on the extracted wires and ends at
-    +2.3 ps. The next step is a packer whose hold at its SRAM inputs
-    keeps that margin to the end of its ECO stage.
-  - The A1 top's window route ended its ten rounds with a V1 short on
-    the held net `_0105_`, which an earlier round had routed again
-    (`runs/twelfth_pass.rst`, section 5), so this build has no A1 top,
-    A1 top sign-off, M1 comparison of the top or hand-off views. The
-    eleventh pass's A1 tops, on two other A0 tops, routed.
-  - A second run of the whole flow at this commit, to show that every
-    stage repeats, was not made; the packer's tree stage repeated in
-    three runs and the lane's and packer's placed databases equal the
-    tenth pass's.
-  - The top's sign-off run in the clean build failed only its record
-    check, because its setup slack (+36.0 ps) moved from the recorded
-    +6.2 ps with the new margin; `runs/signoff.csv` now holds the
-    twelfth pass's figures (the A1 top's rows are still the eleventh
-    pass's), and the top's run repeated on them ends in SIGNOFF PASS.
+- The packer's routed utilization, 50.7% against 48% within a point
+  (50.3% in the ninth to twelfth passes, 50.4% in the eighth and 50.9% in
+  the sixth, each with a different change to the tree stage). The placed
+  packer is at 47.7%; the clock tree, its balance and the repairs add the
+  rest. The thirteenth pass's ECO hold repair to 14 ps added 1,050
+  buffers (0.4 point) and did not keep that margin at the SRAM inputs,
+  which the hold swap on the final wires then gave. The floorplan check
+  fails on it at the packer, and `signoff/pending` lists it.
+- Release 1.0 is not named. The A1 top of the thirteenth pass was made
+  but not signed off: its sign-off run follows the A1 lane's, and the two
+  did not fit in the session (`runs/thirteenth_pass.rst`, section 7).
+- A second run of the whole flow at one commit, to show that every stage
+  after the tree repeats, was not made; the packer's tree stage repeated
+  in four runs on two machines, and the lane's final figures in three
+  passes.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
@@ -304,7 +299,8 @@ from `signoff` counts as signed off.
   tallies the results (`flow/signoff.sh`, which counts a missing result
   as failed); from a clean clone it took 4 h 10 min at 4 jobs
   (twelfth pass; 5 h 3 min in the eleventh, on a machine shared with
-  other runs). `SIGNOFF_ARGS=--record` records
+  other runs; the thirteenth pass was restarted once and is not timed
+  whole). `SIGNOFF_ARGS=--record` records
   each run's figures in `runs/signoff.csv`.
 - `make check-fourstate`, `make check-targets-LEVEL`,
   `make check-scan-LEVEL` and `make check-flat-slow` (or `-fast`,
