@@ -157,7 +157,7 @@ IR drop               0.17%         0.38%         0.97%
 Clock slew at TT      50.3 ps       43.1 ps       36.6 ps
 ====================  ============  ============  ============
 
-Sign-off runs, each with ``--record``:
+Sign-off runs of the make (``flow/signoff.mk``):
 
 - ``marshal_lane``: SIGNOFF PASS, 28 checks.
 - ``marshal_packer``: SIGNOFF PASS, 28 checks.
@@ -165,6 +165,10 @@ Sign-off runs, each with ``--record``:
 - ``marshal_lane_a1``: SIGNOFF PASS, 29 checks, on the A1 lane made at
   ``32ca0cc``; on the A1 lane made again at ``04faff3`` the run was still going when this record was written.
 - ``marshal_top_a1``: not run in this pass (section 7).
+
+``runs/signoff.csv`` now holds this pass's figures of the lane, the packer
+and the top (``flow/signoff_record.py``); the lane's are unchanged, and
+the A1 rows are still those of earlier passes.
 
 In the clone the sign-off runs found no folder of locked limits beside
 the project, so their lock check was not applicable. The locked limits
