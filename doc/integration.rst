@@ -316,8 +316,8 @@ every level of both revisions ended in SIGNOFF PASS
 Miss                               Figure                                              Run
 =================================  ==================================================  ==========================================
 packer routed utilization          50.7% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
-A1 top not signed off              routed with 10 spare gates and 1 spare flop, no     thirteenth pass, section 4
-                                   marker on a new route; sign-off run not made
+A1 top not signed off              routed with 10 spare gates and 1 spare flop, M1     thirteenth pass, sections 4 and 7
+                                   identical to A0's; sign-off run out of order
 =================================  ==================================================  ==========================================
 
 In the thirteenth pass the top's setup at SS passes by 32.5 ps at

@@ -163,7 +163,8 @@ Sign-off runs of the make (``flow/signoff.mk``):
 - ``marshal_packer``: SIGNOFF PASS, 28 checks.
 - ``marshal_top``: SIGNOFF PASS, 29 checks, record included.
 - ``marshal_lane_a1``: SIGNOFF PASS, 29 checks, on the A1 lane made at
-  ``32ca0cc``; on the A1 lane made again at ``04faff3`` the run was still going when this record was written.
+  ``32ca0cc``, and again on the A1 lane made at ``04faff3``, with the
+  same figures.
 - ``marshal_top_a1``: not run in this pass (section 7).
 
 ``runs/signoff.csv`` now holds this pass's figures of the lane, the packer
@@ -187,7 +188,10 @@ Project checks: targets, floorplan of the lane and the top, scan shift
 at every level, four-state, A1 gate budgets, M1 comparison of the lane
 and the packer and its own failure test pass. The packer's floorplan
 check fails on the listed utilization (50.7% against 48% within a
-point).
+point). Once the A1 top was made, the make's items for
+the M1 comparison of the top (M1 COMPARE PASS, every layer through M1
+identical to A0's) and the hand-off views of both revisions (54 views in
+the manifest) passed.
 
 The routed and placed pictures ``runs/LEVEL_route.png`` and
 ``runs/LEVEL_place.png`` are of this build, made by the commands of the
@@ -213,19 +217,39 @@ fail (51.56% placed, 54.37% with growth):
 7. Not run or open
 ==================
 
-- The A1 top's sign-off run was not made: it follows the A1 lane's
-  (``flow/signoff.mk``), which was run again on the A1 lane made at
-  ``04faff3``, and the two take about 95 min together, past the end of
-  this session's work. So there is no A1 top sign-off of this build, and
-  release 1.0 is not named. M1 comparison of the top and the hand-off
-  views were still being made when this record was written.
+- The A1 top's sign-off run of the make follows the A1 lane's
+  (``flow/signoff.mk``), and the two take about 95 min together. It was
+  therefore started by hand beside the A1 lane's, with the make's command
+  and 8 jobs, in a folder of its own (``signoff run
+  signoff/marshal_top_a1.toml --out ... -j 8``). It ended in SIGNOFF FAIL.
+  26 groups passed, DRC, LVS, routing, frozen, equivalence and slack
+  among them. Power, IR and levels could not read the A1 lane's report,
+  because the A1 lane's run, started a minute earlier, had emptied its
+  folder (the reason for the make's order). The record check compared
+  against the eleventh pass's A1 top figures in ``runs/signoff.csv``
+  (setup +6.2 ps against +32.5 ps now) and found power unmeasured:
+
+  ::
+
+      ERROR power        0 of 1 items passed, 383 s
+              error run: macro.report: there is no file build/signoff/marshal_lane_a1/report.json
+      PASS  drc          3 of 3 items passed, 2065 s
+      FAIL  record       15 of 17 items passed, 0 s
+              fail setup_slack_ns: 0.032463, recorded as 0.006236 (within 0.0189)
+      SIGNOFF FAIL marshal_top_a1 (not signed off): 26 passed; failed: power, ir, levels, record
+
+  The run must be made again in the make's order, after its figures are
+  recorded, before the A1 top is signed off. There was no time left for
+  it in this session.
 - A CI rehearsal of ``.ci/run`` on a clean clone of ``080a1b2`` with an
   empty ``HOME``, run beside this pass's flow on a loaded machine, gave
   17 passed and 1 failed: the short mutant proof ``lane_4`` was undecided
   at its 300 s limit (PDR at frame 9). Run again alone in the same clone
   once the flow had finished (``make prove-mutants-short``), every short
-  proof passed, ``lane_4`` in 89 s. CI's proofs are therefore close to
-  their limit only on a loaded machine.
+  proof passed, ``lane_4`` in 89 s. A second rehearsal on a clean clone
+  of ``a26fcbd``, beside the A1 sign-off runs, gave 18 passed and 0
+  failed. CI's proofs come close to their limit only on a loaded
+  machine.
 - The packer's routed utilization, 50.7% against 48% within a point,
   stays in ``signoff/pending``.
 - A second run of the whole flow at one commit, to show that every

@@ -25,8 +25,11 @@ The hold at the packer's SRAM data inputs, which the twelfth pass's flat
 timing missed by 1.7 ps, is now repaired on the final wires by threshold
 voltage (`VT_HOLD_MARGIN`). Revision A1 of the lane is signed off. The
 A1 top, whose window route failed in the twelfth pass, now routes (a new
-via on a kept one is left out when the routes are joined), but its
-sign-off run was not made, so revision A1 is not signed off at the top.
+via on a kept one is left out when the routes are joined) with M1
+identical to A0's. Its sign-off run, started out of the make's order,
+passed DRC, LVS and 24 other groups but failed the four that need the A1
+lane's report or the recorded figures, so revision A1 is not signed off
+at the top.
 One target of the specification is missed: the packer's routed
 utilization, 50.7% against 48% within a point (`signoff/pending`).
 There is therefore no release 1.0 yet.
@@ -72,7 +75,7 @@ estimates.
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
 | Revision A1, lane | rescale ties to even, at most 25 gates on `round_increment`, spares only, M1 identical to A0's | 1 spare `AO21` (`spare_18_54`, 0.6 um from its place), no cell added, moved, removed or resized, 8 nets wired, 6 of them routed again; setup +5.3 ps at SS, hold +5.9 ps at FF; SIGNOFF PASS, 29 checks; M1 and every layer below identical | `signoff run signoff/marshal_lane_a1.toml`, `make check-m1-marshal_lane` |
-| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and `spare_57_6`, routed in nine window rounds with no marker on a new route; flow's figures setup +32.5 ps at SS, hold +6.6 ps at FF; **sign-off not run** in this build (open). On the older flow's top: setup +6.2 ps, hold +8.1 ps, SIGNOFF PASS, 30 checks, M1 identical | `make signoff`; eleventh pass for the older top |
+| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and `spare_57_6`, routed in nine window rounds with no marker on a new route; flow's figures setup +32.5 ps at SS, hold +6.6 ps at FF; M1 and every layer below identical to A0's; **not signed off** in this build (open): its run, started beside the A1 lane's instead of after it, passed 26 groups (DRC, LVS, routing, frozen and equivalence among them) and failed power, IR and levels, which found no A1 lane report, and record, which holds the older A1 top's figures. On the older flow's top: setup +6.2 ps, hold +8.1 ps, SIGNOFF PASS, 30 checks, M1 identical | `make signoff`; eleventh pass for the older top |
 | Revision A1, packer | unchanged | A0's database and GDS (M1 comparison passes on the same file) | `make check-m1-marshal_packer` |
 
 Cell counts are the plan's estimates. The lane came in at about twice its
@@ -208,9 +211,9 @@ Closed:
   growth to the routed lane measured in the thirteenth pass, and its test
   sees the item fail on a copy with cells added (Marshal-CVT constraints,
   section 9).
-- Hand-off views of both revisions on the older flow's databases
-  (`make handoff`, with their manifest; eleventh pass) and the
-  integration notes (`doc/integration.rst`).
+- Hand-off views of both revisions (`make handoff`, 54 views with their
+  manifest, thirteenth pass's databases) and the integration notes
+  (`doc/integration.rst`).
 - `make signoff` as a graph of sign-off runs and checks
   (`flow/signoff.mk`), each item started as soon as its databases exist.
 - RTL freeze (section RTL freeze).
@@ -226,8 +229,10 @@ Open:
   which the hold swap on the final wires then gave. The floorplan check
   fails on it at the packer, and `signoff/pending` lists it.
 - Release 1.0 is not named. The A1 top of the thirteenth pass was made
-  but not signed off: its sign-off run follows the A1 lane's, and the two
-  did not fit in the session (`runs/thirteenth_pass.rst`, section 7).
+  but not signed off: its run, started beside the A1 lane's, failed
+  power, IR and levels (no A1 lane report yet) and record (older figures)
+  and passed the other 26 groups; it must be run again in the make's
+  order (`runs/thirteenth_pass.rst`, section 7).
 - A second run of the whole flow at one commit, to show that every stage
   after the tree repeats, was not made; the packer's tree stage repeated
   in four runs on two machines, and the lane's final figures in three
