@@ -230,6 +230,13 @@ prove-mutants:
 prove-mutants-short:
 	BUILD=$(BUILD) tclsh tests/mutants/prove.tcl short
 
+# A lane's rate when never held, and the packer's hold in the top bench's
+# workload (Marshal-CVT verification, section 12); figures only, a few
+# minutes
+.PHONY: rate-runs
+rate-runs:
+	tests/unit/rate/run.sh
+
 # Project checks of the placed levels
 include flow/checks/checks.mk
 

@@ -286,11 +286,12 @@ and on a separate set of 199,288 random binary32 patterns.
 
 Below four cycles a value the removal unit and the digit record register
 set the rate. The pass that narrow mode saves at a width of 48 therefore
-gains nothing, and the binary32 rate drops slightly there. In the lane the
-core is joined to the emitter, which also takes four cycles a value (Lane
-partition and text units, section 5.1), and at a width of 32 the lane
-completes about one random binary64 every 5.0 cycles and one binary32 every
-4.5. Narrow mode shortens the latency of a binary32 by one cycle.
+gains nothing, and the binary32 rate drops slightly there. The emitter also
+takes four cycles a value (Lane partition and text units, section 5.1). At
+a width of 32 a lane that is not held completes one random binary64 about
+every 4.0 cycles and one binary32 about every 4.0 (Marshal-CVT
+verification, section 12). Narrow mode shortens the latency of a binary32
+by one cycle.
 
 6. Requests that meet
 =====================

@@ -138,16 +138,22 @@ Digit emitter                   binary to decimal and the text layout           
 
 The units are decoupled by skid buffers, and a four-entry buffer stands in
 front of the removal unit. The removal loop has four stages and holds up to
-four values, so the long removals are absorbed there. At a width of 32 the
-lane core and the emitter each take four cycles a value, but the lane in
-which they are joined completes about one random binary64 every 5 cycles.
-The block therefore runs at 0.80 values a cycle on random binary64 (the
-testbench's workload measures 0.798) and at 0.88 on binary32. A lane runs
-one parse or rescale at a time, so a column of ``RESCALE`` values runs at
-about 0.36 values a cycle (about 11 cycles a value in a lane) and a column
-of ``PARSE`` values at 0.25. The distributor sends the four beats of a text
-to one lane at a time, which sets the ``PARSE`` rate. The lane's own notes
-(Lane arithmetic, section 5) give the schedule.
+four values, so the long removals are absorbed there. At a width of 32 a
+lane that is not held completes one random binary64 about every 4.0 cycles
+and one binary32 about every 4.0 (4.03, and 4.03 to 4.05, over two seeds of
+the rate run in Marshal-CVT verification, section 12). On a column of random
+binary64 the packer holds each lane in about a fifth of the cycles: while a
+lane's assembly register still holds a record that is neither written nor
+taken, the lane's next beats wait in its buffer and ``res_hold`` is high
+(Marshal-CVT packer, section 4). The block therefore runs at 0.80 values a
+cycle on random binary64 and at 0.88 on binary32. The testbench's workload
+measures 0.798, and each lane's ``res_hold`` is high in 20% of the
+workload's steady-state cycles. A lane runs one parse or rescale at a time,
+so a column of ``RESCALE`` values runs at about 0.36 values a cycle (about
+11 cycles a value in a lane) and a column of ``PARSE`` values at 0.25. The
+distributor sends the four beats of a text to one lane at a time, which sets
+the ``PARSE`` rate. The lane's own notes (Lane arithmetic, section 5) give
+the schedule.
 
 5.2 Multiplier
 --------------
@@ -195,10 +201,9 @@ formed exactly from the product and the entry. No product is truncated.
 ``SLICE_WIDTH`` sizes the lane. The number of wide passes is 128 divided by
 the width, rounded up, and the lane core can start one conversion every that
 many cycles. The following table gives the resulting peak rate of the block
-on random binary64 values, which the packer's two records a cycle and the
-lane's five cycles a random binary64 (section 5.1) also bound. The rate at
-32 is measured. The others are not, and are the lower of the interval's rate
-and the rate at 32.
+on random binary64 values, which the packer also bounds at about 0.80
+values a cycle (section 5.1). The rate at 32 is measured. The others are
+not, and are the lower of the interval's rate and the rate at 32.
 
 =================  ======  =============  ==========================
 ``SLICE_WIDTH``    Passes  Lane interval  Block peak (values a cycle)

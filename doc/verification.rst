@@ -1141,3 +1141,39 @@ step, one cycle later
   fallback is seen alone, in the rows of four texts.
 - A rescale with *d* above 0 multiplies and has no tie, so only *d* below
   0 takes the new rounding.
+
+12. Rate runs
+=============
+
+``make rate-runs`` (``tests/unit/rate/run.sh``) builds two benches with
+Verilator and prints their figures. It is a measurement and judges no bar:
+it fails when a bench does not build, does not end in ``BENCH PASS`` or
+leaves out a figure. It failed once when the lane bench printed no verdict,
+and the lane bench fails when it is run without the table. It is not part of
+continuous integration.
+
+- ``lane_rate_tb`` (``tests/unit/rate/lane_rate_tb.sv``) drives one
+  ``marshal_lane`` at ``SLICE_WIDTH`` 32 on its own ports. The table is
+  loaded, ``res_hold`` stays low, and a one-beat value is sent in every
+  cycle in which the lane has a credit: 3,000 random 64-bit patterns as
+  ``F64``, then 2,000 random 32-bit patterns as ``F32``. The figure is the
+  mean number of cycles between the last beats of results 200 to the last.
+  Results are not checked; the lane bench (section 9) checks them.
+- ``hold_probe`` (``tests/unit/rate/hold_probe.sv``) is bound into the top
+  testbench and counts, over the ``workload`` run's steady-state window
+  (section 2), the cycles in which each lane's ``res_hold`` is high.
+
+=====================================  ===============  ===============
+Figure                                 Seed 1           Seed 2
+=====================================  ===============  ===============
+lane, cycles a random binary64         4.025            4.026
+lane, cycles a random binary32         4.052            4.029
+=====================================  ===============  ===============
+
+In the ``workload`` run (one seed, 798 values per 1,000 cycles) the
+window is 2,562 cycles, and ``res_hold`` is high in 514, 510, 517 and 522
+of them for lanes 0 to 3 (20.1%, 19.9%, 20.2% and 20.4%). A lane left
+alone therefore takes a value about every four cycles, and the block's
+0.80 values a cycle on random binary64 comes from the packer's hold, which
+Marshal-CVT packer, section 4 describes. No run was made at another
+``SLICE_WIDTH`` or on a column of binary32 at the top.

@@ -328,6 +328,10 @@ from `signoff` counts as signed off.
 - `make prove-mutants` runs the equivalence proofs of mutants that no bench
   can catch, with a caught mutant refuted by each proof setup, in about an
   hour and a quarter (`doc/verification.rst`, section 10.1).
+- `make rate-runs` measures a lane's rate when it is never held (4.03
+  cycles a random binary64) and the share of the top bench's workload in
+  which the packer holds each lane (20%), in about two minutes
+  (`doc/verification.rst`, section 12).
 
 ## Test command
 
