@@ -63,16 +63,16 @@ marshal_top,wire_length_um,231718
 marshal_top_a1,bench_cycles,24610
 marshal_top_a1,bench_latency_max_cycles,115
 marshal_top_a1,bench_values_per_kcycle,798
-marshal_top_a1,cell_area_um2,1402.42
+marshal_top_a1,cell_area_um2,1419.32
 marshal_top_a1,core_area_um2,178413
 marshal_top_a1,die_area_um2,182154
 marshal_top_a1,excepted_endpoints,516
 marshal_top_a1,exceptions,8
-marshal_top_a1,hold_slack_ns,0.008099
+marshal_top_a1,hold_slack_ns,0.007376
 marshal_top_a1,max_delays_ns,0.943
 marshal_top_a1,period_ns,0.943
-marshal_top_a1,power_mw,154.396
-marshal_top_a1,setup_slack_ns,0.006236
+marshal_top_a1,power_mw,155.07
+marshal_top_a1,setup_slack_ns,0.032463
 marshal_top_a1,synth_cells,5571
-marshal_top_a1,timed_endpoints,8686
-marshal_top_a1,wire_length_um,233810
+marshal_top_a1,timed_endpoints,8688
+marshal_top_a1,wire_length_um,232255

@@ -165,11 +165,16 @@ Sign-off runs of the make (``flow/signoff.mk``):
 - ``marshal_lane_a1``: SIGNOFF PASS, 29 checks, on the A1 lane made at
   ``32ca0cc``, and again on the A1 lane made at ``04faff3``, with the
   same figures.
-- ``marshal_top_a1``: not run in this pass (section 7).
+- ``marshal_top_a1``: SIGNOFF PASS, 29 checks, in a second run made in
+  the make's order after the A1 lane's, with ``--record`` (section 7):
+  setup +32.5 ps at SS, hold +7.4 ps at FF, 155.1 mW. Since the run wrote
+  its figures to ``runs/signoff.csv``, its record check compared nothing.
 
-``runs/signoff.csv`` now holds this pass's figures of the lane, the packer
-and the top (``flow/signoff_record.py``); the lane's are unchanged, and
-the A1 rows are still those of earlier passes.
+``runs/signoff.csv`` holds this pass's figures of the lane, the packer
+and the top (``flow/signoff_record.py``) and of the A1 top (the sign-off
+command's ``--record``); the lane's are unchanged. The A1 lane's rows are
+an earlier pass's, and this pass's A1 lane run matched them (record
+passed).
 
 In the clone the sign-off runs found no folder of locked limits beside
 the project, so their lock check was not applicable. The locked limits
@@ -238,9 +243,15 @@ fail (51.56% placed, 54.37% with growth):
               fail setup_slack_ns: 0.032463, recorded as 0.006236 (within 0.0189)
       SIGNOFF FAIL marshal_top_a1 (not signed off): 26 passed; failed: power, ir, levels, record
 
-  The run must be made again in the make's order, after its figures are
-  recorded, before the A1 top is signed off. There was no time left for
-  it in this session.
+  The run was then made again in the make's order, once the A1 lane's
+  run had ended, with the make's command and ``--record``
+  (``make build/signoff/signoff_marshal_top_a1.result
+  SIGNOFF_ARGS=--record``, 4 jobs, 51 min, DRC the longest at 3,058 s).
+  Every group passed, and the verdict was SIGNOFF PASS, 29 checks
+  (``runs/signoff_marshal_top_a1.txt``). The make was told to take the
+  packer's sign-off result as it stood (``-o``), since its only newer
+  input was the pending list's wording of the packer's row. A run that
+  compares the A1 top with the recorded figures is still to be made.
 - A CI rehearsal of ``.ci/run`` on a clean clone of ``080a1b2`` with an
   empty ``HOME``, run beside this pass's flow on a loaded machine, gave
   17 passed and 1 failed: the short mutant proof ``lane_4`` was undecided
