@@ -256,7 +256,12 @@ over nine rows of four nulls, 6,000 mixed values, 6,000 long strings and
 The packer selects two records or eight tokens a cycle and emits one beat a
 cycle. At the planned 0.67 values a cycle of up to 25 record bytes it keeps
 up with the lanes without raising ``res_hold``. The testbench measured 669
-values per 1,000 cycles, the rate it offered, with no hold.
+values per 1,000 cycles, the rate it offered, with no hold. Lanes that are
+never held would print random binary64 at about one value every 4.0
+cycles each. In the top testbench's workload the packer holds each lane in
+about 20% of the cycles, and the block runs at 0.798 values a cycle
+(Marshal-CVT verification, section 12), so on such columns the packer's
+hold sets the block's rate.
 
 11. Timing
 ==========

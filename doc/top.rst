@@ -151,7 +151,9 @@ on its send.
 
 With beats of four binary values and lanes that have credits, one beat
 transfers every cycle, which is 4 values a cycle. The block rate is then set
-by the lanes.
+by the lanes and by the packer's ``res_hold``: on random binary64 the packer
+holds each lane in about a fifth of the cycles, and the block runs at 0.80
+values a cycle (Marshal-CVT specification, section 5.1).
 
 3.3 Idle
 --------
