@@ -242,10 +242,9 @@ four A1 lanes and the A0 packer, and its GDS holds the A1 lane. On the
 flow of the tenth and eleventh passes A1 is signed off at the lane
 (``runs/tenth_pass.rst``) and at the top (``runs/eleventh_pass.rst``),
 and at each level its M1 and every layer below are identical to A0's.
-On the current flow (thirteenth pass, ``runs/thirteenth_pass.rst``) the
-A1 lane and the A1 top are signed off and identical to A0's through M1
-(the A1 top in a run that recorded its figures rather than compared
-them).
+On the current flow (fourteenth pass, ``runs/fourteenth_pass.rst``, whose
+databases are those of the thirteenth) the A1 lane and the A1 top are
+signed off and identical to A0's through M1.
 ``make handoff`` writes the A1 views from these databases.
 
 9. Hand-off files
@@ -306,8 +305,8 @@ and is an estimate.
 ================
 
 The following table lists every known miss, with its figure and the run
-that made it. On the current flow (thirteenth pass,
-``runs/thirteenth_pass.rst``) the lane, the packer, the top, the A1 lane
+that made it. On the current flow (fourteenth pass, one run at one commit,
+``runs/fourteenth_pass.rst``) the lane, the packer, the top, the A1 lane
 and the A1 top end in SIGNOFF PASS, and flat timing through every level
 passes in both modes at both corners. On the flow of the tenth and
 eleventh passes every level of both revisions ended in SIGNOFF PASS
@@ -319,7 +318,7 @@ Miss                               Figure                                       
 packer routed utilization          50.7% against 48% within one point                  ``flow/checks/floorplan_check.tcl``
 =================================  ==================================================  ==========================================
 
-In the thirteenth pass the top's setup at SS passes by 32.5 ps at
+In the fourteenth pass the top's setup at SS passes by 32.5 ps at
 sign-off and its hold at FF by 7.4 ps. Flat setup at SS passes by 7.4 ps
 (inside ``u_lane0``), the table paths into ``u_lane3`` by 52.5 ps, and
 flat hold at FF by 5.1 ps at a reorder SRAM data input inside the packer.

@@ -250,8 +250,9 @@ fail (51.56% placed, 54.37% with growth):
   Every group passed, and the verdict was SIGNOFF PASS, 29 checks
   (``runs/signoff_marshal_top_a1.txt``). The make was told to take the
   packer's sign-off result as it stood (``-o``), since its only newer
-  input was the pending list's wording of the packer's row. A run that
-  compares the A1 top with the recorded figures is still to be made.
+  input was the pending list's wording of the packer's row. The
+  fourteenth pass compares the A1 top with these recorded figures
+  (``runs/fourteenth_pass.rst``).
 - A CI rehearsal of ``.ci/run`` on a clean clone of ``080a1b2`` with an
   empty ``HOME``, run beside this pass's flow on a loaded machine, gave
   17 passed and 1 failed: the short mutant proof ``lane_4`` was undecided
@@ -264,4 +265,5 @@ fail (51.56% placed, 54.37% with growth):
 - The packer's routed utilization, 50.7% against 48% within a point,
   stays in ``signoff/pending``.
 - A second run of the whole flow at one commit, to show that every
-  stage after the tree repeats, was not made.
+  stage after the tree repeats, was not made in this pass; the fourteenth
+  pass made it (``runs/fourteenth_pass.rst``).

@@ -15,23 +15,22 @@ reorder SRAMs).
 
 ![Top level after routing](runs/marshal_top_route.png)
 
-The thirteenth pass (`runs/thirteenth_pass.rst`) built every level from
-an empty build folder on a new machine with `make -j4 signoff` in a clean
-clone; the run was restarted once, at commit `32ca0cc`, after the
-partitions were routed. Its lane, packer and top end in **SIGNOFF PASS**
-(28, 28 and 29 checks), and flat timing through every level passes in
-both modes at both corners (setup +7.4 ps at SS, hold +5.1 ps at FF).
-The hold at the packer's SRAM data inputs, which the twelfth pass's flat
-timing missed by 1.7 ps, is now repaired on the final wires by threshold
-voltage (`VT_HOLD_MARGIN`). Revision A1 of the lane is signed off. The
-A1 top, whose window route failed in the twelfth pass, now routes (a new
-via on a kept one is left out when the routes are joined) with M1
-identical to A0's, and is signed off as well (**SIGNOFF PASS**, 29
-checks, in a run that recorded its figures). Every level of both
-revisions is thus signed off on this build's databases.
+The fourteenth pass (`runs/fourteenth_pass.rst`) ran `make -j4 signoff`
+once, from an empty build folder in a clean clone, with no restart, at
+commit `2a9d710` (the flow's inputs are those of `0e4a8ff`), in 4 h 8
+min. Every level of both revisions ends in **SIGNOFF PASS**, each with
+its figures compared with `runs/signoff.csv`: the lane, the packer and
+the top (28, 28 and 29 checks) and revision A1's lane and top (29 and 30
+checks). Flat timing through every level passes in both modes at both
+corners (setup +7.4 ps at SS, hold +5.1 ps at FF), A1's GDS is identical
+to A0's through M1 at every level, and the hand-off views of both
+revisions are written. Every database of this run is byte for byte the
+thirteenth pass's (`runs/thirteenth_pass.rst`), and its GDS differ only
+in their header dates, so the flow repeats from the synthesis to the
+final views.
 One target of the specification is missed: the packer's routed
-utilization, 50.7% against 48% within a point (`signoff/pending`).
-There is therefore no release 1.0 yet.
+utilization, 50.7% against 48% within a point (`signoff/pending`), which
+is the one failed item of the run. Release 1.0 is not named.
 
 The tenth and eleventh passes (commits `a5de80d` and `0950811`) were
 signed off at every level in both revisions on an older flow, whose
@@ -41,10 +40,11 @@ that made them.
 ## Targets and results
 
 The following table gives the targets against the measured results.
-Figures come from the thirteenth pass (`runs/thirteenth_pass.rst`,
-`runs/signoff.csv`): `make -j4 signoff` in a clean clone, every level
-built from an empty build folder at commit `32ca0cc` (the A1 levels at
-`04faff3`), unless the row names another run.
+Figures come from the fourteenth pass (`runs/fourteenth_pass.rst`,
+`runs/signoff.csv`): one `make -j4 signoff` in a clean clone at commit
+`2a9d710`, every level built from an empty build folder, unless the row
+names another run. The thirteenth pass (`runs/thirteenth_pass.rst`)
+made the same databases and figures.
 Figures that rest on an SRAM's typical view or on an abstract are
 estimates.
 
@@ -74,7 +74,7 @@ estimates.
 | Coverage | 90% lines and branches | 100% in both partitions, 99.8% and 99.9% at the top | `signoff run --only coverage` |
 | Row latency with nothing ahead | at most 128 cycles (interface, section 11) | 115 cycles (binary64 1.0) | bench `latency` |
 | Revision A1, lane | rescale ties to even, at most 25 gates on `round_increment`, spares only, M1 identical to A0's | 1 spare `AO21` (`spare_18_54`, 0.6 um from its place), no cell added, moved, removed or resized, 8 nets wired, 6 of them routed again; setup +5.3 ps at SS, hold +5.9 ps at FF; SIGNOFF PASS, 29 checks; M1 and every layer below identical | `signoff run signoff/marshal_lane_a1.toml`, `make check-m1-marshal_lane` |
-| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and `spare_57_6`, routed in nine window rounds with no marker on a new route; setup +32.5 ps at SS, hold +7.4 ps at FF, 155.1 mW; SIGNOFF PASS, 29 checks (a run with `--record`, so its record check compared nothing); M1 and every layer below identical to A0's | `make signoff` (`SIGNOFF_ARGS=--record` for this run) |
+| Revision A1, top | `STATUS` bit 4 sticky fallback flag, at most 10 gates and one spare flop already on a clock leaf and a chain, M1 identical | 10 spare gates and `spare_57_6`, window route with no marker on a new route (nine rounds in the thirteenth pass); setup +32.5 ps at SS, hold +7.4 ps at FF, 155.1 mW; SIGNOFF PASS, 30 checks, record compared; M1 and every layer below identical to A0's | `signoff run signoff/marshal_top_a1.toml`, `make check-m1-marshal_top` |
 | Revision A1, packer | unchanged | A0's database and GDS (M1 comparison passes on the same file) | `make check-m1-marshal_packer` |
 
 Cell counts are the plan's estimates. The lane came in at about twice its
@@ -207,12 +207,21 @@ Closed:
   A1 top routes with 10 spare gates and 1 spare flop once a new via on a
   kept one is left out, and is signed off (29 checks, setup +32.5 ps at
   SS, hold +7.4 ps at FF), in a run that recorded its figures.
+- Fourteenth pass, the whole flow at one commit (`runs/fourteenth_pass.rst`):
+  one `make -j4 signoff` from an empty build folder, with no restart, in
+  4 h 8 min. Every level of both revisions ends in SIGNOFF PASS with its
+  figures compared with the record (28, 28, 29, 29 and 30 checks), and
+  every database is byte for byte the thirteenth pass's.
+- The documents give the cause of the block's rate on random binary64:
+  a lane that is never held takes a value about every 4.0 cycles, and
+  the packer holds each lane in about 20% of the workload's cycles
+  (`make rate-runs`, `doc/verification.rst`, section 12).
 - The floorplan check judges utilization on CI's placed lane, with the
   growth to the routed lane measured in the thirteenth pass, and its test
   sees the item fail on a copy with cells added (Marshal-CVT constraints,
   section 9).
 - Hand-off views of both revisions (`make handoff`, 54 views with their
-  manifest, thirteenth pass's databases) and the integration notes
+  manifest, fourteenth pass's databases) and the integration notes
   (`doc/integration.rst`).
 - `make signoff` as a graph of sign-off runs and checks
   (`flow/signoff.mk`), each item started as soon as its databases exist.
@@ -228,15 +237,10 @@ Open:
   buffers (0.4 point) and did not keep that margin at the SRAM inputs,
   which the hold swap on the final wires then gave. The floorplan check
   fails on it at the packer, and `signoff/pending` lists it.
-- Release 1.0 is not named. The thirteenth pass was restarted once and
-  its A1 top was signed off in a run that wrote its figures rather than
-  compared them; a whole run at one commit, with every level of both
-  revisions compared with the recorded figures, is still to be made
-  (`runs/thirteenth_pass.rst`, section 7).
-- A second run of the whole flow at one commit, to show that every stage
-  after the tree repeats, was not made; the packer's tree stage repeated
-  in four runs on two machines, and the lane's final figures in three
-  passes.
+- Release 1.0 is not named; naming it is deferred. The fourteenth pass
+  is a run from which it could be named: every level of both revisions
+  signed off at commit `2a9d710`, with the packer's utilization as the
+  one listed miss.
 - A column of values such as 1.0, whose shortest strings drop many digits,
   runs at about 0.21 values a cycle (specification, section 5.4).
 - The clock relations still assumed by the bridge are given in the top's
@@ -302,10 +306,10 @@ from `signoff` counts as signed off.
   sources to GDS, runs `signoff run` at every level and the project's own
   checks as items of `flow/signoff.mk`, writes the hand-off views, and
   tallies the results (`flow/signoff.sh`, which counts a missing result
-  as failed); from a clean clone it took 4 h 10 min at 4 jobs
-  (twelfth pass; 5 h 3 min in the eleventh, on a machine shared with
-  other runs; the thirteenth pass was restarted once and is not timed
-  whole). `SIGNOFF_ARGS=--record` records
+  as failed); from a clean clone it took 4 h 8 min at 4 jobs, both
+  revisions included (fourteenth pass; 4 h 10 min in the twelfth, whose
+  A1 top did not route, and 5 h 3 min in the eleventh, on a machine
+  shared with other runs). `SIGNOFF_ARGS=--record` records
   each run's figures in `runs/signoff.csv`.
 - `make check-fourstate`, `make check-targets-LEVEL`,
   `make check-scan-LEVEL` and `make check-flat-slow` (or `-fast`,
