@@ -149,8 +149,8 @@ runs are named as in Marshal-CVT verification, section 2.
        a read, the old acknowledge completed the next access with old data.
      - serious
      - The crossing address and data registers have no reset and hold until
-       the core side has finished; after ``hresetn`` the first access waits
-       until the synchronized acknowledge is low.
+       the core side has finished; after ``hresetn`` every access but one of a
+       wrong size or address waits until the synchronized acknowledge is low.
      - bench ``hclk_reset``
    * - S3
      - A pin register on ``str_ready`` answers the writer one cycle late, so
@@ -196,8 +196,8 @@ runs are named as in Marshal-CVT verification, section 2.
        acknowledge falls, which then completes the next ``TBL_WORD3`` write
        with OKAY, and the entry is never written.
      - minor
-     - After ``hresetn`` the first access waits for a level from the core
-       side that shows any earlier request finished.
+     - After ``hresetn`` every access but one of a wrong size or address waits
+       for a level from the core side that shows any earlier request finished.
      - top unit cases at ``core_clk`` of 0.943 ns and 2.0 ns; bench
        ``hclk_reset``
    * - C4

@@ -121,10 +121,11 @@ After ``core_rst_n`` falls, ``col_ready``, ``str_valid``, ``str_last`` and
 ``core_clk`` and are unknown before it at power-up. An AHB-Lite access to a
 core-domain register can get ERROR until 19 ``core_clk`` cycles and three
 ``hclk`` cycles after ``core_rst_n`` rises, or longer while a request stays
-high. The slave serves a transfer in the first cycle after ``hresetn``
-rises. What each reset does alone is given in Marshal-CVT interface,
-section 9. Every flop is reset synchronously, because ASAP7 has no scan
-flop with an asynchronous reset, so the clocks must run during a reset.
+high. The slave takes a transfer in the first cycle after ``hresetn`` rises
+and may hold it in wait states. What each reset does alone, this hold
+included, is given in Marshal-CVT interface, section 9. Every flop is
+reset synchronously, because ASAP7 has no scan flop with an asynchronous
+reset, so the clocks must run during a reset.
 
 5. Power
 ========

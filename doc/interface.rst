@@ -57,7 +57,8 @@ and are unknown before it at power-up.
 
 ``hresetn`` is the synchronous reset of the ``hclk`` domain and is timed as an
 ``hclk`` input. It must be low for at least one ``hclk`` rising edge. The
-slave serves a transfer in the first cycle after ``hresetn`` rises.
+slave takes a transfer in the first cycle after ``hresetn`` rises and may hold
+it in wait states (section 9).
 
 3. Top-level ports
 ==================
@@ -407,12 +408,13 @@ either written whole by every lane or by none, with ERROR on its
 
 An ``hclk`` reset alone clears the ``hclk`` registers, so ``input_enable``
 falls and ``col_ready`` follows within four ``core_clk`` cycles after the
-synchronizer. Values in flight are converted and delivered. A table entry
-that has already crossed is sent whole, because the crossing registers have
-no reset and are held until the core side has finished. The first access
-after the reset is held in wait states until the core side has dropped its
-acknowledge of any earlier request. ``TBL_INDEX`` may have counted for a
-``TBL_WORD3`` write that the reset cut.
+synchronizer. Values in flight are converted and delivered. A table entry that
+has already crossed is sent whole, because the crossing registers have no
+reset and are held until the core side has finished. Until the core side has
+dropped its acknowledge of any earlier request, every access after the reset
+is held in wait states, except one of a wrong size or address, which gets
+ERROR in two cycles. ``TBL_INDEX`` may have counted for a ``TBL_WORD3`` write
+that the reset cut.
 
 10. Requests that meet
 ======================

@@ -191,6 +191,10 @@ read of an hclk register                                                   one w
 write of ``TBL_WORD3``, any access at 0x100 to 0x10C                       wait states until the core side answers
 =========================================================================  ======================================
 
+After ``hresetn``, every access but those of the first row waits while
+``hclk_reset_flag`` is set (section 5.3), so a write of the second row can
+then take wait states.
+
 The read of an hclk register takes one wait state, so that its data is taken
 after a write in the cycle before has landed. Writes to ``ID`` and to the
 counters are ignored with OKAY, and ``TBL_WORD0`` to ``TBL_WORD3`` read 0.
@@ -266,10 +270,11 @@ safe.
 
 An ``hclk`` reset drops ``request`` and returns the slave to idle. A table
 burst that the core side had already taken goes on to the end, because the
-registers that it reads have no reset and the slave writes none of them
-while ``hclk_reset_flag`` is set. The slave accepts the first transfer in the
-first cycle after ``hresetn`` rises and holds it, and every later one, in
-wait states until the flag is clear.
+registers that it reads have no reset and the slave writes none of them while
+``hclk_reset_flag`` is set. The slave accepts the first transfer in the first
+cycle after ``hresetn`` rises and holds it, and every later one, in wait
+states until the flag is clear, unless the transfer gets ERROR for its size or
+address.
 
 ``hresetn`` sets ``hclk_reset_flag``. While the core side sees the flag
 (``hclk_reset_core``) it accepts no request, and it raises the flop
@@ -283,14 +288,14 @@ dropped by the reset is therefore either served whole before ``bridge_idle``
 rises or never served, and its acknowledge is low before the first new
 access goes on. This holds at any ratio of the two clocks.
 
-The guard needs ``core_clk`` to run and the core domain to be out of reset.
-An ``hclk`` reset during a core reset holds the first access until a few
-cycles after the core reset ends. One clock relation remains. When a second
-``hresetn`` comes within about three ``hclk`` cycles of the end of the first
-guard, ``bridge_idle`` may still show the first answer, which is only safe
-if the core side cannot have seen the flag low in between. That holds while
-the ``hclk`` period is at least three quarters of the ``core_clk`` period,
-which covers every planned clock setting.
+The guard needs ``core_clk`` to run and the core domain to be out of reset. An
+``hclk`` reset during a core reset holds every access, but one of a wrong size
+or address, until a few cycles after the core reset ends. One clock relation
+remains. When a second ``hresetn`` comes within about three ``hclk`` cycles of
+the end of the first guard, ``bridge_idle`` may still show the first answer,
+which is only safe if the core side cannot have seen the flag low in between.
+That holds while the ``hclk`` period is at least three quarters of the
+``core_clk`` period, which covers every planned clock setting.
 
 6. Registers
 ============

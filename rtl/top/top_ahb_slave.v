@@ -138,10 +138,10 @@ module top_ahb_slave (
 
     // Guard after hresetn
     // The core side may have taken a table request just before it saw
-    // hresetn and still be reading the entry. Every access waits until the
-    // core side reports that it has seen the request low, its burst is done
-    // and its acknowledge is low, so no crossing register is written and no
-    // request raised before then.
+    // hresetn and still be reading the entry. Every access but one of a wrong
+    // size or address (ERROR at once) waits until the core side reports that
+    // it has seen the request low, its burst is done and its acknowledge is
+    // low, so no crossing register is written and no request raised before.
     synchronizer #(
         .RESET_VALUE (1'b0)
     ) u_bridge_idle_sync (
